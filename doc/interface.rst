@@ -47,9 +47,12 @@ scan_out          out   8      .         scan chain outputs
 Both valid/ready ports follow the usual rules. A beat or record is transferred
 in a cycle in which valid and ready are both high at the rising edge of
 ``clk``. Once ``dec_valid`` is high, ``dec_data`` is held and ``dec_valid``
-stays high until the record is taken. ``fill_ready`` may depend on
-``fill_valid``, ``fill_kind`` and the state of the block, and the sender must
-not depend on ``fill_ready`` to raise ``fill_valid``.
+stays high until the record is taken. ``fill_ready`` depends only on the
+state of the block, and is computed for the kind that the record order
+expects next. It does not depend on ``fill_valid`` or ``fill_kind``, because
+the two port budgets leave no time for a path from the fill inputs to
+``fill_ready`` within one cycle. A beat of another kind is accepted whenever
+``fill_ready`` is 1.
 
 2 Resets
 ========
@@ -108,7 +111,12 @@ header has ``reload`` set, and a slide (512 beats) otherwise.
 A CTU is closed when its last expected record ends (REF, or COEF for a
 reuse-only CTU), or when the next HDR begins, whichever comes first. A record
 that arrives when its kind is not the next expected one is malformed. It is
-accepted and dropped as a whole.
+accepted and dropped as a whole, and counted in RECORDS_BAD.
+
+A CTU that is closed by the next HDR before one of its expected records has
+arrived is decided from the prediction with reason ``malformed``. A missing
+COEF record leaves its energies at zero. The missing record itself is not
+counted in RECORDS_BAD.
 
 3.3 Header record
 -----------------
@@ -204,7 +212,7 @@ Candidate c has base b = c / 25 and offset (ox, oy) with ox = (c mod 5) - 2
 and oy = ((c / 5) mod 5) - 2. Base b is seed number 16(b/2) + (b mod 2), which
 is seed 0 or 1 of the first macroblock of quadrant b/2. The candidate's vector
 is the base vector plus the offset, each component clipped to -32 to +31, and
-its direction is the base's. The rate of candidate c is |ox| + |oy| + 1.
+its direction is the base's. The rate of candidate c is ``|ox| + |oy| + 1``.
 
 4.2 Block cost
 --------------
@@ -310,7 +318,8 @@ Address        Name            Type  Reset        Content
 
 RC registers are read-only and cleared by a write of any value. STATUS holds
 ``ca_ready`` in bit 0, ``ca_idle`` in bit 1, the clamp register in bit 2 and
-the occupancy of CTU slots 0 to 3 in bits 7 to 4.
+the occupancy of CTU slots 0 to 3 in bits 7 to 4. ``ca_idle`` is 1 when no
+CTU is in flight and no closed CTU is waiting for evaluation.
 
 6.3 Contexts and CTU slots
 --------------------------
@@ -340,10 +349,11 @@ has reached the quadtree accumulator.
 
 When the clamp register returns to 0, the domain runs its clock for 8 cycles
 in reset, leaves reset, releases the clamps 2 cycles later and is then ready
-(``ca_ready``). The board keeps VDD_CA up from at least 2 cycles before it
-lowers ``ca_clamp``. From the release of the clamp register until
-``ca_ready``, SRC and REF beats wait (``fill_ready`` is 0) and other beats are
-accepted. The same sequence runs after ``rst_n``.
+(``ca_ready``). The board keeps VDD_CA up for at least 2 cycles after it
+raises ``ca_clamp``, and brings VDD_CA up at least 2 cycles before it lowers
+``ca_clamp``. From the release of the clamp register until ``ca_ready``,
+``fill_ready`` is 0 whenever the next expected record is SRC or REF, and
+other beats are accepted. The same sequence runs after ``rst_n``.
 
 An SRC or REF record that lost any beat, to the clamps or by being malformed,
 leaves its buffer or window not valid. A slide revalidates nothing: only a
@@ -369,7 +379,9 @@ Clamp against a CTU in flight           CTU decided from the prediction, flagged
 Record arriving while clamped           HDR and COEF processed; SRC and REF beats accepted,
                                         dropped and counted; the buffers become not valid.
 SRC or REF beat during the restart      Waits until ``ca_ready``.
-REF beat while a CTU is evaluated       Waits until the last window read of that CTU.
+REF beat against earlier CTUs           Waits until the last window read of every earlier
+                                        CTU that will be evaluated, including a CTU that
+                                        is closed but not yet started.
 SRC beat into a buffer being read       Waits until the CTU that reads it has issued its last
                                         candidate.
 HDR with all slots occupied             Waits until a slot is freed.

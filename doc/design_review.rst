@@ -1,0 +1,223 @@
+.. ===========================================================================
+.. design_review.rst              Faults found in the plan and their fixes
+.. ===========================================================================
+
+==============================
+Squaresail-TRF design review
+==============================
+
+Each row is a fault in the plan, shown by a failing case, with the fix taken
+into *Squaresail-TRF specification* and *Squaresail-TRF interface*. Rows DR
+come from the first review of the plan, rows SR from the second, and rows SP
+were found while the specification was written. Runs are named by their
+``+test`` names. The faults are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A header of 3 beats (768 bits) cannot carry 64 seeds of 32 bits, the
+       seed macro takes one word per cycle, and a seed beyond the window range
+       wrapped the window address.
+     - serious
+     - One field beat and 8 seed beats, written one word per cycle. Issued
+       vectors are clipped to -32 to +31 (see SR-1).
+     - range, reuse
+   * - DR-2
+     - With services in CTU round robin, the next CTU's header replaced the
+       only context while the previous CTU was evaluated, which then used
+       another service's lambda, service and position.
+     - serious
+     - Four CTU slots hold the header fields, a lambda copy, energies and
+       seeds. The slot index travels with the tags and the decision walk.
+     - workload, context
+   * - DR-3
+     - ``ca_clamp`` was held by case analysis in every mode, so its 550 ps
+       budget and the path through the clamps were never timed.
+     - serious
+     - ``ca_clamp`` is registered beside its pin and left free in refine.
+       Reuse holds the register output at 1.
+     - sign-off timing in refine
+   * - DR-4
+     - Clamped costs were 0, the best cost. A clamp set in the drain after
+       the last issue gave up to four blocks a zero cost with no flag.
+     - serious
+     - Costs clamp to all ones. A CTU whose clamps set before its last block
+       cost reaches the accumulator is predicted and flagged ``clamped``.
+     - clamp_drain, four-state clamp simulation
+   * - DR-5
+     - In shift the clamp register and the domain clock gate took pattern
+       bits, which forced the VDD_CA scan outputs to 0 and dropped shift
+       pulses in the domain.
+     - serious
+     - The clamp enable is gated by not ``scan_en``, and the test enable of
+       the domain clock gate is ``scan_en``.
+     - scan shift simulation
+   * - DR-6
+     - A clamp set in the middle of an SRC record stopped the in-order stream
+       at the next SRC beat. With every service reuse-only VDD_CA never came
+       back, so the stream deadlocked, and after a restart half-written
+       buffers were evaluated with no flag.
+     - serious
+     - While clamped every beat is accepted, SRC and REF beats are dropped and
+       counted, the valid bits are cleared, and the CTUs concerned are
+       predicted with a reason.
+     - clamp_record, reuse
+   * - DR-7
+     - With the window clock pins at the north end, the farthest sink was
+       324 um from the clock pin, about 365 ps on M5 against 350 ps.
+     - serious
+     - Window and source macros are flipped so that clock, control and address
+       pins face south. The trunk is on M6 and M7, planned at 330 ps at SS.
+     - insertion-delay script
+   * - DR-8
+     - Four window macros in a row facing the centre put each outer macro's
+       pins against its neighbour's M1 to M4 blockage, so half of the eight
+       had no pin access. The source pins could not face south.
+     - serious
+     - Macros stand in pairs (R180 beside MX) facing one shared channel sized
+       to their pins, with halos set explicitly.
+     - floorplan check
+   * - DR-9
+     - Both source tiles of one beat went to the same single-port macro in one
+       cycle.
+     - minor
+     - Bank (row / 2 + column / 16) mod 2, address {row / 2, column / 32}.
+     - workload, with the bank assertion of the source memory
+   * - DR-10
+     - Full-refine power was undefined, because reference rows never arrive
+       while the lanes evaluate.
+     - minor
+     - The power window is both lanes evaluating while the next CTU's header,
+       coefficient and source records arrive.
+     - workload
+   * - DR-11
+     - Lane 1 runs one cycle behind lane 0, so its latency is 12 cycles with 3
+       spare, not 11 with 4.
+     - minor
+     - 12 cycles stated and held by the latency assertion.
+     - workload, with the latency assertion in every run
+   * - DR-12
+     - One setup uncertainty of 33.3 ps was given for every clock.
+     - minor
+     - 3% of each period, 33.4 ps on ``clk``, 300 ps on ``reg_clk`` and in
+       shift.
+     - sign-off timing in refine
+   * - DR-13
+     - After a reset with ``ca_clamp`` already low the restart never ran, so
+       ``ca_ready`` stayed 0 and the first source beat waited forever.
+     - minor
+     - Reset puts the domain control in the restart state, and the restart
+       runs whenever the clamp register is 0 and the domain is not ready.
+     - reset_core, four-state clamp simulation
+   * - DR-14
+     - A core reset during a register read let a late acknowledge through with
+       cleared data, and the access then repeated after the reset.
+     - minor
+     - Read data is captured in the ``reg_clk`` domain, there is no
+       acknowledge while the core is in reset, and a caught request completes
+       once after it.
+     - reset_core, reset_reg
+   * - DR-15
+     - Every 8x8 cost carried lambda x rate, so a 64x64 CU paid its rate 64
+       times and lost to worse vectors.
+     - minor
+     - The levels sum SATD, and each node adds its rate once before its
+       compare.
+     - context
+   * - SR-1
+     - Seeds clipped when written gave predicted CTUs, reuse-only ones
+       included, vectors cut to -32 to +31 instead of the vectors received.
+     - serious
+     - Seeds are stored as received. The clip applies only to the vectors that
+       the sequencer issues.
+     - reuse, range
+   * - SR-2
+     - A long ``dec_ready`` stall held the decision walk, and the next CTU's
+       first costs overwrote node results that the walk had not yet read.
+     - serious
+     - The next CTU's first issue waits until the previous walk has read its
+       last node.
+     - backpressure
+   * - SR-3
+     - A record that lost beats to the clamps and ended after the restart was
+       marked valid, so its CTU was evaluated on partly stale data.
+     - serious
+     - SRC and REF beats wait from the clamp release until ``ca_ready``. A
+       record that lost any beat never sets its valid bit, and only a complete
+       full reload makes the window valid.
+     - clamp_record
+   * - SR-4
+     - With no fixed record order, the SRC of CTU n+2 could come before the
+       REF of CTU n. It waits for the buffer that CTU n will read, CTU n
+       waits for its REF behind it, and the stream deadlocks. Headers sent
+       ahead fill the four slots in the same way.
+     - serious
+     - A CTU's records arrive as HDR, COEF, SRC, REF before the next HDR, a
+       reuse-only CTU carries HDR and COEF, and a record out of order is
+       malformed and dropped.
+     - malformed, backpressure
+   * - SP-1
+     - With the previous walk held by ``dec_ready``, CTU n is closed and not
+       yet started when the REF of CTU n+1 arrives. A REF waited only for a
+       CTU being evaluated, so it overwrote CTU n's window before CTU n read
+       it.
+     - serious
+     - A REF beat waits until every earlier CTU that is to be evaluated has
+       made its last window read.
+     - backpressure
+   * - SP-2
+     - The sender leaves out the REF of CTU n and the next HDR closes it.
+       With the window still valid from CTU n-1, CTU n is evaluated against
+       that window with no reason set. A missing SRC or COEF leaves stale
+       source data or energies in the same way.
+     - serious
+     - A CTU closed before all its expected records have arrived is predicted
+       with reason ``malformed``, and a missing COEF gives zero energies.
+     - malformed
+   * - SP-3
+     - The fill inputs and ``fill_ready`` each have 555 ps outside the block,
+       so a path from ``fill_kind`` or ``fill_valid`` to ``fill_ready`` misses
+       the 1,111 ps cycle by 32 ps before its first gate. The port rules
+       allowed that dependence.
+     - serious
+     - ``fill_ready`` is a register output of the block's state. Waits that
+       depend on a record's kind use the kind that the record order makes
+       next.
+     - sign-off timing in refine
+   * - SP-4
+     - In CTU round robin a slide keeps 64 columns of another service's
+       window, and a workload with slides counts 512 cycles per CTU fewer than
+       the traffic needs.
+     - minor
+     - A slide is valid only after the same service's west neighbour. Round
+       robin uses full reloads, and the budget is met with them.
+     - workload
+   * - SP-5
+     - The port rules gave only the lead time before the clamp release. A
+       board that drops VDD_CA in the cycle it raises ``ca_clamp`` passes
+       unknown costs through the still open clamps for one cycle.
+     - minor
+     - The board keeps VDD_CA up for at least 2 cycles after raising
+       ``ca_clamp``.
+     - four-state clamp simulation, clamp_ctu
+   * - SP-6
+     - Without a reset on the lane cost register, the clamps released after a
+       restart pass an unknown cost into the accumulator's cost register, which
+       the restart check of the four-state simulation does not allow.
+     - minor
+     - The lane cost register is reset and loads only a valid result.
+     - four-state clamp simulation
+   * - SP-7
+     - STATUS bit ``ca_idle`` had no definition, so a register read could not
+       be predicted.
+     - minor
+     - ``ca_idle`` is 1 while no CTU is in flight and no closed CTU waits for
+       evaluation.
+     - clamp_ctu

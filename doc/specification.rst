@@ -1,0 +1,1024 @@
+.. ===========================================================================
+.. specification.rst              Design specification of the trf refiner
+.. ===========================================================================
+
+==============================
+Squaresail-TRF specification
+==============================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Squaresail-TRF (module ``trf``) is one refiner of an MPEG-2-to-HEVC broadcast
+transcoder. Four 1080-line MPEG-2 services at 30 frames per second share it.
+For each 64x64 CTU it takes decoded coefficient blocks, the source CTU and the
+forward and backward reference windows from a 256-bit fill stream, evaluates
+200 integer-pel candidate vectors with an 8x8 SATD cost, and sends one 128-bit
+decision record per coding unit to the encoder back end. The coefficient
+ingest turns each 8x8 luma block into a low-band energy, a high-band energy and
+a field-residual class, which predict the CU splits of a CTU that cannot be
+evaluated.
+
+The block is one flat ASAP7 layout of about 48,000 placed cells and 14 SRAM
+macros. It is clocked at 900 MHz (``clk``, 1.111 ns) at SS, 0.63 V, 100 C. The
+window and source memories, the window aligner and the SATD lanes sit on their
+own supply VDD_CA, which the board switches off when every service runs
+reuse-only. Everything else is on VDD.
+
+The ports, records, registers and their outcomes are specified in
+*Squaresail-TRF interface*. That document is binding for what is seen at the
+block's boundary, and this specification refers to it by section rather than
+repeating its layouts.
+
+1.2 Throughput
+--------------
+
+A 1088-line picture holds 30 x 17 = 510 CTUs. Four services at 30 frames per
+second need 61,200 CTUs per second, which is 14,706 cycles per CTU at 900 MHz.
+The budget is set at 14,700 cycles.
+
+Evaluation takes one 8x8 candidate cost per cycle. A CTU has 64 blocks and
+each block is searched with 200 candidates, so evaluation takes 12,800
+cycles. The window memories are read in every evaluation cycle, so the next
+CTU's reference rows are written in a load phase between evaluations. Header,
+coefficient and source records of the next CTU arrive during evaluation and
+cost no cycles of the budget. The phases of one CTU are given in the
+following table.
+
+==========================  ============  =================================================
+Phase                       Cycles        Note
+==========================  ============  =================================================
+Evaluation                  12,800        200 candidates x 64 blocks, one cost per cycle
+Reference load              512 to 1,024  slide or full reload, one beat per cycle
+Drain and decisions         about 60      counted, although it overlaps the next load
+Total                       <= 13,884     5.5% under the budget with a full reload
+==========================  ============  =================================================
+
+The header, coefficient and source records of a CTU take at least 65 + 256 +
+128 = 449 cycles of the fill stream, well inside one evaluation.
+
+A slide keeps 64 columns of the window in memory, so it is valid only when the
+CTU before it in the stream is the west neighbour of the same service (same
+``service`` and ``ctu_y``, ``ctu_x`` one less). With the four services in CTU
+round robin, every CTU therefore carries a full reload, and the budget above
+is met with the full reload. The sender is responsible for this rule, and the
+block does not check it.
+
+1.3 CTU flow
+------------
+
+Each header opens one of four CTU slots. The slot holds the header fields, a
+copy of lambda for the service's qp, the energy records and the seeds
+(*Squaresail-TRF interface*, section 6.3). The slot index travels with the
+candidate tags and the decision walk, so a register write or the next header
+never changes a CTU that is already in a slot.
+
+The records of a CTU arrive in the order HDR, COEF, SRC, REF, and all of them
+arrive before the next HDR. A reuse-only CTU carries HDR and COEF only. A
+record of another kind than the next expected one is malformed and is accepted
+and dropped as a whole (*Squaresail-TRF interface*, section 3.2).
+
+A CTU that the next HDR closes before all its expected records have arrived
+is decided from the prediction with reason ``malformed``, and a missing COEF
+record leaves its energies at zero as a malformed one does. RECORDS_BAD is not
+changed, because no record arrived. Otherwise a CTU that lacks its SRC or REF
+record would be evaluated against the source buffer or window left by an
+earlier CTU, with no reason set.
+
+The source buffer toggles with each SRC record, and the window memory holds one
+forward and one backward window. The fill stream is held (``fill_ready`` is 0)
+in the following cases, which keep a CTU's data in place until it is used:
+
+* A REF beat waits until every earlier CTU that is to be evaluated has made its
+  last window read. This includes a CTU that is closed and still waits for its
+  first issue.
+* An SRC beat into a buffer waits until the CTU that reads that buffer has
+  issued its last candidate.
+* A HDR waits while all four slots are occupied. A slot is freed when the last
+  record of its CTU has been taken.
+* A seed or energy write waits for a read of the same memory in the same cycle.
+
+The first candidate of a CTU is not issued until the decision walk of the
+previous CTU has read its last node result, because both CTUs use the same
+node tables in the quadtree accumulator. With ``dec_ready`` held high the walk
+ends inside the next CTU's reference load and costs no cycles. The complete
+list of cases where requests meet is in *Squaresail-TRF interface*, section 8.
+
+``fill_ready`` is a register output that depends only on the state of the
+block. The fill inputs have 555 ps of the cycle outside the block and
+``fill_ready`` has another 555 ps, so a combinational path from ``fill_kind``
+or ``fill_valid`` to ``fill_ready`` would have -32 ps before its first gate.
+The waits above that depend on a record's kind are decided from the kind that
+the record order makes next, so a well-formed stream sees the waits of
+*Squaresail-TRF interface*, section 8, unchanged.
+
+2 Units
+=======
+
+Every unit is one module in its own file. The units inside instance ``u_ca``
+(module ``trf_ca``) form the VDD_CA power domain. The units are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 7 39
+
+   * - Unit
+     - Instance
+     - Module
+     - Rail
+     - Function
+   * - Fill receiver
+     - ``u_fill_rx``
+     - ``trf_fill_rx``
+     - VDD
+     - Record kinds, beat counts, record order and malformed records, seed
+       writes, source row pairing into 16x2 tiles, window and source writes,
+       valid bits, ``fill_ready``
+   * - Coefficient ingest
+     - ``u_coef``
+     - ``trf_coef_ingest``
+     - VDD
+     - Low-band and high-band energy and field-residual class of each block
+   * - CTU scheduler
+     - ``u_sched``
+     - ``trf_sched``
+     - VDD
+     - CTU slots, load and evaluation phases, source buffer assignment,
+       evaluate or predict, in-flight tracking, clamp abort
+   * - Candidate sequencer
+     - ``u_cand``
+     - ``trf_cand_seq``
+     - VDD
+     - Base seeds, candidate vectors and rates, one strip half per cycle, tag
+       delay line
+   * - Quadtree accumulator
+     - ``u_quadtree``
+     - ``trf_quadtree``
+     - VDD
+     - Node costs at 8, 16, 32 and 64, split decision, decision walk,
+       prediction
+   * - Decision output
+     - ``u_dec_tx``
+     - ``trf_dec_tx``
+     - VDD
+     - Record formatting and the valid/ready output register
+   * - Register port
+     - ``u_reg_port``
+     - ``trf_reg_port``
+     - VDD
+     - Four-phase handshake in the ``reg_clk`` domain
+   * - Register file
+     - ``u_regs``
+     - ``trf_regs``
+     - VDD
+     - Lambda table, service contexts, status and counters
+   * - Domain control
+     - ``u_ca_ctrl``
+     - ``trf_ca_ctrl``
+     - VDD
+     - Clamp register, clamp enable, domain clock gate, domain reset,
+       restart sequence
+   * - Clamps
+     - ``u_clamp_cost0``, ``u_clamp_cost1``, ``u_clamp_scan``
+     - ``trf_clamp``
+     - VDD
+     - One gate per bit on every net that leaves VDD_CA
+   * - Energy and seed memories
+     - ``u_energy_mem``, ``u_seed_mem``
+     - ``trf_sram_256x32``
+     - VDD
+     - Energy records and seeds of four CTUs
+   * - VDD_CA domain
+     - ``u_ca``
+     - ``trf_ca``
+     - CA
+     - Top of the switched domain
+   * - Window memory
+     - ``u_ca.u_window``
+     - ``trf_window``
+     - CA
+     - Eight window macros, bank addressing, write and read ports
+   * - Source memory
+     - ``u_ca.u_source``
+     - ``trf_source``
+     - CA
+     - Four source macros as two CTU buffers
+   * - Window aligner
+     - ``u_ca.u_aligner``
+     - ``trf_aligner``
+     - CA
+     - Rotates 4 rows of 32 samples to 4 rows of 16 and subtracts them from
+       the source rows
+   * - SATD lane
+     - ``u_ca.u_lane[i]``
+     - ``trf_satd_lane``
+     - CA
+     - Row transform, transpose buffer pair, column transform, absolute sum
+   * - Hadamard butterfly
+     - in each lane
+     - ``trf_hadamard8``
+     - CA
+     - One 8-point butterfly, used for rows and columns
+
+SRAMs, clock gates, synchronizers and clamps sit behind wrappers
+(``trf_sram_256x128``, ``trf_sram_64x256``, ``trf_sram_256x32``, ``trf_icg``,
+``trf_sync``, ``trf_rst_sync``, ``trf_clamp``), which are the only modules that
+name kit cells or macros. Shared constants are in the package ``trf_pkg``. The
+sizing parameter is ``LANES`` (2 as planned, 1 accepted if the cell count
+overruns). One lane halves the throughput to two services per refiner.
+
+3 Pipeline
+==========
+
+3.1 Candidates and issue
+------------------------
+
+Candidates are CTU-wide. Candidate c (0 to 199) takes base seed c / 25 and an
+offset of -2 to +2 in each component (*Squaresail-TRF interface*, section
+4.1). The candidate sequencer reads the eight base seeds of the CTU from the
+seed memory before the first issue. It clips each component of base plus
+offset to -32 to +31, and computes the rate ``|ox| + |oy| + 1``. Seeds are
+stored as received. The clip applies only to the vectors that the sequencer
+issues, because the prediction uses the seeds unclipped.
+
+For each candidate the sequencer walks the 32 strips of 16x8 samples in
+z-order. Strip s covers blocks 2s and 2s+1, a horizontal pair. Each strip takes
+two cycles, rows 0 to 3 and then rows 4 to 7, with one issue per cycle
+while a CTU is evaluated. Lane 0 takes the left block and lane 1 the right
+block one cycle later. The costs therefore reach the accumulator one per cycle
+in z-order, and each 16x16 quad completes in four consecutive cycles.
+
+With ``LANES`` = 1 the single lane takes the left block and then the right
+block of each strip, so a strip is issued twice and takes four cycles.
+
+3.2 Stages
+----------
+
+Cycle t is the cycle in which the second row half (rows 4 to 7) of a strip is
+issued, and the stage plan in the following table follows that half. Rows 0 to
+3 are issued in cycle t-1 and pass the stages up to the row transform one
+cycle ahead.
+
+============  ===========================================================================  ====
+Cycle         Stage                                                                        Rail
+============  ===========================================================================  ====
+t             issue of rows 4 to 7, tags into the delay line                               VDD
+t+1           bank addresses registered beside the macros                                  CA
+t+2           macro read, 1,024 window bits and 512 source bits registered at the aligner  CA
+t+3           rotation of 32 to 16 samples per row, subtraction from the source            CA
+t+4           row transform into the transpose buffer                                      CA
+t+5, t+6      column transform of columns 0 to 3, then 4 to 7                              CA
+t+6 to t+8    absolute values, compressor tree, (sum + 2) >> 2 into the cost register      CA
+t+9, t+10     lane 0 cost on the domain output (lane 1 one cycle later)                    CA
+t+10          clamp, cost register of the accumulator (lane 1 at t+11)                     VDD
+t+11          add, compare and select at level 16 (lane 1 at t+12)                         VDD
+============  ===========================================================================  ====
+
+Each lane holds two 8x8 transpose buffers, so the rows of the next block are
+written while the columns of the last block are read. The split of the stages
+inside the domain may change as long as the output cycles of section 5.2 hold.
+
+The latency from the issue of a strip's second row half to the block's cost in
+the level sums is 11 cycles for lane 0 and 12 for lane 1. The limit is 15,
+because the candidate and block tags ride a delay line of fixed length. The
+three spare cycles are kept for wire stages found at placement.
+
+3.3 Level accumulator
+---------------------
+
+Each node of 8, 16, 32 and 64 samples keeps its best cost and candidate for
+the CTU. A node's cost for a candidate is the sum of the SATD of its blocks
+plus lambda x rate, and the rate term is added once per node, so a 64x64 CU
+pays its rate once. Sums saturate at 24 bits, and on equal costs the lower
+candidate index is kept.
+
+Level 8 compares each block cost with the best of that block in the cycle it
+arrives. Level 16 receives one child per cycle. It adds each child into a
+running sum, and when the fourth child lands it adds, compares with the node's
+best and selects in the same cycle, because the first child of the next quad
+arrives in the following cycle. The operands of this step are registered, and
+the compare is against a registered best.
+Levels 32 and 64 take a child every 4 and every 16 cycles, so they are
+pipelined behind level 16.
+
+3.4 Decisions
+-------------
+
+After the last cost of the last candidate, the accumulator decides the splits
+from the bottom up and the decision walk emits one record per coding unit in
+z-order (*Squaresail-TRF interface*, sections 4.3 and 5). A CTU that is not
+evaluated is walked from the top down from its energies and seeds (section 4.4
+of that document). The walk stops while the decision output register is full
+and ``dec_ready`` is low.
+
+4 Memories
+==========
+
+4.1 Macro groups
+----------------
+
+All memories are single-port macros of the kit. The groups are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 6 13 45 10
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+     - Rail
+   * - Window
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - Word of 16 samples. Bank (row mod 4, word parity), address {direction,
+       row / 4, word / 2}. Forward window at 0 to 127, backward at 128 to 255.
+     - VDD_CA
+   * - Source
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - Two macros per CTU buffer. Word is a 16x2 tile. Bank (row / 2 +
+       column / 16) mod 2, address {row / 2, column / 32}.
+     - VDD_CA
+   * - Energy
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - One record per block, address {slot, block}.
+     - VDD
+   * - Seed
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - One seed word per seed, address {slot, seed number}.
+     - VDD
+
+The macros have all pins on the left edge in M4 and block M1 to M4 over their
+area. Their views have one timing arc for all corners (218 ps read access),
+so timing through the macros is an estimate. The kit's simulation models are
+not used, because one is an empty stub and the others OR new data into old.
+The project keeps its own models with the macros' names and pins.
+
+4.2 Window
+----------
+
+Each direction holds a window of 128 x 128 samples, 8 words of 16 samples in
+each row. A read covers 4 consecutive rows of a 16-sample strip at any column
+offset. Its 4 rows have 4 different values of row mod 4, and its 16 samples
+lie in two consecutive words, one even and one odd. Each of the 8 banks
+therefore supplies one word, and one cycle reads 8 words, or 1,024
+bits. The two words of a row may have different addresses, and so may the 4
+rows when they cross a multiple of 4, but each bank has its own address.
+
+A reference beat carries 32 samples of one row, which are one even and one
+odd word of the same row phase. It writes two banks in one cycle. A full
+reload writes 2 x 128 x 4 = 1,024 beats, and a slide writes the 64 new columns
+of each row in 512 beats. The columns are stored at a physical column equal
+to the window column plus a base of 0 or 64, modulo 128. A slide toggles the
+base and a full reload sets it to 0, so a slide rewrites only the 64 oldest
+columns.
+
+Candidate vectors lie in -32 to +31 in both components. The window is the CTU
+plus 32 samples on each side, so no read leaves it.
+
+4.3 Source
+----------
+
+The source CTU is stored as 128 tiles of 16 x 2 samples, 64 in each macro of
+its buffer. A source beat carries 32 samples of one row. The fill receiver
+holds the even row (two beats) and, when the matching beat of the odd row
+lands, writes the two tiles of those 32 columns. The tiles have column / 16 of
+different parity, so they go to different banks in the same cycle. The even
+row is held because the macros have no write mask and a tile is written
+whole.
+
+A read takes the 4 rows of a strip half at one tile column. Those rows form
+two row pairs with row / 2 of different parity, so they too come from
+different banks, giving 512 bits in one cycle. The two buffers are separate
+macros, so the fill of one buffer never meets the reads of the other. The
+source memory wrapper holds an assertion against two accesses to one macro in
+a cycle.
+
+4.4 Energy and seeds
+--------------------
+
+Each memory holds 64 words for each of the four slots. An energy record
+holds ``low`` in bits 13 to 0, ``high`` in bits 27 to 14 and ``class`` in bits
+29 and 28. A seed word is stored as the header carries it, and the seed beats
+are held so that one word is written per cycle (*Squaresail-TRF interface*,
+section 3.3). The sequencer's base seed reads, the prediction walk's reads
+and the fill writes share each single port, and a read goes first.
+
+5 VDD_CA boundary
+=================
+
+5.1 Boundary ports
+------------------
+
+The domain ``u_ca`` has only the ports in the following table. The costs and
+the scan outputs are its only outputs. Cost valid and tags come from the delay
+line in VDD, so no control signal leaves the domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 12 62
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ca_clk``
+     - in
+     - 1
+     - Domain clock from the domain clock gate
+   * - ``ca_rst``
+     - in
+     - 1
+     - Synchronous reset of the domain, active high
+   * - ``win_wr_en``
+     - in
+     - 1
+     - Window write
+   * - ``win_wr_dir``
+     - in
+     - 1
+     - Direction, 0 forward and 1 backward
+   * - ``win_wr_row``
+     - in
+     - 7
+     - Window row 0 to 127
+   * - ``win_wr_pair``
+     - in
+     - 2
+     - Physical column pair p, words 2p and 2p+1
+   * - ``win_wr_data``
+     - in
+     - 256
+     - Sample i at bits 8i+7 to 8i, physical column 32p+i
+   * - ``src_wr_en``
+     - in
+     - 1
+     - Source write
+   * - ``src_wr_buf``
+     - in
+     - 1
+     - Source buffer 0 or 1
+   * - ``src_wr_rowpair``
+     - in
+     - 5
+     - Row pair a, rows 2a and 2a+1
+   * - ``src_wr_half``
+     - in
+     - 1
+     - Columns 32h to 32h+31
+   * - ``src_wr_data``
+     - in
+     - 512
+     - Tile of columns 32h to 32h+15 in bits 255 to 0, the next tile in bits
+       511 to 256. In a tile, sample i of row 2a is at bits 8i+7 to 8i and of
+       row 2a+1 at bits 128+8i+7 to 128+8i.
+   * - ``rd_en``
+     - in
+     - 1
+     - Strip half read
+   * - ``rd_dir``
+     - in
+     - 1
+     - Direction of the candidate
+   * - ``rd_row``
+     - in
+     - 7
+     - Window row of the first of 4 rows, 0 to 124
+   * - ``rd_col``
+     - in
+     - 7
+     - Physical window column of the strip's first sample, modulo 128
+   * - ``rd_src_buf``
+     - in
+     - 1
+     - Source buffer of the CTU
+   * - ``rd_src_row``
+     - in
+     - 6
+     - Source row of the first of 4 rows, a multiple of 4
+   * - ``rd_src_tile``
+     - in
+     - 2
+     - Source column / 16 of the strip
+   * - ``cost``
+     - out
+     - LANES x 16
+     - Lane 0 cost of the left block, lane 1 of the right block
+   * - ``scan_in``
+     - in
+     - 4
+     - Scan chain inputs of the domain
+   * - ``scan_out``
+     - out
+     - 4
+     - Scan chain outputs of the domain, 0 in the RTL until the chains are
+       stitched
+
+5.2 Latency contract
+--------------------
+
+The latency across the boundary is fixed, because the tags that say which
+candidate and block a cost belongs to stay in VDD. The registered issue
+outputs of the sequencer are valid during the cycle of the issue. For the
+second row half of a strip issued in cycle t:
+
+* Lane 0's cost of the left block is on ``cost[0]`` in cycles t+9 and t+10.
+* Lane 1's cost of the right block is on ``cost[1]`` in cycles t+10 and t+11.
+* The accumulator takes the clamped cost into its cost register at t+10 for
+  lane 0 and t+11 for lane 1, and adds, compares and selects in the following
+  cycle.
+
+Each cost is held for two cycles, because a lane finishes one block every two
+cycles. The constant ``LANE_COST_LATENCY`` = 9 in ``trf_pkg`` holds the first
+of these numbers, and a change to it is made on both sides of the boundary
+together.
+The sequencer holds a simulation assertion that the latency stays at its
+fixed value and at most 15 cycles.
+
+5.3 Read coordinates
+--------------------
+
+For candidate vector (vx, vy), a strip at CTU column ``strip_x`` and row
+``strip_y`` and row half h (0 or 1), the window row of the first read row is
+``strip_y`` + 4h + 32 + vy and the window column of the first sample is
+``strip_x`` + 32 + vx. The physical column sent on ``rd_col`` is that column
+plus the window base, modulo 128. With vectors in -32 to +31 the row lies in 0
+to 123 and the last sample's column in 0 to 126.
+
+6 Ports and budgets
+===================
+
+The ports are specified in *Squaresail-TRF interface*, section 1. Their
+budgets count from the mean clock arrival at the registers, and their pins are
+on the south edge. The interfaces are listed in the following table.
+
+===============  ===========  =========================  =====================
+Interface        Clock        Budget outside (in / out)  Place on south edge
+===============  ===========  =========================  =====================
+Fill stream      ``clk``      555 ps / 555 ps            west end
+Decisions        ``clk``      420 ps / 420 ps            east end
+Register port    ``reg_clk``  5 ns / 5 ns                east of the centre
+Clamp enable     ``clk``      550 ps                     centre
+Clocks, resets   .            asynchronous resets        centre
+Scan             shift        3 ns / 3 ns                west of the centre
+===============  ===========  =========================  =====================
+
+7 Clocks and resets
+===================
+
+``clk`` (1.111 ns) clocks everything except the handshake of the register port,
+which runs on ``reg_clk`` (10 ns, asynchronous to ``clk``). The request and the
+acknowledge cross between the domains through two-flop synchronizers. The
+address, write data and read data are qualified by them, and read data is
+captured in the ``reg_clk`` domain. The crossing paths are bounded by a maximum
+delay in the constraints instead of being cut.
+
+Each reset pin is asserted asynchronously and released synchronously through a
+two-stage reset synchronizer in its own domain. These synchronizers are the
+only flops with an asynchronous input. All other flops have a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one, and the clocks must
+therefore run while a reset is asserted. What each reset alone does is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the core, the register file, the CTU slots, the counters and the
+       VDD_CA domain. ``fill_ready`` and ``dec_valid`` are 0 from the cycle
+       after ``rst_n`` falls until two ``clk`` cycles after it rises.
+       ``reg_ack`` stays 0 while the core is in reset. A register request that
+       is pending when the core enters reset is held and completes after the
+       reset, on the cleared register file. The VDD_CA domain then runs its
+       restart sequence (section 9.3) if ``ca_clamp`` is 0.
+   * - ``reg_rst_n``
+     - Clears only the handshake in the ``reg_clk`` domain. The register file
+       keeps its contents. An access in progress is performed once or not at
+       all and is not acknowledged. The next request is served normally.
+   * - Domain reset ``ca_rst``
+     - Driven by the domain control, not by a pin. It is asserted while the
+       clamp register is 1 and for the first 8 cycles of the restart, and it
+       clears the control and valid registers inside ``u_ca``. The window and
+       source contents are not cleared, and their valid bits in VDD are.
+
+The exact outcomes at the ports are in *Squaresail-TRF interface*, sections 2
+and 8.
+
+8 Modes
+=======
+
+The three modes are fixed names in the constraints and the limits. They are
+given in the following table.
+
+======  ===========  =========================================  =======================
+Mode    Rails        Case analysis                              Clocks
+======  ===========  =========================================  =======================
+refine  VDD, VDD_CA  ``scan_en`` 0, ``ca_clamp`` free so that   ``clk`` 1.111 ns,
+                     its 550 ps budget is timed                 ``reg_clk`` 10 ns
+reuse   VDD          ``scan_en`` 0, clamp register output 1     as in refine
+shift   VDD, VDD_CA  ``scan_en`` 1, which turns the clamps off  ``clk`` and ``reg_clk``
+                     and the domain clock gate on               at 10 ns
+======  ===========  =========================================  =======================
+
+Setup uncertainty is 3% of each period, 33.4 ps on ``clk`` (rounded up) and
+300 ps on ``reg_clk`` and in shift. Hold uncertainty is 8 ps. Setup and hold
+close in every mode at SS and FF with 5% OCV. In reuse the constant clamp
+register output blocks all paths from the domain through the clamps.
+
+There are 8 scan chains, 4 in VDD and 4 in VDD_CA, balanced within each
+domain. No chain crosses the domain boundary. The VDD_CA chains enter through
+``u_ca`` and leave through the scan clamp to ``scan_out[7:4]``. Flops on
+``reg_clk`` are kept in separate chains from flops on ``clk`` or joined to them
+by a lockup latch, and the reset synchronizers are left out of the chains.
+
+9 Power domain
+==============
+
+9.1 Supplies
+------------
+
+The power intent is written in IEEE 1801 and summarized in the following
+table. There is no switch cell, because the board switches VDD_CA.
+
+==============  ===================================================================
+Item            Content
+==============  ===================================================================
+Supplies        VDD, VDD_CA and VSS, each a supply port and net of ``trf``
+PD_TOP          top scope on VDD and VSS
+PD_CA           instance ``u_ca`` on VDD_CA and VSS
+Clamps          isolation on the outputs of PD_CA, in PD_TOP, under the clamp enable
+Power states    refine with both supplies on, reuse with VDD_CA off
+==============  ===================================================================
+
+9.2 Clamps
+----------
+
+Every net from ``u_ca`` into VDD logic or a port passes ``trf_clamp``, one
+ordinary kit gate per bit under the always-on clamp enable. The lane costs are
+clamped to all ones by an OR gate, so that a cost that leaks while the domain
+is going down is larger than any real cost (at most 32,640). The VDD_CA scan
+outputs are clamped to 0 by an AND gate with the enable inverted. With two
+lanes this makes 36 clamp gates. Lane 0's cost runs east inside the fence, so
+both cost clamps sit beside the accumulator.
+
+``ca_clamp`` is registered once beside its pin, and the clamps and all domain
+control follow that register. The clamp enable is the clamp register or the
+restart hold, and not ``scan_en``. The test enable of the domain clock gate is
+``scan_en``. The domain's outputs are known after a restart, because the lane
+cost register has a reset and loads only a valid result.
+
+9.3 Switching sequence
+----------------------
+
+The board and the domain control switch the domain as given in the following
+table. Cycles are ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Action
+   * - Power down
+     - The board raises ``ca_clamp``. The clamp register sets at the next
+       edge, which sets the clamps, stops the domain clock and puts the domain
+       into reset. The board keeps VDD_CA up for at least 2 cycles after
+       raising ``ca_clamp`` and may then switch it off.
+   * - Power up
+     - The board switches VDD_CA on and keeps it up from at least 2 cycles
+       before it lowers ``ca_clamp``.
+   * - Restart
+     - With the clamp register at 0, the domain clock runs with the domain in
+       reset for 8 cycles. The reset is released, and 2 cycles later the
+       clamps are released and ``ca_ready`` is set.
+   * - After ``rst_n``
+     - The domain control starts in the restart state, and the same sequence
+       runs once ``ca_clamp`` is 0.
+
+From the release of the clamp register until ``ca_ready``, SRC and REF beats
+wait and other beats are accepted. The STATUS register shows ``ca_ready``,
+``ca_idle`` and the clamp register (*Squaresail-TRF interface*, section 6.2).
+``ca_idle`` is 1 while no CTU is in flight and no closed CTU waits for
+evaluation, so the clamps can then be set without sending a CTU to the
+prediction.
+
+9.4 CTUs and records across a clamp
+-----------------------------------
+
+A CTU is in flight from its first candidate issue until its last block cost
+has reached the quadtree accumulator. While the clamp register is 1:
+
+* Every fill beat is accepted, and SRC and REF beats are dropped and counted
+  in BEATS_DROPPED.
+* Both source buffers and the windows become not valid.
+* A CTU that is in flight, or closed but not yet evaluated, is decided from
+  the prediction with reason ``clamped``.
+
+An SRC or REF record that lost any beat, to the clamps or by being malformed,
+never sets its valid bit. A slide keeps the windows valid only when they were
+valid before it, and only a complete full reload makes them valid again. The
+first CTU after a restart is therefore evaluated only when its SRC and a full
+reload arrived complete after ``ca_ready``.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The outline is a 3:2 rectangle with its long side east-west, at 46%
+utilization. Utilization counts standard cells, taps and macros over the core
+area. The macro area is given in the following table.
+
+=========  =====  =============  ===========
+Group      Count  Size (um)      Area (um2)
+=========  =====  =============  ===========
+Window     8      16.72 x 84.0   11,235.8
+Source     4      33.25 x 46.8   6,224.4
+Energy     1      8.36 x 42.0    351.1
+Seed       1      8.36 x 42.0    351.1
+Total      14                    18,162.4
+=========  =====  =============  ===========
+
+About 48,000 cells after scan insertion and repair, at about 0.17 um2 each,
+add about 8,000 um2. The core is then (18,160 + 8,000) / 0.46 = 56,870 um2,
+which in a 3:2 rectangle is 292 um by 195 um. The standard-cell area and the
+frozen outline are to be filled from the first synthesis. The outline is
+frozen with the RTL.
+
+10.2 Regions
+------------
+
+The data enters and leaves on the south edge, and the switched domain lies to
+the north. Coordinates are relative to the core and follow the estimated
+outline. The regions are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Region
+     - Place
+     - Contents
+   * - VDD strip
+     - y 0 to 50, full width
+     - Fill receiver at the west end, ingest, energy and seed macros flush
+       south, sequencer and scheduler in the middle, register port and domain
+       control beside their pins at the centre, accumulator, clamps and
+       decision output at the east end
+   * - Boundary channel
+     - y 50 to 54, full width
+     - Always-on routing and the domain clock gate. No cell of ``u_ca``.
+   * - VDD_CA fence
+     - y 54 to 195, full width
+     - Exclusive region for every cell of ``u_ca``, its clock and repair
+       buffers included
+   * - Window groups
+     - north-west and north-east corners, flush north
+     - Four macros each, as two pairs
+   * - Source macros
+     - north centre
+     - 2 x 2, one buffer in each pair
+   * - Aligner
+     - centre, below the source macros
+     - Meets the 1,024-bit read from both window groups
+   * - Lanes
+     - below each window group
+     - Lane 0 west, lane 1 east
+
+No VDD cell is placed inside the fence. The fence spans the full width, so no
+always-on net has to cross it. A net from VDD into the domain ends in the
+fence, and a net that feeds cells on both rails is buffered separately on each
+side of the boundary.
+
+10.3 Macro groups and channels
+------------------------------
+
+The macros have their pins on the left edge with the clock, control and
+address pins at the north end. Each window and source macro is flipped so
+that these pins are at the south end, toward the logic. In each window pair
+the west macro is R180 (pins east) and the east macro MX (pins west), so both
+pin edges face one shared channel. The source block has one such pair for each
+buffer, stacked, with both pairs facing one central channel and flipped the
+same way. The energy and seed macros stand flush south at the west end of the
+strip with their pin edges facing east. All halos are set explicitly.
+
+The north row holds 8 x 16.72 = 133.8 um of window macros and 2 x 33.25 =
+66.5 um of source macros, 200.3 um of a 292 um core. The five pin channels and
+the gaps between the groups share the other 91.8 um. A window macro has 267
+signal pins over 84 um of edge and a source macro 521 over 46.8 um, 3.5 times
+as dense. The window channels are therefore sized near 10 um and the source
+channel near 18 um, which leaves about 34 um for the gaps and halos. Channels
+of 18 um everywhere would not fit. The first floorplan shows that the channels
+fit the outline. Below the window groups about 55 um of fence depth remain for
+the lanes, and below the source block about 45 um for the aligner.
+
+10.4 Pin plan
+-------------
+
+All pins are on the south edge. The groups are given in the following table,
+from west to east.
+
+===============================================  =====  ==========================
+Group                                            Pins   Place
+===============================================  =====  ==========================
+``fill_*``                                       261    west end, at the receiver
+``scan_*``                                       17     west of the centre
+``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``   4      centre
+``ca_clamp``                                     1      centre, at the clamp register
+``reg_*``                                        79     east of the centre
+``dec_*``                                        130    east end, at the output stage
+Total                                            492
+===============================================  =====  ==========================
+
+10.5 Clock tree
+---------------
+
+``clk`` enters at the centre of the south edge. The VDD_CA branch starts at the
+domain clock gate in the boundary channel and uses VDD_CA buffers only. The
+macro clock pins join the register tree after it is built. Insertion delay is
+at most 350 ps to every register and macro clock pin at every corner, so that
+the DMA and the back end can balance against the block.
+
+With the macro clock pins facing south, the farthest sinks are about 260 um
+from the clock pin, against 324 um with the pins at the north end, which was
+estimated at about 365 ps with the trunk on M5. The trunk runs on M6 and M7,
+and the plan is 330 ps at SS, 20 ps under the limit. A script of the project
+measures it on the routed database.
+
+10.6 Power grid and IR drop
+---------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Each rail has M1
+and M2 followpins, M5 and M6 straps and M7 straps in its own region, and its
+own M8 and M9 mesh over its region. VSS covers both regions and is joined in
+metal. The window and source macros connect to VDD_CA and the energy and seed
+macros to VDD.
+
+Bumps stand on a 50 um grid. VDD and VSS alternate over the strip, and VDD_CA
+and VSS over the fence. On the estimated outline that is one row of six sites
+over the strip and three rows of six over the fence, which gives 3 VDD, 9
+VDD_CA and 12 VSS bumps. The IR sources are the M9 straps under each bump's
+pad.
+
+The static drop limit is 3% per rail at 1.25 times full-refine power. Static
+drop scales with current, so the limit is 2.4% (16.8 mV at 0.70 V) at the
+measured full-refine power. Full-refine power is taken over a window of the
+workload run in which both lanes evaluate while the next CTU's header,
+coefficient and source records arrive as fast as the fill port accepts them.
+The macros count 3 mW for each window and source macro and 1 mW for the
+energy and seed macros, which is 36 mW on VDD_CA and 2 mW on VDD.
+
+11 Verification
+===============
+
+The reference model and this specification come before the RTL. The
+self-checking top-level testbench (``trf_tb``) is written from this document
+and *Squaresail-TRF interface* by an engineer other than the RTL's author. It
+drives the fill stream, ``dec_ready``, the register port, ``ca_clamp`` and both
+resets, and compares every decision record and register read with the model.
+It runs in Verilator and in the simulator, selects a run with
+``+test=NAME`` and ends with ``BENCH PASS`` on success.
+
+Where the outcome depends on the cycle of a clamp or a reset, the model gives
+both the evaluated and the predicted records of a CTU. The bench requires the
+one that the rules of section 9.4 determine, and otherwise accepts either with
+reasons that agree with what it observed. The runs are listed in the
+following table.
+
+=================  ===================================================================
+Run                Purpose
+=================  ===================================================================
+workload           four services in round robin with full reloads, full rate,
+                   ``FIGURE ctu_cycles N`` and the activity for power
+backpressure       random stalls on ``fill_valid`` and ``dec_ready``, long ``dec_ready``
+                   stalls
+reuse              clamps set, reuse-only CTUs, seeds beyond the range unclipped
+clamp_ctu          clamp set during evaluation, restart, first CTU after it
+clamp_record       clamp set and released in the middle of SRC and REF records
+clamp_drain        clamp set in each cycle of the drain after the last issue
+reset_core         ``rst_n`` in mid-traffic, during an access, with ``ca_clamp`` low
+reset_reg          ``reg_rst_n`` in mid-traffic, access in the first cycle after it
+range              seeds and candidates at the range limits, window wrap
+malformed          short, long and out-of-order records, missing records
+context            context and lambda writes during a CTU, the rate counted once
+=================  ===================================================================
+
+The RTL holds the latency assertion of section 5.2 and the bank assertion of
+section 4.3, and both are active in all runs. The workload run prints the
+mean cycles per CTU over its steady state, and the limit is 14,700.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* A scan shift simulation passes a pattern through every chain.
+* A four-state simulation checks that no control output is unknown after
+  reset.
+* A four-state simulation of the final netlist forces the VDD_CA outputs
+  unknown with the clamps set and checks that no unknown reaches a VDD flop or
+  a port, then restarts the domain from reset and checks that it comes back
+  clean.
+* A script measures insertion delay on the routed database.
+* A script counts the SLVT share.
+* A floorplan check holds the placed design to utilization, outline, fence,
+  keep-outs, pin sides, macro orientations, chains and routing layers.
+
+Everything else, including timing in every mode, IR drop and the port budgets,
+is checked by the sign-off command.
+
+12 Main sizes and margins
+=========================
+
+The main sizes and their margins are derived in the sections above and
+collected in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 18 18
+
+   * - Item
+     - Design value
+     - Limit
+     - Margin
+   * - Cycles per CTU, two lanes
+     - 12,800 + 1,024 + 60 = 13,884 with a full reload
+     - 14,700
+     - 816 cycles, 5.5%
+   * - Cycles per CTU, one lane
+     - 25,600 + 1,024 + 60 = 26,684 with a full reload
+     - 29,411 at two services
+     - 2,727 cycles, 9.3%
+   * - Fill records during evaluation
+     - at least 449 cycles
+     - 12,800 cycles
+     - 12,351 cycles
+   * - Candidate-to-cost latency
+     - 11 (lane 0), 12 (lane 1)
+     - 15 cycles
+     - 3 cycles
+   * - Block SATD
+     - at most 32,640
+     - 16-bit cost
+     - clamp value 65,535 above any real cost
+   * - Node cost
+     - at most 64 x 32,640 + 4,095 x 5 = 2,109,435
+     - 24-bit sum
+     - real costs never saturate
+   * - Window read
+     - 8 words, 1,024 bits per cycle
+     - one access per bank
+     - all banks used
+   * - Source read
+     - 2 tiles, 512 bits per cycle
+     - one access per bank
+     - both banks used
+   * - Fill stream inside the block
+     - 1,111 - 555 - 33.4 = 522.6 ps each way
+     - register beside the pins
+     - .
+   * - Decisions inside the block
+     - 1,111 - 420 - 33.4 = 657.6 ps each way
+     - register beside the pins
+     - .
+   * - Clamp enable inside the block
+     - 1,111 - 550 - 33.4 = 527.6 ps
+     - register beside the pin
+     - .
+   * - Insertion delay
+     - 330 ps at SS
+     - 350 ps
+     - 20 ps
+   * - Static IR per rail
+     - measured at full-refine power
+     - 2.4% at 1x, 3% at 1.25x
+     - .
+   * - Utilization
+     - 46% in a 3:2 outline, about 292 x 195 um
+     - 46%
+     - .
+   * - SLVT share
+     - RVT and LVT cells first
+     - 25% of cells
+     - .
+   * - Cells, ``LANES`` = 2
+     - about 48,000 planned
+     - 96,000
+     - .
+
+The cell counts for ``LANES`` = 2 and ``LANES`` = 1 are to be filled from the
+first synthesis.
