@@ -115,7 +115,7 @@ were found while the specification was written. Runs are named by their
      - minor
      - Reset puts the domain control in the restart state, and the restart
        runs whenever the clamp register is 0 and the domain is not ready.
-     - reset_core, four-state clamp simulation
+     - reset, four-state clamp simulation
    * - DR-14
      - A core reset during a register read let a late acknowledge through with
        cleared data, and the access then repeated after the reset.
@@ -123,7 +123,7 @@ were found while the specification was written. Runs are named by their
      - Read data is captured in the ``reg_clk`` domain, there is no
        acknowledge while the core is in reset, and a caught request completes
        once after it.
-     - reset_core, reset_reg
+     - reset, reg_reset
    * - DR-15
      - Every 8x8 cost carried lambda x rate, so a 64x64 CU paid its rate 64
        times and lost to worse vectors.
@@ -206,7 +206,7 @@ were found while the specification was written. Runs are named by their
      - minor
      - The board keeps VDD_CA up for at least 2 cycles after raising
        ``ca_clamp``.
-     - four-state clamp simulation, clamp_ctu
+     - four-state clamp simulation, clamp_eval
    * - SP-6
      - Without a reset on the lane cost register, the clamps released after a
        restart pass an unknown cost into the accumulator's cost register, which
@@ -220,4 +220,4 @@ were found while the specification was written. Runs are named by their
      - minor
      - ``ca_idle`` is 1 while no CTU is in flight and no closed CTU waits for
        evaluation.
-     - clamp_ctu
+     - clamp_eval

@@ -910,11 +910,11 @@ workload           four services in round robin with full reloads, full rate,
 backpressure       random stalls on ``fill_valid`` and ``dec_ready``, long ``dec_ready``
                    stalls
 reuse              clamps set, reuse-only CTUs, seeds beyond the range unclipped
-clamp_ctu          clamp set during evaluation, restart, first CTU after it
+clamp_eval         clamp set during evaluation, restart, first CTU after it
 clamp_record       clamp set and released in the middle of SRC and REF records
 clamp_drain        clamp set in each cycle of the drain after the last issue
-reset_core         ``rst_n`` in mid-traffic, during an access, with ``ca_clamp`` low
-reset_reg          ``reg_rst_n`` in mid-traffic, access in the first cycle after it
+reset              ``rst_n`` in mid-traffic, during an access, with ``ca_clamp`` low
+reg_reset          ``reg_rst_n`` in mid-traffic, access in the first cycle after it
 range              seeds and candidates at the range limits, window wrap
 malformed          short, long and out-of-order records, missing records
 context            context and lambda writes during a CTU, the rate counted once
