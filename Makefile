@@ -1,0 +1,103 @@
+# ============================================================================
+# Makefile                         Build and checks of the trf block
+# ============================================================================
+
+BUILD ?= build
+LANES ?=
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGES := $(wildcard rtl/*_pkg.sv)
+RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RTL_MODELS   := $(sort $(wildcard rtl/models/*.sv))
+SDC_FILES    := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# A stage's stamp holds the hashes of its inputs and settings. It is written
+# again only when they change, so a stage reruns on new content, not on new
+# dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth eqcheck-synth lint clean FORCE
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH := $(BUILD)/synth
+
+synth: $(SYNTH)/trf.v
+
+$(SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN) lanes=$(LANES))
+
+$(SYNTH)/trf.v: $(SYNTH)/inputs.sha256
+	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.f
+	$(SYNTH_RUN) files $(SYNTH)/files.f sdc constraints/trf_refine.sdc out $(SYNTH) \
+	    $(if $(LANES),lanes $(LANES)) threads $(THREADS) 2>&1 | tee $(SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of RTL and synthesized netlist
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE := $(BUILD)/eqcheck-synth
+
+eqcheck-synth: $(EQUIVALENCE)/passed
+
+$(EQUIVALENCE)/inputs.sha256: $(SYNTH)/trf.v FORCE
+	$(call stamp,$(SYNTH)/trf.v $(RTL_FILES) tools/eqcheck.sh,$(EQ_RUN) lanes=$(LANES))
+
+$(EQUIVALENCE)/passed: $(EQUIVALENCE)/inputs.sha256
+	rm -f $@
+	$(EQ_RUN) $(EQUIVALENCE) $(SYNTH)/files.f $(SYNTH) $(LANES) 2>&1 | tee $(EQUIVALENCE)/run.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+
+LINT := $(BUILD)/lint
+
+lint: $(LINT)/passed
+
+$(LINT)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_MODELS),verilator -Wall $(KIT_WARNINGS))
+
+# Any warning in the RTL stops the lint. The kit's cell models are read for
+# the cells that the wrappers place, and their own warnings are waived.
+KIT_WARNINGS := SPECIFYIGN BLKSEQ UNDRIVEN UNUSEDSIGNAL
+
+$(LINT)/passed: $(LINT)/inputs.sha256
+	rm -f $@
+	{ echo '`verilator_config'; echo 'lint_off -file "$(KIT_VERILOG)/*"'; \
+	  for rule in $(KIT_WARNINGS); do echo "lint_off -rule $$rule -file \"$(KIT_VERILOG)/*\""; done; } > $(LINT)/kit.vlt
+	verilator --lint-only -Wall --timescale 1ns/1ps --top-module trf $(LINT)/kit.vlt \
+	    $(RTL_FILES) $(RTL_MODELS) \
+	    -v $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	    -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2>&1 | tee $(LINT)/lint.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+
+clean::
+	rm -rf $(SYNTH) $(EQUIVALENCE) $(LINT)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
