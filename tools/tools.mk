@@ -1,0 +1,17 @@
+# ============================================================================
+# tools.mk                         Commands that run each tool
+# ============================================================================
+
+THREADS ?= 8
+
+# Synthesis: files LIST sdc FILE out FOLDER [lanes N] [threads N]
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Place and route: the batch script follows as the next word
+PNR_RUN   = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Simulation: the simulator's own options follow
+SIM_RUN   = poppy sim
+
+# Equivalence of RTL and netlist: FOLDER FILE_LIST SYNTH_FOLDER [LANES]
+EQ_RUN    = THREADS=$(THREADS) tools/eqcheck.sh
