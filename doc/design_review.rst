@@ -48,8 +48,9 @@ were found while the specification was written. Runs are named by their
      - Clamped costs were 0, the best cost. A clamp set in the drain after
        the last issue gave up to four blocks a zero cost with no flag.
      - serious
-     - Costs clamp to all ones. A CTU whose clamps set before its last block
-       cost reaches the accumulator is predicted and flagged ``clamped``.
+     - Costs clamp to all ones. A CTU whose clamps set no later than the
+       cycle in which its last block cost is captured is predicted and flagged
+       ``clamped``.
      - clamp_drain, four-state clamp simulation
    * - DR-5
      - In shift the clamp register and the domain clock gate took pattern
@@ -65,9 +66,9 @@ were found while the specification was written. Runs are named by their
        back, so the stream deadlocked, and after a restart half-written
        buffers were evaluated with no flag.
      - serious
-     - While clamped every beat is accepted, SRC and REF beats are dropped and
-       counted, the valid bits are cleared, and the CTUs concerned are
-       predicted with a reason.
+     - While the clamp register is 1, SRC and REF beats are accepted without
+       waiting, dropped and counted, the valid bits are cleared, and the CTUs
+       concerned are predicted with a reason.
      - clamp_record, reuse
    * - DR-7
      - With the window clock pins at the north end, the farthest sink was
@@ -121,8 +122,8 @@ were found while the specification was written. Runs are named by their
        cleared data, and the access then repeated after the reset.
      - minor
      - Read data is captured in the ``reg_clk`` domain, there is no
-       acknowledge while the core is in reset, and a caught request completes
-       once after it.
+       acknowledge while the core is in reset, and a caught request is
+       performed again after it on the cleared registers.
      - reset, reg_reset
    * - DR-15
      - Every 8x8 cost carried lambda x rate, so a 64x64 CU paid its rate 64
@@ -218,6 +219,5 @@ were found while the specification was written. Runs are named by their
      - STATUS bit ``ca_idle`` had no definition, so a register read could not
        be predicted.
      - minor
-     - ``ca_idle`` is 1 while no CTU is in flight and no closed CTU waits for
-       evaluation.
+     - ``ca_idle`` is 1 while no CTU is in flight.
      - clamp_eval

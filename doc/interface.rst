@@ -47,39 +47,56 @@ scan_out          out   8      .         scan chain outputs
 Both valid/ready ports follow the usual rules. A beat or record is transferred
 in a cycle in which valid and ready are both high at the rising edge of
 ``clk``. Once ``dec_valid`` is high, ``dec_data`` is held and ``dec_valid``
-stays high until the record is taken. ``fill_ready`` depends only on the
-state of the block, and is computed for the kind that the record order
-expects next. It does not depend on ``fill_valid`` or ``fill_kind``, because
-the two port budgets leave no time for a path from the fill inputs to
-``fill_ready`` within one cycle. A beat of another kind is accepted whenever
-``fill_ready`` is 1.
+stays high until the record is taken.
+
+``fill_ready`` depends only on the state of the block and never on a fill
+input, because the two port budgets leave no time for a path from the fill
+inputs to ``fill_ready`` within one cycle. Between records ``fill_ready``
+therefore cannot follow the kind of the next beat, and the block sets it for
+the kind that the record order expects next (section 3.8). A beat of any kind
+is accepted when ``fill_ready`` is 1.
 
 2 Resets
 ========
 
 Each reset pin is asserted asynchronously and released synchronously inside
 its own clock domain through a two-stage synchronizer. The effect of each
-reset alone is given below.
+reset alone is given in the following table.
 
-==========  ==================================================================
-Reset       Effect
-==========  ==================================================================
-rst_n       Clears the core, the register file, the CTU slots, the counters and
-            the VDD_CA domain. ``fill_ready`` and ``dec_valid`` are 0 from the
-            cycle after ``rst_n`` falls until two ``clk`` cycles after it
-            rises. ``reg_ack`` stays 0 while the core is in reset. A request
-            that is pending on the register port when the core enters reset is
-            held and completes after the core leaves reset, on the cleared
-            register file. The VDD_CA domain then runs its restart sequence.
-reg_rst_n   Clears only the register port handshake in the ``reg_clk`` domain.
-            The register file keeps its contents. An access in progress is
-            either performed once or not at all, and no acknowledge is given
-            for it. The next request after the release is served normally.
-==========  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-Within two ``clk`` cycles after ``rst_n`` is released, ``fill_ready`` can be
-1 again, so a fill beat may arrive in the first cycle after reset. Source and
-reference beats wait until the VDD_CA domain is ready (section 7).
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears the core, the register file, the CTU slots, the counters and the
+       VDD_CA domain, and sets the clamp register (section 7). ``fill_ready``
+       falls as soon as ``rst_n`` falls. ``dec_valid`` falls at the first
+       ``clk`` edge at which ``rst_n`` is low, and a record taken at that edge
+       is void, as are all CTUs that the reset clears. Both stay 0 up to and
+       including the second ``clk`` edge after ``rst_n`` rises.
+
+       ``reg_ack`` falls as soon as ``rst_n`` falls and stays 0 up to the
+       second ``reg_clk`` edge after ``rst_n`` rises. A register request that
+       is pending when the reset starts, or is raised during it, is performed
+       after the reset on the cleared register file and then acknowledged. A
+       request that the core had already performed is performed again. The
+       handshake in the ``reg_clk`` domain is not reset, so an access that was
+       acknowledged before the reset shows ``reg_ack`` at 1 again after it,
+       until ``reg_req`` falls.
+   * - ``reg_rst_n``
+     - Clears only the register port handshake in the ``reg_clk`` domain. The
+       register file keeps its contents. ``reg_ack`` falls as soon as
+       ``reg_rst_n`` falls. An access in progress is performed once or not at
+       all, and it is not acknowledged. A request raised after the release
+       waits until the core has dropped the acknowledge of the interrupted
+       access, and is then served normally.
+
+The first fill beat can be accepted at the third ``clk`` edge after ``rst_n``
+rises, and a register request can be raised in the first ``reg_clk`` cycle
+after either reset ends. Source and reference beats also wait for the restart
+of the VDD_CA domain (section 7).
 
 3 Fill stream
 =============
@@ -108,15 +125,49 @@ them arrive before the next HDR. A CTU whose header has ``reuse_only`` set
 carries HDR and COEF only. A REF record is a full reload (1,024 beats) when the
 header has ``reload`` set, and a slide (512 beats) otherwise.
 
-A CTU is closed when its last expected record ends (REF, or COEF for a
-reuse-only CTU), or when the next HDR begins, whichever comes first. A record
-that arrives when its kind is not the next expected one is malformed. It is
-accepted and dropped as a whole, and counted in RECORDS_BAD.
+The block keeps the kind of record that it expects next. A HDR opens a CTU,
+which then expects COEF, SRC and REF in turn, or nothing more after the COEF
+of a reuse-only CTU. The CTU is closed when its last expected record ends, and
+no CTU is then open until the next HDR. A HDR is always in order. A HDR that
+arrives while a CTU is still open closes that CTU early, and the CTU is
+decided from the prediction with reason ``malformed``. Its missing records
+are not counted in RECORDS_BAD, and a missing COEF record leaves its energies
+at zero.
 
-A CTU that is closed by the next HDR before one of its expected records has
-arrived is decided from the prediction with reason ``malformed``. A missing
-COEF record leaves its energies at zero. The missing record itself is not
-counted in RECORDS_BAD.
+A record is malformed in the cases given in the following table. Each
+malformed record is counted once in RECORDS_BAD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Handling
+   * - Out of order: a COEF, SRC or REF record of another kind than the
+       expected one, or with no CTU open
+     - Accepted and dropped as a whole. The expected kind does not change.
+   * - Short: ``fill_last`` before the expected last beat
+     - The beats up to ``fill_last`` are taken, and the expected kind moves on
+       as for a complete record.
+   * - Long: no ``fill_last`` on the expected last beat
+     - The expected beats are taken and the further beats up to ``fill_last``
+       are dropped. The expected kind moves on as for a complete record.
+
+A malformed record sets reason ``malformed`` on the CTU that is open when it
+arrives, or on the new CTU for a HDR, and has the effects given in the
+following table.
+
+====  ========================================================================
+Kind  Effect
+====  ========================================================================
+HDR   The seeds of beats that were not received read as vector 0, direction 0.
+COEF  All energies of the open CTU are zero.
+SRC   The open CTU loses the source that it has received. Its own SRC record
+      can still follow when the malformed record came before it.
+REF   The windows become not valid, also when no CTU is open.
+====  ========================================================================
+
+With no CTU open, an out-of-order COEF or SRC record is only counted.
 
 3.3 Header record
 -----------------
@@ -152,8 +203,8 @@ Bits       Field        Meaning
 =========  ===========  =====================================================
 
 Seeds are stored as received. The seed memory takes one word per cycle, so
-each seed beat is held for eight cycles (``fill_ready`` is 0 for seven of
-them) and a header takes at least 65 cycles.
+each seed beat is held for at least eight cycles (``fill_ready`` is 0 for at
+least seven of them) and a header takes at least 65 cycles.
 
 3.4 Block and macroblock numbering
 ----------------------------------
@@ -180,13 +231,14 @@ For each block the coefficient ingest computes
 * the field-residual class ``class`` = 2 x ``dct_field[m]`` + (``high`` >
   ``low``), where m = k/4.
 
-A malformed COEF record leaves every energy of its CTU at zero.
-
 3.6 Source record
 -----------------
 
 Beat b carries samples 32(b mod 2) to 32(b mod 2)+31 of source row b/2.
 Sample i of the beat is bits 8i+7 to 8i, unsigned.
+
+The block holds two source buffers, and consecutive in-order SRC records go to
+alternate buffers, also when a record's beats are dropped or it is malformed.
 
 3.7 Reference record
 --------------------
@@ -200,6 +252,47 @@ and window columns 32(b mod 4) to 32(b mod 4)+31. In a slide, the window moves
 64 samples to the east. Beat b carries direction b/256, window row (b/2) mod
 128 and the new window columns 64+32(b mod 2) to 64+32(b mod 2)+31. Sample i
 of a beat is bits 8i+7 to 8i.
+
+An in-order slide moves the window also when its beats are dropped or it is
+malformed. The windows then stay not valid until the next complete full
+reload (section 7).
+
+3.8 Flow control
+----------------
+
+Between records, the first beat of the next record waits as a beat of the
+expected kind would, whatever its own kind. With no CTU open the expected kind
+is HDR. ``fill_ready`` is 0 in the cases given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Beat
+     - ``fill_ready`` is 0
+   * - Any first beat
+     - while a HDR that closed an open CTU early waits for a free slot, and in
+       the cycle after a HDR field beat is accepted
+   * - First beat with no CTU open
+     - while all four CTU slots are occupied
+   * - HDR seed beat
+     - for the 8 cycles in which its words are written, and longer while the
+       seed memory is read or while its HDR waits for a free slot
+   * - COEF beat
+     - while energy records wait for the energy memory, which the decision
+       walk reads first
+   * - SRC beat
+     - during the restart of the VDD_CA domain (section 7), and while a CTU
+       that is closed, will be evaluated and reads the buffer that the record
+       fills (section 3.6) has not yet issued its last candidate
+   * - REF beat
+     - during the restart of the VDD_CA domain, and while an earlier CTU that
+       is closed and will be evaluated has not yet issued its last candidate
+
+A HDR that finds a CTU open is therefore accepted without a free slot. It
+closes that CTU, and its seed beats wait until a slot is freed. While the
+clamp register is 1, SRC and REF beats never wait. Dropped beats, those of an
+out-of-order record and those after the expected last beat, never wait.
 
 4 Candidates and costs
 ======================
@@ -228,15 +321,15 @@ It is at most 32,640.
 
 A node is a square of 8, 16, 32 or 64 samples in the quadtree of the CTU. Its
 cost for candidate c is the sum of the SATD of its blocks plus lambda x rate(c),
-where lambda is the CTU's (section 6). Sums saturate at 2^24 - 1. The best
-cost of a node is the least cost over all candidates. On equal costs the lower
-candidate index wins.
+where lambda is the CTU's (section 6). The best cost of a node is the least
+cost over all candidates. On equal costs the lower candidate index wins. No
+sum can reach 2^24, so none is limited, and a final cost is at most 64 x
+32,640 + 4,095 x 5 = 2,109,435.
 
 The decision is made from the bottom up. A block's final cost is its best
 cost. A larger node is split when the sum of the final costs of its four
 children is strictly less than its own best cost, and its final cost is then
-that sum (saturated). Otherwise it is kept whole with its best cost and best
-candidate.
+that sum. Otherwise it is kept whole with its best cost and best candidate.
 
 4.4 Prediction
 --------------
@@ -245,7 +338,9 @@ A CTU that cannot be evaluated is decided from its energies and seeds. From
 the top down, a node larger than 8x8 is split when the sum of ``high`` over its
 blocks exceeds the sum of ``low``, or when any of its blocks has class 3. The
 vector of each coding unit is seed 0 of the macroblock that holds its top-left
-sample, as received. Its cost is 0 and its candidate index is 255.
+sample, as received. Its cost is 0 and its candidate index is 255. With all
+energies at zero, as after a missing or malformed COEF record, no node is
+split and the CTU gives one 64x64 unit.
 
 5 Decision records
 ==================
@@ -272,16 +367,32 @@ Bits       Field         Meaning
 99         last          1 on the last record of the CTU
 100        predicted     1 when the CTU was decided from the prediction
 101        reuse         reason: the header had ``reuse_only`` set
-102        clamped       reason: the clamps were set while the CTU was due
-                         for evaluation or in flight
-103        no_source     reason: the source buffer was not valid
-104        no_window     reason: the reference window was not valid
-105        malformed     reason: one of the CTU's records was malformed
+102        clamped       reason: the clamps were set before the CTU's costs
+                         were complete
+103        no_source     reason: the CTU's source was not valid
+104        no_window     reason: the reference windows were not valid
+105        malformed     reason: a record was malformed or missing
 127:106    .             0
 =========  ============  ====================================================
 
 A CTU is evaluated when none of the reasons applies, and decided from the
-prediction otherwise. Each reason that applies is set.
+prediction otherwise. Each reason that applies is set, as follows.
+
+* ``reuse`` is set when the header has ``reuse_only`` set. A reuse-only CTU
+  carries no other reason except ``malformed``.
+* ``clamped`` is set for a CTU without ``reuse_only`` when the clamps are set
+  (section 7) in any cycle from its close until the capture of its last block
+  cost. For a CTU that is decided from the prediction for another reason, the
+  period ends when its decision walk starts, before its first record is
+  offered. A CTU that the clamps catch in flight carries ``clamped`` alone.
+* ``no_source`` is set for a CTU without ``reuse_only`` when its own SRC
+  record did not arrive in order and complete, or when its source was lost
+  before the close, to the clamp register or to an out-of-order SRC record.
+* ``no_window`` is set for a CTU without ``reuse_only`` when the windows are
+  not valid at its close (section 7).
+* ``malformed`` is set when a malformed record arrives while the CTU is open,
+  when its HDR is malformed, or when the next HDR closes it early (section
+  3.2).
 
 6 Register port
 ===============
@@ -307,7 +418,7 @@ the following table.
 Address        Name            Type  Reset        Content
 =============  ==============  ====  ===========  ====================================
 0x000          ID              RO    0x54524601   block identifier
-0x001          STATUS          RO    see below    domain and slot state
+0x001          STATUS          RO    0x00000006   domain and slot state
 0x002          CTUS_DONE       RC    0            CTUs decided, 16 bits, wraps
 0x003          CTUS_PREDICTED  RC    0            CTUs decided from the prediction, 16 bits, wraps
 0x004          BEATS_DROPPED   RC    0            SRC and REF beats dropped while clamped, saturates at 0xFFFF
@@ -316,76 +427,144 @@ Address        Name            Type  Reset        Content
 0x040-0x07F    LAMBDA[q]       RW    0            lambda for qp q: [11:0]
 =============  ==============  ====  ===========  ====================================
 
-RC registers are read-only and cleared by a write of any value. STATUS holds
-``ca_ready`` in bit 0, ``ca_idle`` in bit 1, the clamp register in bit 2 and
-the occupancy of CTU slots 0 to 3 in bits 7 to 4. ``ca_idle`` is 1 when no
-CTU is in flight and no closed CTU is waiting for evaluation.
+RC registers are read-only and cleared by a write of any value. CTUS_DONE
+counts a CTU when its last decision record is taken, and CTUS_PREDICTED does
+the same for a CTU decided from the prediction. BEATS_DROPPED counts every SRC
+and REF beat accepted while the clamp register is 1, in order or not.
+RECORDS_BAD counts each malformed record once (section 3.2).
+
+STATUS holds ``ca_ready`` in bit 0, ``ca_idle`` in bit 1, the clamp register
+in bit 2 and the occupancy of CTU slots 0 to 3 in bits 7 to 4. ``ca_idle`` is
+1 when no CTU is in flight (section 7). A closed CTU that waits for its
+evaluation is not in flight and leaves ``ca_idle`` at 1.
 
 6.3 Contexts and CTU slots
 --------------------------
 
-Each HDR opens one of four CTU slots, which keeps the header fields, the
-energies, the seeds and lambda = LAMBDA[CONTEXT[service].qp] as read in the
-cycle the header's field beat is accepted. A write to CONTEXT or LAMBDA
-therefore changes only CTUs whose header arrives after the write has been
-acknowledged, and never a CTU already in a slot. A header waits (``fill_ready``
-is 0) while all four slots are occupied. A slot is freed when the last record
-of its CTU has been taken.
+Each HDR takes the next of four CTU slots in turn. The slot keeps the header
+fields, the energies, the seeds and lambda = LAMBDA[CONTEXT[service].qp], which
+is read from the registers as they stand in the cycle after the one in which
+the header's field beat is accepted. A write to CONTEXT or LAMBDA never
+changes a CTU already in a slot. A slot is freed when the last record of its
+CTU has been taken, and the waits for a free slot are given in section 3.8.
 
 7 Clamp and the VDD_CA domain
 =============================
 
-``ca_clamp`` is registered once. Its register sets the clamps and takes the
-VDD_CA domain into reset with its clock stopped. While it is 1:
+The clamp register samples ``ca_clamp`` at every ``clk`` edge, so it follows
+the pin one edge later. Setting it sets the clamps and takes the VDD_CA domain
+into reset with its clock stopped. The clamps stay set while the clamp
+register is 1 and during the restart that follows, until ``ca_ready`` is 1.
+While the clamp register is 1:
 
-* every fill beat is accepted; SRC and REF beats are dropped and counted in
-  BEATS_DROPPED;
-* both source buffers and the reference windows become not valid;
-* a CTU that is in flight, or closed but not yet evaluated, is decided from the
-  prediction with reason ``clamped``.
+* SRC and REF beats are accepted without waiting, dropped and counted in
+  BEATS_DROPPED. A beat is dropped when the clamp register is 1 in the cycle
+  in which it is accepted, that is when ``ca_clamp`` was 1 at the edge before.
+* Both source buffers and the windows become not valid.
+* HDR and COEF records are taken as usual.
 
-A CTU is in flight from its first candidate issue until its last block cost
-has reached the quadtree accumulator.
+While the clamps are set no evaluation starts. A CTU is in flight from its
+first candidate issue until its last block cost has been captured by the
+quadtree accumulator. A CTU that is in flight, or closed and waiting for its
+evaluation, when the clamps are set is decided from the prediction with
+reason ``clamped`` (section 5).
 
-When the clamp register returns to 0, the domain runs its clock for 8 cycles
-in reset, leaves reset, releases the clamps 2 cycles later and is then ready
-(``ca_ready``). The board keeps VDD_CA up for at least 2 cycles after it
-raises ``ca_clamp``, and brings VDD_CA up at least 2 cycles before it lowers
-``ca_clamp``. From the release of the clamp register until ``ca_ready``,
-``fill_ready`` is 0 whenever the next expected record is SRC or REF, and
-other beats are accepted. The same sequence runs after ``rst_n``.
+When the clamp register returns to 0, the domain clock runs for 8 cycles with
+the domain in reset. The reset is then released, and 2 cycles later the clamps
+are released and ``ca_ready`` is set. ``ca_ready`` is thus set at the 11th
+``clk`` edge after the edge that clears the clamp register, and the first SRC
+or REF beat can be accepted at the 12th. Until then SRC and REF beats wait,
+and so does the first beat of any record while SRC or REF is the expected kind
+(section 3.8). After ``rst_n`` the clamp register is 1 until the third ``clk``
+edge after ``rst_n`` rises, and the same sequence runs once it is 0.
 
-An SRC or REF record that lost any beat, to the clamps or by being malformed,
-leaves its buffer or window not valid. A slide revalidates nothing: only a
-complete full reload makes the windows valid, and a slide keeps them valid
-only when they were valid before it.
+The board keeps VDD_CA up for at least 2 cycles after it raises ``ca_clamp``,
+and brings VDD_CA up at least 2 cycles before it lowers ``ca_clamp``.
+
+A source buffer is valid after an in-order SRC record that arrived complete
+with no beat dropped, until the clamp register clears it. The windows are
+valid after a complete full reload, and a complete slide keeps them valid only
+when they were valid before it. A REF record that lost any beat, to the clamps
+or by being malformed, an out-of-order REF record and the clamp register leave
+them not valid.
 
 8 Where requests meet
 =====================
 
 The following table gives the outcome wherever two requests can meet on one
-resource.
+resource. Where the outcome depends on a cycle that is not visible at the
+ports, either outcome may be seen, and the order is free.
 
-======================================  ====================================================
-Case                                    Outcome
-======================================  ====================================================
-CONTEXT or LAMBDA write against a HDR   The slot takes the value in force in the cycle its
-                                        field beat is accepted. The order between a write
-                                        that is not yet acknowledged and a header is free.
-Register access against ``rst_n``       No acknowledge in reset; a pending access completes
-                                        after reset on the cleared registers.
-Register access against ``reg_rst_n``   Performed once or not at all, without acknowledge.
-Clamp against a CTU in flight           CTU decided from the prediction, flagged ``clamped``.
-Record arriving while clamped           HDR and COEF processed; SRC and REF beats accepted,
-                                        dropped and counted; the buffers become not valid.
-SRC or REF beat during the restart      Waits until ``ca_ready``.
-REF beat against earlier CTUs           Waits until the last window read of every earlier
-                                        CTU that will be evaluated, including a CTU that
-                                        is closed but not yet started.
-SRC beat into a buffer being read       Waits until the CTU that reads it has issued its last
-                                        candidate.
-HDR with all slots occupied             Waits until a slot is freed.
-Next evaluation against the decision    The first candidate of a CTU is not issued until the
-walk of the previous CTU                previous CTU's walk has read its last node result.
-Seed or energy write against a read     The read goes first; the fill beat waits.
-======================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - CONTEXT or LAMBDA write against a HDR
+     - A write acknowledged before the field beat is accepted applies to the
+       CTU, and a write requested after it does not. Between the two the
+       order is free (section 6.3).
+   * - RC clearing write against a counted event
+     - An event in the cycle of the write is counted after the clear, so the
+       register holds 1. Against the handshake the order is free.
+   * - Register read against a changing STATUS or counter
+     - The value in the cycle in which the core performs the read. Against the
+       handshake the order is free.
+   * - Register access against ``rst_n``
+     - No acknowledge during the reset. The access is performed, or performed
+       again, after the reset on the cleared registers (section 2).
+   * - Register access against ``reg_rst_n``
+     - Performed once or not at all, without acknowledge. The next request
+       waits for the core to drop its old acknowledge (section 2).
+   * - ``rst_n`` together with ``reg_rst_n``
+     - The interrupted access is lost, and the next request is performed after
+       both resets have ended.
+   * - Fill beat or decision record against ``rst_n``
+     - Not transferred. A record taken at the first edge of the reset is void
+       (section 2).
+   * - SRC or REF beat against a change of ``ca_clamp``
+     - Dropped and counted when ``ca_clamp`` was 1 at the edge before the one
+       that accepts it, and kept otherwise.
+   * - Clamps against a CTU in flight
+     - Decided from the prediction with reason ``clamped`` alone.
+   * - Clamps against the end of a CTU's evaluation
+     - ``clamped`` when the clamps are set no later than the cycle in which
+       the last block cost is captured, evaluated otherwise. That cycle is not
+       visible at the ports, so the order is free.
+   * - Clamps against a closed CTU that waits for its evaluation, or a CTU
+       closing while the clamps are set
+     - Decided from the prediction with reason ``clamped``.
+   * - Clamps against a CTU that is to be predicted for another reason
+     - ``clamped`` is added when the clamps are set before its decision walk
+       starts. The order is free.
+   * - Clamps against a reuse-only CTU
+     - No effect. The CTU carries ``reuse`` and never ``clamped``.
+   * - Record arriving while the clamp register is 1
+     - HDR and COEF taken as usual. SRC and REF beats accepted without
+       waiting, dropped and counted, and the buffers become not valid.
+   * - SRC or REF beat during the restart
+     - Waits until ``ca_ready``.
+   * - REF beat against earlier CTUs
+     - Waits until every earlier CTU that is closed and will be evaluated has
+       issued its last candidate, including a CTU not yet started.
+   * - SRC beat against a CTU that reads its buffer
+     - Waits until that CTU has issued its last candidate, including a CTU
+       that is closed and not yet started.
+   * - HDR against four occupied slots
+     - With no CTU open the HDR waits until a slot is freed. With a CTU open
+       it is accepted, closes that CTU, and its seed beats wait for the slot.
+   * - HDR against an open CTU
+     - The CTU is closed early and decided with reason ``malformed``, which is
+       not counted in RECORDS_BAD.
+   * - Out-of-order record against the open CTU
+     - Dropped and counted once. The CTU is marked ``malformed`` and loses its
+       energies, source or windows according to the record's kind (section
+       3.2).
+   * - First beat of a record against the expected kind
+     - Waits as a beat of the expected kind would (section 3.8).
+   * - Next evaluation against the decision walk of the previous CTU
+     - The first candidate of a CTU is not issued until the previous CTU's
+       walk has read its last node result.
+   * - Seed or energy write against a read
+     - The read goes first, and the fill beat waits.

@@ -76,30 +76,21 @@ copy of lambda for the service's qp, the energy records and the seeds
 candidate tags and the decision walk, so a register write or the next header
 never changes a CTU that is already in a slot.
 
-The records of a CTU arrive in the order HDR, COEF, SRC, REF, and all of them
-arrive before the next HDR. A reuse-only CTU carries HDR and COEF only. A
-record of another kind than the next expected one is malformed and is accepted
-and dropped as a whole (*Squaresail-TRF interface*, section 3.2).
+The records of a CTU arrive in a fixed order, and the fill receiver checks
+each record against the kind that it expects next (*Squaresail-TRF interface*,
+section 3.2). A CTU that the next HDR closes before all its expected records
+have arrived is decided from the prediction with reason ``malformed``.
+Otherwise a CTU that lacks its SRC or REF record would be evaluated against
+the source buffer or window left by an earlier CTU, with no reason set.
 
-A CTU that the next HDR closes before all its expected records have arrived
-is decided from the prediction with reason ``malformed``, and a missing COEF
-record leaves its energies at zero as a malformed one does. RECORDS_BAD is not
-changed, because no record arrived. Otherwise a CTU that lacks its SRC or REF
-record would be evaluated against the source buffer or window left by an
-earlier CTU, with no reason set.
-
-The source buffer toggles with each SRC record, and the window memory holds one
-forward and one backward window. The fill stream is held (``fill_ready`` is 0)
-in the following cases, which keep a CTU's data in place until it is used:
-
-* A REF beat waits until every earlier CTU that is to be evaluated has made its
-  last window read. This includes a CTU that is closed and still waits for its
-  first issue.
-* An SRC beat into a buffer waits until the CTU that reads that buffer has
-  issued its last candidate.
-* A HDR waits while all four slots are occupied. A slot is freed when the last
-  record of its CTU has been taken.
-* A seed or energy write waits for a read of the same memory in the same cycle.
+The source buffers alternate with each in-order SRC record, and the window
+memory holds one forward and one backward window. The fill stream is held
+(*Squaresail-TRF interface*, section 3.8) to keep a CTU's data in place until
+it is used. A REF beat waits for every earlier CTU that is to be evaluated,
+and an SRC beat for the one that reads its buffer. Both include a CTU that is
+closed and still waits for its first issue, because a long ``dec_ready`` stall
+holds such a CTU behind the previous walk while the next CTU's records arrive.
+A CTU that is to be predicted reads neither memory and holds nothing.
 
 The first candidate of a CTU is not issued until the decision walk of the
 previous CTU has read its last node result, because both CTUs use the same
@@ -107,13 +98,15 @@ node tables in the quadtree accumulator. With ``dec_ready`` held high the walk
 ends inside the next CTU's reference load and costs no cycles. The complete
 list of cases where requests meet is in *Squaresail-TRF interface*, section 8.
 
-``fill_ready`` is a register output that depends only on the state of the
-block. The fill inputs have 555 ps of the cycle outside the block and
-``fill_ready`` has another 555 ps, so a combinational path from ``fill_kind``
-or ``fill_valid`` to ``fill_ready`` would have -32 ps before its first gate.
-The waits above that depend on a record's kind are decided from the kind that
-the record order makes next, so a well-formed stream sees the waits of
-*Squaresail-TRF interface*, section 8, unchanged.
+``fill_ready`` is decoded from registers of the block only. The fill inputs
+have 555 ps of the cycle outside the block and ``fill_ready`` has another
+555 ps, so a combinational path from ``fill_kind`` or ``fill_valid`` to
+``fill_ready`` would have -32 ps before its first gate. Between records the
+receiver therefore prepares ``fill_ready`` for the kind that the record order
+expects next, and a well-formed stream sees the waits of its own kinds. A HDR
+that closes an open CTU early arrives while another kind is expected, so its
+field beat is taken without a check for a free slot. The early close needs no
+slot, and the new CTU's seed beats wait for one instead.
 
 2 Units
 =======
@@ -159,8 +152,13 @@ following table.
      - ``u_quadtree``
      - ``trf_quadtree``
      - VDD
-     - Node costs at 8, 16, 32 and 64, split decision, decision walk,
-       prediction
+     - Node costs at 8, 16, 32 and 64, split decision, node results
+   * - Decision walk
+     - ``u_walk``
+     - ``trf_dec_walk``
+     - VDD
+     - Prediction splits from the energies, predicted vectors from the seeds,
+       walk of the coding units in z-order
    * - Decision output
      - ``u_dec_tx``
      - ``trf_dec_tx``
@@ -176,14 +174,20 @@ following table.
      - ``trf_regs``
      - VDD
      - Lambda table, service contexts, status and counters
+   * - Reset synchronizers
+     - ``u_rst_sync``, ``u_reg_rst_sync``, ``u_core_rst_reg_sync``
+     - ``trf_rst_sync``
+     - VDD
+     - ``rst_n`` into ``clk``, ``reg_rst_n`` into ``reg_clk``, ``rst_n`` into
+       ``reg_clk``
    * - Domain control
      - ``u_ca_ctrl``
      - ``trf_ca_ctrl``
      - VDD
-     - Clamp register, clamp enable, domain clock gate, domain reset,
-       restart sequence
+     - Clamp register, clamp enable, domain clock gate ``u_icg``, domain
+       reset, restart sequence
    * - Clamps
-     - ``u_clamp_cost0``, ``u_clamp_cost1``, ``u_clamp_scan``
+     - ``u_clamp_cost0``, ``g_lane1.u_clamp_cost1``, ``u_clamp_scan``
      - ``trf_clamp``
      - VDD
      - One gate per bit on every net that leaves VDD_CA
@@ -214,12 +218,12 @@ following table.
      - Rotates 4 rows of 32 samples to 4 rows of 16 and subtracts them from
        the source rows
    * - SATD lane
-     - ``u_ca.u_lane[i]``
+     - ``u_ca.g_lane[i].u_lane``
      - ``trf_satd_lane``
      - CA
      - Row transform, transpose buffer pair, column transform, absolute sum
    * - Hadamard butterfly
-     - in each lane
+     - ``u_row``, ``u_column`` in each lane
      - ``trf_hadamard8``
      - CA
      - One 8-point butterfly, used for rows and columns
@@ -229,7 +233,10 @@ SRAMs, clock gates, synchronizers and clamps sit behind wrappers
 ``trf_sync``, ``trf_rst_sync``, ``trf_clamp``), which are the only modules that
 name kit cells or macros. Shared constants are in the package ``trf_pkg``. The
 sizing parameter is ``LANES`` (2 as planned, 1 accepted if the cell count
-overruns). One lane halves the throughput to two services per refiner.
+overruns). One lane halves the throughput to two services per refiner. The
+lanes are built by the generate loop ``g_lane`` in ``trf_ca``, and lane 1's
+cost clamp by the generate block ``g_lane1`` in ``trf``, which is empty with
+one lane.
 
 3 Pipeline
 ==========
@@ -293,8 +300,11 @@ three spare cycles are kept for wire stages found at placement.
 Each node of 8, 16, 32 and 64 samples keeps its best cost and candidate for
 the CTU. A node's cost for a candidate is the sum of the SATD of its blocks
 plus lambda x rate, and the rate term is added once per node, so a 64x64 CU
-pays its rate once. Sums saturate at 24 bits, and on equal costs the lower
-candidate index is kept.
+pays its rate once. On equal costs the lower candidate index is kept.
+
+The levels use exact widths and no saturation logic, because no sum can
+reach 2^24 - 1. The largest is 64 costs of 65,535 from a clamped lane plus
+4,095 x 5, which is 4,214,715, and such a CTU is never evaluated.
 
 Level 8 compares each block cost with the best of that block in the cycle it
 arrives. Level 16 receives one child per cycle. It adds each child into a
@@ -309,11 +319,18 @@ pipelined behind level 16.
 -------------
 
 After the last cost of the last candidate, the accumulator decides the splits
-from the bottom up and the decision walk emits one record per coding unit in
-z-order (*Squaresail-TRF interface*, sections 4.3 and 5). A CTU that is not
-evaluated is walked from the top down from its energies and seeds (section 4.4
-of that document). The walk stops while the decision output register is full
-and ``dec_ready`` is low.
+from the bottom up, and the decision walk (``u_walk``) emits one record per
+coding unit in z-order (*Squaresail-TRF interface*, sections 4.3 and 5). A CTU
+that is not evaluated is walked from the top down from its energies and seeds
+(section 4.4 of that document). The walk stops while the decision output
+register is full and ``dec_ready`` is low.
+
+The slot keeps a flag for a COEF record that arrived in order and complete,
+which a later out-of-order COEF record clears, and a count of the seed beats
+received. Without the flag the walk skips the energy reads and treats every
+energy as zero, which gives one 64x64 unit. A seed whose beat is not counted
+is read as vector 0 and direction 0, so a short header never exposes the
+seeds of an earlier CTU in the same slot.
 
 4 Memories
 ==========
@@ -587,38 +604,26 @@ captured in the ``reg_clk`` domain. The crossing paths are bounded by a maximum
 delay in the constraints instead of being cut.
 
 Each reset pin is asserted asynchronously and released synchronously through a
-two-stage reset synchronizer in its own domain. These synchronizers are the
-only flops with an asynchronous input. All other flops have a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one, and the clocks must
-therefore run while a reset is asserted. What each reset alone does is given
-in the following table.
+two-stage reset synchronizer (``trf_rst_sync``). ``u_rst_sync`` brings
+``rst_n`` into ``clk`` and ``u_reg_rst_sync`` brings ``reg_rst_n`` into
+``reg_clk``. A third, ``u_core_rst_reg_sync``, brings ``rst_n`` into
+``reg_clk``. The register port uses it to drop ``reg_ack`` at once and to hold
+a caught request until the core has left reset, which is why ``reg_ack`` is
+released two ``reg_clk`` edges after ``rst_n`` rises. ``fill_ready`` is gated
+by the synchronized core reset, which asserts with the pin, so it also falls
+at once.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Reset
-     - Effect
-   * - ``rst_n``
-     - Clears the core, the register file, the CTU slots, the counters and the
-       VDD_CA domain. ``fill_ready`` and ``dec_valid`` are 0 from the cycle
-       after ``rst_n`` falls until two ``clk`` cycles after it rises.
-       ``reg_ack`` stays 0 while the core is in reset. A register request that
-       is pending when the core enters reset is held and completes after the
-       reset, on the cleared register file. The VDD_CA domain then runs its
-       restart sequence (section 9.3) if ``ca_clamp`` is 0.
-   * - ``reg_rst_n``
-     - Clears only the handshake in the ``reg_clk`` domain. The register file
-       keeps its contents. An access in progress is performed once or not at
-       all and is not acknowledged. The next request is served normally.
-   * - Domain reset ``ca_rst``
-     - Driven by the domain control, not by a pin. It is asserted while the
-       clamp register is 1 and for the first 8 cycles of the restart, and it
-       clears the control and valid registers inside ``u_ca``. The window and
-       source contents are not cleared, and their valid bits in VDD are.
-
-The exact outcomes at the ports are in *Squaresail-TRF interface*, sections 2
+These synchronizers are the only flops with an asynchronous input. All other
+flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and the clocks must therefore run while a reset is asserted. What each
+reset pin does at the ports is given in *Squaresail-TRF interface*, sections 2
 and 8.
+
+The domain reset ``ca_rst`` is driven by the domain control, not by a pin. It
+is asserted while the clamp register is 1 and for the first 8 cycles of the
+restart, and it clears the control and valid registers inside ``u_ca``. The
+window and source contents are not cleared, and their valid bits in VDD are.
+The clamp register resets to 1, so the restart also runs after ``rst_n``.
 
 8 Modes
 =======
@@ -704,37 +709,51 @@ table. Cycles are ``clk`` cycles.
      - The board switches VDD_CA on and keeps it up from at least 2 cycles
        before it lowers ``ca_clamp``.
    * - Restart
-     - With the clamp register at 0, the domain clock runs with the domain in
-       reset for 8 cycles. The reset is released, and 2 cycles later the
-       clamps are released and ``ca_ready`` is set.
+     - With the clamp register at 0, the domain control enables the domain
+       clock and holds ``ca_rst`` for 8 cycles. It then releases ``ca_rst``,
+       keeps the clamps set for 2 more cycles as the restart hold, and sets
+       ``ca_ready``.
    * - After ``rst_n``
-     - The domain control starts in the restart state, and the same sequence
-       runs once ``ca_clamp`` is 0.
+     - The domain control starts in the hold state with the clamp register at
+       1, and the same sequence runs once ``ca_clamp`` is 0.
 
-From the release of the clamp register until ``ca_ready``, SRC and REF beats
-wait and other beats are accepted. The STATUS register shows ``ca_ready``,
-``ca_idle`` and the clamp register (*Squaresail-TRF interface*, section 6.2).
-``ca_idle`` is 1 while no CTU is in flight and no closed CTU waits for
-evaluation, so the clamps can then be set without sending a CTU to the
-prediction.
+The waits that this sequence causes at the fill port are given in
+*Squaresail-TRF interface*, section 7. The STATUS register shows
+``ca_ready``, ``ca_idle`` and the clamp register (section 6.2 of that
+document). ``ca_idle`` is 0 while the head CTU is in its issue or drain phase,
+from its first issue to the capture of its last block cost. It does not
+cover a closed CTU that waits for its evaluation, which the clamps still send
+to the prediction.
 
 9.4 CTUs and records across a clamp
 -----------------------------------
 
-A CTU is in flight from its first candidate issue until its last block cost
-has reached the quadtree accumulator. While the clamp register is 1:
+The rules at the ports are in *Squaresail-TRF interface*, sections 5 and 7.
+Inside, the scheduler counts the head CTU as in flight in its load, issue and
+drain phases, from its base seed reads until the cycle in which the
+accumulator captures its last block cost. With t the cycle of a strip's
+second-half issue, that capture is in cycle t+10 for a lane 0 block and t+11
+for a lane 1 block (section 5.2). With two lanes the last block, 63, is lane
+1's, so a CTU is in flight until 11 cycles after its last issue. If the clamps
+are set in any of these cycles, the scheduler flushes the sequencer and the
+accumulator and starts the prediction walk of that CTU.
 
-* Every fill beat is accepted, and SRC and REF beats are dropped and counted
-  in BEATS_DROPPED.
-* Both source buffers and the windows become not valid.
-* A CTU that is in flight, or closed but not yet evaluated, is decided from
-  the prediction with reason ``clamped``.
+The clamps here are the clamp register or the restart hold. In every cycle in
+which they are set, the scheduler sets the ``clamped`` flag of each closed CTU
+without ``reuse_only`` whose costs are not complete and whose walk has not
+started. A CTU that closes during the restart is therefore predicted too, and
+no evaluation starts until ``ca_ready``.
 
-An SRC or REF record that lost any beat, to the clamps or by being malformed,
-never sets its valid bit. A slide keeps the windows valid only when they were
-valid before it, and only a complete full reload makes them valid again. The
-first CTU after a restart is therefore evaluated only when its SRC and a full
-reload arrived complete after ``ca_ready``.
+The valid bits of the source buffers and the windows sit in the fill receiver
+on VDD. The clamp register clears them, and a record that lost any beat never
+sets its valid bit. The first CTU after a restart is therefore evaluated only
+when its SRC and a full reload arrived complete after ``ca_ready``.
+
+A slide toggles the window base at its first beat when it is in order, also
+when its beats are dropped or it turns out malformed, and a full reload sets
+the base to 0. The source buffer toggles at the first beat of each in-order
+SRC record in the same way. A lost slide leaves the windows not valid until a
+full reload resets the base, so the toggle never reaches a decision.
 
 10 Floorplan and clocking
 =========================
@@ -976,9 +995,10 @@ collected in the following table.
      - 16-bit cost
      - clamp value 65,535 above any real cost
    * - Node cost
-     - at most 64 x 32,640 + 4,095 x 5 = 2,109,435
+     - at most 64 x 32,640 + 4,095 x 5 = 2,109,435, and 4,214,715 with
+       clamped costs
      - 24-bit sum
-     - real costs never saturate
+     - no saturation logic needed
    * - Window read
      - 8 words, 1,024 bits per cycle
      - one access per bank
