@@ -71,7 +71,10 @@ if {$mode eq "shift"} {
 } elseif {$stitched} {
     # The scan ports carry no data while scan_en is 0, so outside shift their
     # paths are only bounded, by the shift budget, and have no hold check.
+    # The timer starts a path only at an input with a delay, so the inputs
+    # get a zero delay on clk for the bound to act on the chain heads.
     # Before the chains are stitched the ports have no paths at all.
+    set_input_delay {*}$clk_edge 0 $scan_inputs
     set_max_delay -ignore_clock_latency -from $scan_inputs 3000
     set_false_path -hold -from $scan_inputs
     set_max_delay -ignore_clock_latency -to $scan_outputs 3000

@@ -1,0 +1,239 @@
+# ============================================================================
+# common.tcl                       Procedures shared by the layout stages
+# ============================================================================
+
+proc block {} { ord::get_db_block }
+proc dbu {microns} { expr {round($microns * [[block] getDefUnits])} }
+proc um {units} { expr {double($units) / [[block] getDefUnits]} }
+
+# ----------------------------------------------------------------------------
+# Views, stages and constraints
+# ----------------------------------------------------------------------------
+proc read_libraries {} {
+    global liberty_files
+    foreach file $liberty_files { read_liberty $file }
+}
+
+proc read_physical_views {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] { read_lef $file }
+}
+
+# A query of the SDC that finds nothing is an error here, not a warning, so
+# that a renamed instance stops the flow instead of dropping a constraint.
+proc read_checked_sdc {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::unchecked_QUERY {*}$args]
+            if {[llength $found] == 0 && "-quiet" ni $args && "-of_objects" ni $args} {
+                lappend ::sdc_misses "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set ::sdc_misses {}
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $file} message]
+    set log [sta::redirect_string_end]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    puts -nonewline $log
+    if {$failed} { error "reading $file: $message" }
+    foreach line [split $log \n] {
+        if {[string match "*not found*" $line]} { lappend ::sdc_misses $line }
+    }
+    if {[llength $::sdc_misses] > 0} {
+        error "$file names objects that do not exist:\n[join $::sdc_misses \n]"
+    }
+}
+
+proc check_timing_setup {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set log [sta::redirect_string_end]
+    puts -nonewline $log
+    if {[string match *Warning* $log]} { error "check_setup found unconstrained or unclocked endpoints, loops or lost generated clocks" }
+}
+
+proc open_stage {name} {
+    global layout_dir refine_sdc rc_script signal_layers clock_layers dont_use_cells thread_count
+    set_thread_count $thread_count
+    read_libraries
+    read_db $layout_dir/$name.odb
+    read_checked_sdc $refine_sdc
+    source $rc_script
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+    global layout_dir
+    file mkdir $layout_dir
+    write_db $layout_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Power domain
+# ----------------------------------------------------------------------------
+proc domain_group {} {
+    global domain_name
+    set group [[block] findGroup $domain_name]
+    if {$group eq "NULL"} { error "no group $domain_name in the database" }
+    return $group
+}
+
+proc strip_group {} {
+    global strip_name
+    set group [[block] findGroup $strip_name]
+    if {$group eq "NULL"} { error "no group $strip_name in the database" }
+    return $group
+}
+
+proc domain_box {} {
+    set boxes [[[domain_group] getRegion] getBoundaries]
+    if {[llength $boxes] != 1} { error "the domain region must be one box" }
+    return [lindex $boxes 0]
+}
+
+proc in_domain {inst} {
+    set group [$inst getGroup]
+    expr {$group ne "NULL" && [$group getName] eq $::domain_name}
+}
+
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+# Cells that a step adds join no group, and the two groups leave no rows for
+# them. One driven from the domain joins the fence, since it must be off with
+# its driver. One that only drives the domain joins the region it stands in,
+# and every other one the strip.
+proc adopt_new_cells {known} {
+    set group [domain_group]
+    set strip [strip_group]
+    set fence_bottom [[domain_box] yMin]
+    set adopted 0
+    set stripped 0
+    foreach inst [[block] getInsts] {
+        if {[dict exists $known [$inst getName]] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+        set driver_inside 0
+        set loads 0
+        set loads_inside 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} { set driver_inside [in_domain [$driver getInst]] }
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                    incr loads_inside [in_domain [$other getInst]]
+                }
+            }
+        }
+        set standing_inside [expr {[lindex [$inst getLocation] 1] >= $fence_bottom}]
+        if {$driver_inside || ($loads > 0 && $loads == $loads_inside && $standing_inside)} {
+            $group addInst $inst
+            incr adopted
+        } else {
+            $strip addInst $inst
+            incr stripped
+        }
+    }
+    puts "New cells: $adopted joined $::domain_name, $stripped joined $::strip_name"
+}
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+proc supply_net {name type} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create [block] $name] }
+    $net setSpecial
+    $net setSigType $type
+    return $net
+}
+
+# Region rules of global_connect leave a region's cells on the first rule's
+# supply without an error, so every supply pin is joined here by membership.
+proc connect_supplies {} {
+    global domain_name
+    set power [supply_net VDD POWER]
+    set switched [supply_net $domain_name POWER]
+    set ground [supply_net VSS GROUND]
+    set count [dict create]
+    set open {}
+    foreach inst [[block] getInsts] {
+        set rail [expr {[in_domain $inst] ? $switched : $power}]
+        set master [$inst getMaster]
+        set kind [expr {[$master isBlock] ? "macros" : [$master getType] eq "CORE_WELLTAP" ? "taps" : "cells"}]
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER   { set net $rail }
+                GROUND  { set net $ground }
+                default { continue }
+            }
+            if {[$iterm getNet] ne $net} {
+                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+                $iterm connect $net
+            }
+            $iterm setSpecial
+            dict incr count "[$net getName] $kind"
+        }
+    }
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    puts [format "%-8s %10s %8s %8s" "Supply" cells taps macros]
+    foreach net [list VDD $domain_name VSS] {
+        set figures [lmap kind {cells taps macros} {
+            expr {[dict exists $count "$net $kind"] ? [dict get $count "$net $kind"] : 0}
+        }]
+        puts [format "%-8s %10d %8d %8d" $net {*}$figures]
+    }
+    if {[llength $open] > 0} { error "unconnected supply pins: [lrange $open 0 20]" }
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+proc write_report {name text} {
+    global report_dir
+    file mkdir $report_dir
+    set channel [open $report_dir/$name w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each plain flop of the kit has a scan twin of the same drive and threshold.
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+        return SDF${edge}x${drive}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+proc find_master {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "no cell $name in the libraries" }
+    return $master
+}
