@@ -101,3 +101,34 @@ clean::
 # ----------------------------------------------------------------------------
 
 -include flow/flow.mk
+include flow/checks.mk
+
+# ----------------------------------------------------------------------------
+# Equivalence of RTL and placed netlist
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE_PLACE := $(BUILD)/eqcheck-place
+
+.PHONY: eqcheck-place function check
+
+eqcheck-place: $(EQUIVALENCE_PLACE)/passed
+
+$(EQUIVALENCE_PLACE)/inputs.sha256: $(LAYOUT)/place.def FORCE
+	$(call stamp,$(LAYOUT)/place.v $(RTL_FILES) tools/eqcheck.sh,$(EQ_RUN) lanes=$(LANES))
+
+$(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
+	rm -f $@
+	$(EQ_RUN) $(EQUIVALENCE_PLACE) $(SYNTH)/files.f $(SYNTH) "$(LANES)" $(LAYOUT)/place.v 2>&1 | tee $(EQUIVALENCE_PLACE)/run.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks of every landing
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 8
+
+# Sign-off's function checks on the sources: lock, design, bench, mutants
+function:
+	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+
+check: function place check-floorplan check-floorplan-faults eqcheck-place early
