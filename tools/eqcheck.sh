@@ -5,13 +5,15 @@
 
 set -eu
 
-# Arguments: FOLDER FILE_LIST SYNTH_FOLDER [LANES], where SYNTH_FOLDER holds
-# trf.v, libraries.txt and stages/ of one synthesis run
+# Arguments: FOLDER FILE_LIST SYNTH_FOLDER [LANES [NETLIST]], where
+# SYNTH_FOLDER holds trf.v, libraries.txt and stages/ of one synthesis run,
+# and NETLIST, if given, is a later netlist of the layout with scan chains
 
 folder=$1
 file_list=$2
 synth=$3
 lanes=${4:-}
+netlist=${5:-}
 threads=${THREADS:-8}
 
 # ----------------------------------------------------------------------------
@@ -24,8 +26,30 @@ mkdir -p "$folder"
 folder=$(cd "$folder" && pwd -P)
 rm -rf "$folder/in" "$folder/report.json" "$folder/eqcheck.log"
 mkdir -p "$folder/in"
-cp "$synth/trf.v" "$folder/in/net.v"
 cp -r "$synth/stages" "$folder/in/stages"
+
+# A layout netlist drives scan_out from the chains, which the RTL ties to 0.
+# The port is taken off both sides and scan_en is held at 0 below, so the
+# functional logic is compared and the chains are left to the shift test.
+if [ -n "$netlist" ]; then
+    python3 - "$netlist" "$folder/in/net.v" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");", text.index("module trf")) + 2
+header = re.sub(r"\bscan_out\b\s*,?\s*", "", text[:header_end])
+header = re.sub(r",\s*\)\s*;$", ");", header)
+body = re.sub(r"(?m)^(\s*)output (\[7:0\] )?scan_out;", r"\1wire \2scan_out;", text[header_end:])
+open(sys.argv[2], "w").write(header + body)
+PYTHON
+    if grep -q '^ *output .*scan_out' "$folder/in/net.v"; then
+        echo "eqcheck.sh: scan_out is still a port of the netlist copy" >&2
+        exit 5
+    fi
+    remove_ports="--remove-port scan_out"
+else
+    cp "$synth/trf.v" "$folder/in/net.v"
+    remove_ports=""
+fi
 
 libraries=$(cat "$synth/libraries.txt")
 library_flags=$(for library in $libraries; do printf -- '--lib %s ' "$library"; done)
@@ -35,7 +59,7 @@ library_list=$(for library in $libraries; do printf "'%s', " "$library"; done | 
 # Reference
 # ----------------------------------------------------------------------------
 
-gatesyn ref --top trf $library_flags ${lanes:+-G LANES=$lanes} --threads "$threads" \
+gatesyn ref --top trf $library_flags ${lanes:+-D TRF_LANES=$lanes} $remove_ports --threads "$threads" \
     --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" $(cat "$file_list")
 
 # An x or an unlisted case item in the RTL would need golden_x: dont_care.

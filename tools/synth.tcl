@@ -46,11 +46,11 @@ set list  [open [dict get $options files]]
 set files [split [string trim [read $list]] \n]
 close $list
 
-set parameters {}
+set defines {}
 if {[dict get $options lanes] ne ""} {
-    lappend parameters -parameter LANES=[dict get $options lanes]
+    lappend defines -define TRF_LANES=[dict get $options lanes]
 }
-read_rtl -top trf {*}$parameters {*}$files
+read_rtl -top trf {*}$defines {*}$files
 
 # Registers keep their names, count and polarity, so that the netlist pairs
 # with the RTL register by register in the sign-off equivalence check.
