@@ -140,4 +140,15 @@ if {$step eq "global"} {
 
     save_stage place
     write_def $layout_dir/place.def
+
+    # Netlist for the equivalence check, without cells that have no function
+    set physical_cells [list]
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match {CORE_WELLTAP} [$master getType]] || [string match {ENDCAP*} [$master getType]]} {
+                lappend physical_cells [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_cells $layout_dir/place.v
 }
