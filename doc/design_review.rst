@@ -9,8 +9,10 @@ Squaresail-TRF design review
 Each row is a fault in the plan, shown by a failing case, with the fix taken
 into *Squaresail-TRF specification* and *Squaresail-TRF interface*. Rows DR
 come from the first review of the plan, rows SR from the second, and rows SP
-were found while the specification was written. Runs are named by their
-``+test`` names. The faults are listed in the following table.
+were found while the specification was written. Rows AC are changes of the
+architecture made after the RTL was written, each with the case that forced
+it. Runs are named by their ``+test`` names. The faults are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +104,8 @@ were found while the specification was written. Runs are named by their
      - Lane 1 runs one cycle behind lane 0, so its latency is 12 cycles with 3
        spare, not 11 with 4.
      - minor
-     - 12 cycles stated and held by the latency assertion.
+     - 12 cycles stated and held by the latency assertion. The retimed
+       pipeline makes it 13 with one lane and 14 with two (AC-1).
      - workload, with the latency assertion in every run
    * - DR-12
      - One setup uncertainty of 33.3 ps was given for every clock.
@@ -221,3 +224,20 @@ were found while the specification was written. Runs are named by their
      - minor
      - ``ca_idle`` is 1 while no CTU is in flight.
      - clamp_eval
+   * - AC-1
+     - The lane had a pair of transpose buffers. In the first trial synthesis
+       the read select of the buffer, with a fan-out of 43, followed by the
+       column butterfly missed the 1.111 ns cycle by 118 ps.
+     - serious
+     - No transpose buffer. The row transform and the two column stages that
+       pair rows inside a half run on each half of four rows as it passes, and
+       the first half waits one cycle in a register of half a block (32
+       values), which takes the buffer's place. The last column stage, which
+       pairs row r with row r+4, is not built, because
+       ``|u+v| + |u-v| = 2 max(|u|, |v|)``. The block sum is twice the sum of
+       the larger magnitudes of the 32 pairs, reduced by rows of carry-save
+       compressors, and the SATD stays exact. With the retimed accumulator,
+       issue to the level 16 add is 13 cycles with one lane and 14 with two.
+     - every bench run, whose model checks each record that depends on a
+       cost, with the latency assertion. The unit checks of the lane's SATD
+       made during the change were not kept.

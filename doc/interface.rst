@@ -49,6 +49,11 @@ in a cycle in which valid and ready are both high at the rising edge of
 ``clk``. Once ``dec_valid`` is high, ``dec_data`` is held and ``dec_valid``
 stays high until the record is taken.
 
+The block offers the next decision record only while its output register is
+empty. After each record taken ``dec_valid`` is 0 for at least one cycle, so
+records leave at most one every second cycle, also with ``dec_ready`` held
+high.
+
 ``fill_ready`` depends only on the state of the block and never on a fill
 input, because the two port budgets leave no time for a path from the fill
 inputs to ``fill_ready`` within one cycle. Between records ``fill_ready``

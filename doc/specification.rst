@@ -13,58 +13,95 @@ Squaresail-TRF specification
 ------------
 
 Squaresail-TRF (module ``trf``) is one refiner of an MPEG-2-to-HEVC broadcast
-transcoder. Four 1080-line MPEG-2 services at 30 frames per second share it.
-For each 64x64 CTU it takes decoded coefficient blocks, the source CTU and the
-forward and backward reference windows from a 256-bit fill stream, evaluates
-200 integer-pel candidate vectors with an 8x8 SATD cost, and sends one 128-bit
-decision record per coding unit to the encoder back end. The coefficient
-ingest turns each 8x8 luma block into a low-band energy, a high-band energy and
-a field-residual class, which predict the CU splits of a CTU that cannot be
-evaluated.
+transcoder. For each 64x64 CTU it takes decoded coefficient blocks, the source
+CTU and the forward and backward reference windows from a 256-bit fill stream,
+evaluates 200 integer-pel candidate vectors with an 8x8 SATD cost, and sends
+one 128-bit decision record per coding unit to the encoder back end. The
+coefficient ingest reduces each 8x8 luma block to a low-band and a high-band
+energy, which with the block's field DCT flag give a field-residual class.
+These predict the CU splits of a CTU that cannot be evaluated.
 
 The block is one flat ASAP7 layout of about 48,000 placed cells and 14 SRAM
 macros. It is clocked at 900 MHz (``clk``, 1.111 ns) at SS, 0.63 V, 100 C. The
-window and source memories, the window aligner and the SATD lanes sit on their
+window and source memories, the window aligner and the SATD lane sit on their
 own supply VDD_CA, which the board switches off when every service runs
-reuse-only. Everything else is on VDD.
+reuse-only. Everything else is on VDD. The block is built with one SATD lane,
+which serves two 1080-line MPEG-2 services at 30 frames per second. The plan
+had two lanes for four services (section 1.2).
 
 The ports, records, registers and their outcomes are specified in
 *Squaresail-TRF interface*. That document is binding for what is seen at the
 block's boundary, and this specification refers to it by section rather than
 repeating its layouts.
 
-1.2 Throughput
---------------
+1.2 Lane count and throughput
+-----------------------------
 
-A 1088-line picture holds 30 x 17 = 510 CTUs. Four services at 30 frames per
-second need 61,200 CTUs per second, which is 14,706 cycles per CTU at 900 MHz.
-The budget is set at 14,700 cycles.
+The requirements plan two SATD lanes and accept one if trial synthesis
+overruns the cell count, at half the throughput, which is two services per
+refiner instead of four. With two lanes the first trial synthesis gave 62,774
+cells, which overran the planned 48,000 by 31%, and one lane came nearest. The
+block is therefore built with one lane. ``LANES`` is 1 by default in
+``trf_pkg``, and defining ``TRF_LANES`` as 2 builds two lanes for comparison.
 
-Evaluation takes one 8x8 candidate cost per cycle. A CTU has 64 blocks and
-each block is searched with 200 candidates, so evaluation takes 12,800
-cycles. The window memories are read in every evaluation cycle, so the next
-CTU's reference rows are written in a load phase between evaluations. Header,
-coefficient and source records of the next CTU arrive during evaluation and
-cost no cycles of the budget. The phases of one CTU are given in the
-following table.
+After the first trial the RTL was retimed for the 1.111 ns cycle, which also
+changed the lane (section 3.2). The trial syntheses are given in the following
+table. All of them kept the registers by name and used LVT and RVT cells at
+SS. Their slack is taken with ideal clocks and with wire loads estimated from
+fan-out, before any repair.
 
-==========================  ============  =================================================
-Phase                       Cycles        Note
-==========================  ============  =================================================
-Evaluation                  12,800        200 candidates x 64 blocks, one cost per cycle
-Reference load              512 to 1,024  slide or full reload, one beat per cycle
-Drain and decisions         about 60      counted, although it overlaps the next load
-Total                       <= 13,884     5.5% under the budget with a full reload
-==========================  ============  =================================================
+===========  =====  ======  ===============  ========
+RTL          LANES  Cells   Cell area (um2)  WNS (ps)
+===========  =====  ======  ===============  ========
+First trial  2      62,774  9,469            -118
+First trial  1      48,968  7,358            -96
+Retimed      2      59,658  9,062            +5
+Retimed      1      47,496  7,110            +31
+===========  =====  ======  ===============  ========
+
+With the 14 macros at the areas of their timing views (17,765 um2), the block
+as built synthesizes to 24,875 um2. The cell area excludes the growth of scan
+insertion and the cells added by placement and repair.
+
+A 1088-line picture holds 30 x 17 = 510 CTUs, so a service at 30 frames per
+second needs 15,300 CTUs per second. Two services need 30,600 CTUs per second,
+which is 29,412 cycles per CTU at 900 MHz, and the budget for one lane is set
+at 29,400 cycles. Four services need 61,200 CTUs per second, which is 14,706
+cycles, and the budget for two lanes is set at 14,700.
+
+A lane produces one 8x8 candidate cost every second cycle, so two lanes give
+one cost per cycle and one lane gives half of that. A CTU has 64 blocks and
+each block is searched with 200 candidates, which is 12,800 costs. The window
+memories are read in every evaluation cycle, so the next CTU's reference rows
+are written in a load phase between evaluations. Header, coefficient and
+source records of the next CTU arrive during evaluation and cost no cycles of
+the budget. The phases of one CTU are given in the following table.
+
+==========================  ============  ============  =========================================
+Phase                       One lane      Two lanes     Note
+==========================  ============  ============  =========================================
+Evaluation                  25,600        12,800        200 candidates x 64 blocks
+Reference load              512 to 1,024  512 to 1,024  slide or full reload, one beat per cycle
+Drain and decisions         about 60      about 60      counted, although it overlaps the next load
+Total                       <= 26,684     <= 13,884     with a full reload
+Budget                      29,400        14,700        two or four services
+Margin                      9.2%          5.5%          with a full reload
+==========================  ============  ============  =========================================
+
+The workload run of the testbench measures 26,628 cycles per CTU with one lane
+and full reloads. That is 4 cycles above evaluation and load, because the
+drain and the decision walk overlap the next reference load. The sign-off
+limits hold the two-lane budget of 14,700 cycles as the goal for this figure.
+The block as built does not meet it, and the goal stays open.
 
 The header, coefficient and source records of a CTU take at least 65 + 256 +
 128 = 449 cycles of the fill stream, well inside one evaluation.
 
 A slide keeps 64 columns of the window in memory, so it is valid only when the
 CTU before it in the stream is the west neighbour of the same service (same
-``service`` and ``ctu_y``, ``ctu_x`` one less). With the four services in CTU
-round robin, every CTU therefore carries a full reload, and the budget above
-is met with the full reload. The sender is responsible for this rule, and the
+``service`` and ``ctu_y``, ``ctu_x`` one less). With the services in CTU round
+robin, every CTU therefore carries a full reload, and the budgets above are
+met with the full reload. The sender is responsible for this rule, and the
 block does not check it.
 
 1.3 CTU flow
@@ -75,6 +112,12 @@ copy of lambda for the service's qp, the energy records and the seeds
 (*Squaresail-TRF interface*, section 6.3). The slot index travels with the
 candidate tags and the decision walk, so a register write or the next header
 never changes a CTU that is already in a slot.
+
+The register file keeps the lambda of each service in a register, which
+follows the LAMBDA and CONTEXT registers one cycle late. The scheduler
+therefore takes the slot's lambda two cycles after the field beat is accepted,
+and it is the value of the registers in the cycle after that beat, as the
+interface requires.
 
 The records of a CTU arrive in a fixed order, and the fill receiver checks
 each record against the kind that it expects next (*Squaresail-TRF interface*,
@@ -98,15 +141,27 @@ node tables in the quadtree accumulator. With ``dec_ready`` held high the walk
 ends inside the next CTU's reference load and costs no cycles. The complete
 list of cases where requests meet is in *Squaresail-TRF interface*, section 8.
 
-``fill_ready`` is decoded from registers of the block only. The fill inputs
-have 555 ps of the cycle outside the block and ``fill_ready`` has another
-555 ps, so a combinational path from ``fill_kind`` or ``fill_valid`` to
-``fill_ready`` would have -32 ps before its first gate. Between records the
-receiver therefore prepares ``fill_ready`` for the kind that the record order
-expects next, and a well-formed stream sees the waits of its own kinds. A HDR
-that closes an open CTU early arrives while another kind is expected, so its
-field beat is taken without a check for a free slot. The early close needs no
-slot, and the new CTU's seed beats wait for one instead.
+``fill_ready`` comes from registers of the block only. The fill inputs have
+555 ps of the cycle outside the block and ``fill_ready`` has another 555 ps,
+so a combinational path from ``fill_kind`` or ``fill_valid`` to
+``fill_ready`` would have -32 ps before its first gate. The fill receiver
+therefore loads two ready registers with the ready of the next cycle, formed
+from the next state of the port, one as if the clamp register were 0 and one
+as if it were 1. The clamp register picks between them, so the clamp acts on
+``fill_ready`` in the cycle in which the register is set, as the drop of SRC
+and REF beats does. The next state is formed once for each value that the
+fill inputs can take, and the inputs only select among the results. The slot,
+seed port and domain state come as next values from their units. The room in
+the coefficient ingest and the busy source and window buffers are taken one
+cycle late. The ingest keeps room for the beats that this lets through, and a
+buffer never turns busy while a beat for it can arrive, so the lag only delays
+some beats by one cycle.
+
+Between records the receiver prepares ``fill_ready`` for the kind that the
+record order expects next, and a well-formed stream sees the waits of its own
+kinds. A HDR that closes an open CTU early arrives while another kind is
+expected, so its field beat is taken without a check for a free slot. The
+early close needs no slot, and the new CTU's seed beats wait for one instead.
 
 2 Units
 =======
@@ -135,7 +190,8 @@ following table.
      - ``u_coef``
      - ``trf_coef_ingest``
      - VDD
-     - Low-band and high-band energy and field-residual class of each block
+     - Low-band and high-band energy of each block, stored with the field DCT
+       flag of its macroblock
    * - CTU scheduler
      - ``u_sched``
      - ``trf_sched``
@@ -157,8 +213,8 @@ following table.
      - ``u_walk``
      - ``trf_dec_walk``
      - VDD
-     - Prediction splits from the energies, predicted vectors from the seeds,
-       walk of the coding units in z-order
+     - Class of each block, prediction splits from the energies and classes,
+       predicted vectors from the seeds, walk of the coding units in z-order
    * - Decision output
      - ``u_dec_tx``
      - ``trf_dec_tx``
@@ -215,28 +271,29 @@ following table.
      - ``u_ca.u_aligner``
      - ``trf_aligner``
      - CA
-     - Rotates 4 rows of 32 samples to 4 rows of 16 and subtracts them from
-       the source rows
+     - Rotates 4 rows of 32 samples to the 8 samples of each lane and
+       subtracts them from the source rows
    * - SATD lane
      - ``u_ca.g_lane[i].u_lane``
      - ``trf_satd_lane``
      - CA
-     - Row transform, transpose buffer pair, column transform, absolute sum
-   * - Hadamard butterfly
-     - ``u_row``, ``u_column`` in each lane
+     - Row transform and the column stages inside each row half, half-block
+       register, larger magnitude of each row pair, compressor rows, cost
+       register
+   * - Hadamard stage
+     - ``g_row_first[r].u_stage``, ``g_row_last[r].u_stage3`` in each lane
      - ``trf_hadamard8``
      - CA
-     - One 8-point butterfly, used for rows and columns
+     - One stage of the 8-point row butterfly, distance 4 or 1
 
 SRAMs, clock gates, synchronizers and clamps sit behind wrappers
 (``trf_sram_256x128``, ``trf_sram_64x256``, ``trf_sram_256x32``, ``trf_icg``,
 ``trf_sync``, ``trf_rst_sync``, ``trf_clamp``), which are the only modules that
 name kit cells or macros. Shared constants are in the package ``trf_pkg``. The
-sizing parameter is ``LANES`` (2 as planned, 1 accepted if the cell count
-overruns). One lane halves the throughput to two services per refiner. The
-lanes are built by the generate loop ``g_lane`` in ``trf_ca``, and lane 1's
-cost clamp by the generate block ``g_lane1`` in ``trf``, which is empty with
-one lane.
+sizing parameter is ``LANES``, which is 1 in the block as built and 2 in the
+comparison build (section 1.2). The lanes are built by the generate loop
+``g_lane`` in ``trf_ca``, and lane 1's cost clamp by the generate block
+``g_lane1`` in ``trf``, which is empty with one lane.
 
 3 Pipeline
 ==========
@@ -253,46 +310,80 @@ stored as received. The clip applies only to the vectors that the sequencer
 issues, because the prediction uses the seeds unclipped.
 
 For each candidate the sequencer walks the 32 strips of 16x8 samples in
-z-order. Strip s covers blocks 2s and 2s+1, a horizontal pair. Each strip takes
-two cycles, rows 0 to 3 and then rows 4 to 7, with one issue per cycle
-while a CTU is evaluated. Lane 0 takes the left block and lane 1 the right
-block one cycle later. The costs therefore reach the accumulator one per cycle
-in z-order, and each 16x16 quad completes in four consecutive cycles.
+z-order. Strip s covers blocks 2s and 2s+1, a horizontal pair. While a CTU is
+evaluated one row half of a strip is issued in every cycle, rows 0 to 3 and
+then rows 4 to 7.
 
-With ``LANES`` = 1 the single lane takes the left block and then the right
-block of each strip, so a strip is issued twice and takes four cycles.
+With one lane, as built, the lane takes the left block and then the right
+block of each strip. Each strip is therefore issued twice with the same
+fields and takes four cycles, and a block cost reaches the accumulator every
+second cycle in z-order. With two lanes each strip is issued once. Lane 0
+takes the left block and lane 1 the right block one cycle later, so the costs
+reach the accumulator one per cycle in z-order and each 16x16 quad completes
+in four consecutive cycles.
 
 3.2 Stages
 ----------
 
-Cycle t is the cycle in which the second row half (rows 4 to 7) of a strip is
+Cycle t is the cycle in which the second row half (rows 4 to 7) of a block is
 issued, and the stage plan in the following table follows that half. Rows 0 to
-3 are issued in cycle t-1 and pass the stages up to the row transform one
-cycle ahead.
+3 are issued in cycle t-1 and pass the same stages one cycle ahead, through the
+column stages. With two lanes, lane 1's cost and every stage after it in VDD
+come one cycle later than the table shows.
 
-============  ===========================================================================  ====
-Cycle         Stage                                                                        Rail
-============  ===========================================================================  ====
-t             issue of rows 4 to 7, tags into the delay line                               VDD
-t+1           bank addresses registered beside the macros                                  CA
-t+2           macro read, 1,024 window bits and 512 source bits registered at the aligner  CA
-t+3           rotation of 32 to 16 samples per row, subtraction from the source            CA
-t+4           row transform into the transpose buffer                                      CA
-t+5, t+6      column transform of columns 0 to 3, then 4 to 7                              CA
-t+6 to t+8    absolute values, compressor tree, (sum + 2) >> 2 into the cost register      CA
-t+9, t+10     lane 0 cost on the domain output (lane 1 one cycle later)                    CA
-t+10          clamp, cost register of the accumulator (lane 1 at t+11)                     VDD
-t+11          add, compare and select at level 16 (lane 1 at t+12)                         VDD
-============  ===========================================================================  ====
+============  =================================================================  ====
+Cycle         Stage                                                              Rail
+============  =================================================================  ====
+t             issue of rows 4 to 7, tag into the delay line                      VDD
+t+1           bank addresses and read selects registered beside the macros       CA
+t+2           macro read of 1,024 window bits and 512 source bits, rotation of   CA
+              each row to the strip's samples, both registered at the aligner
+t+3           subtraction from the source, row stage of distance 4               CA
+t+4           row stages of distances 2 and 1                                    CA
+t+5           column stage of distance 2 inside the half                         CA
+t+6           column stage of distance 1 inside the half                         CA
+t+7           larger magnitude of each row pair, two compressor levels           CA
+t+8           six compressor levels to two rows, low bits of the sum             CA
+t+9           high bits of the sum, cost into the lane's cost register           CA
+t+10, t+11    lane 0 cost on the domain output                                   CA
+t+10          tag leaves the delay line, rate term and table address registered  VDD
+t+11          clamp, cost register of the accumulator, best costs read           VDD
+t+12          limits of levels 8 and 16, the best cost less the rate term        VDD
+t+13          level 8 sum, level 16 child added to the running sum and limit     VDD
+t+14          level 8 and level 16 results written to the best tables            VDD
+============  =================================================================  ====
 
-Each lane holds two 8x8 transpose buffers, so the rows of the next block are
-written while the columns of the last block are read. The split of the stages
-inside the domain may change as long as the output cycles of section 5.2 hold.
+A lane takes four rows per cycle and has no transpose buffer. The three
+butterfly stages of the column transform commute, so the row transform and
+the two column stages that pair rows inside a half (distances 2 and 1) run on
+each half of four rows as it passes. The first half then waits one cycle as
+terms in the half-block register, which holds half a block (32 values) in the
+place of the transpose buffer. The last column stage would pair row r with
+row r+4, and it is not built, because for its outputs u+v and u-v
+``|u+v| + |u-v| = 2 max(|u|, |v|)``. The block sum is therefore twice the
+sum M of the larger magnitudes of the 32 pairs, which rows of carry-save
+compressors reduce, and the cost (2M + 2) >> 2 is (M + 1) >> 1. The result is
+the exact SATD of *Squaresail-TRF interface*, section 4.2. A magnitude is
+taken as the term (x xor sign) plus its sign, and the sign bits join the
+compressors as correction bits of weight 1.
 
-The latency from the issue of a strip's second row half to the block's cost in
-the level sums is 11 cycles for lane 0 and 12 for lane 1. The limit is 15,
-because the candidate and block tags ride a delay line of fixed length. The
-three spare cycles are kept for wire stages found at placement.
+The window rows stay in bank order, so row phase p holds strip row (p - first
+row) mod 4 in both halves, and the aligner puts the source rows into the same
+order. The SATD does not depend on this order, because a rotation of the row
+index modulo 4 only permutes and negates the Hadamard coefficients, and row r
+of the first half still meets row r+4 of the second.
+
+The lane planned first had a pair of transpose buffers. In the first trial
+synthesis the read select of the buffer (fan-out 43) followed by the column
+butterfly missed the 1.111 ns cycle by 118 ps, which led to this structure
+(*Squaresail-TRF design review*, row AC-1). The split of the stages inside the
+domain may change as long as the output cycles of section 5.2 hold.
+
+The latency from the issue of a block's second row half to the add of its
+cost at level 16 is 13 cycles with one lane. With two lanes it is 13 for lane
+0 and 14 for lane 1. The limit is 15, because the candidate and block tags
+ride a delay line of fixed length. The spare cycles, two with one lane and
+one with two, are kept for wire stages found at placement.
 
 3.3 Level accumulator
 ---------------------
@@ -306,14 +397,24 @@ The levels use exact widths and no saturation logic, because no sum can
 reach 2^24 - 1. The largest is 64 costs of 65,535 from a clamped lane plus
 4,095 x 5, which is 4,214,715, and such a CTU is never evaluated.
 
-Level 8 compares each block cost with the best of that block in the cycle it
-arrives. Level 16 receives one child per cycle. It adds each child into a
-running sum, and when the fourth child lands it adds, compares with the node's
-best and selects in the same cycle, because the first child of the next quad
-arrives in the following cycle. The operands of this step are registered, and
-the compare is against a registered best.
-Levels 32 and 64 take a child every 4 and every 16 cycles, so they are
-pipelined behind level 16.
+The compare with the best cost is folded into the sum. Before a node's first
+child arrives, its limit is formed as its best cost less the rate term. Each
+child is then added into the node's running sum and subtracted from its
+remaining limit in the cycle in which it arrives. In the next cycle the sign of
+the remaining limit after the last child decides whether the node's cost and
+candidate are written. A remaining limit of exactly zero loses, so ties keep
+the earlier candidate, which has the lower index. The first candidate of a CTU
+always writes.
+
+Level 16 receives a child every second cycle with one lane, and every cycle
+with two. This is the step that must complete in one cycle, because the next
+child can arrive in the following one. Its running sum, node cost and
+remaining limit are each updated from registers by two half adds with a carry
+between them, and the first child of a node starts them from zero, the rate
+term and the limit. The decision on the fourth child is made in the cycle
+after, while the next node's first child is already added. Levels 32 and 64
+take a child every 4 and every 16 block costs, so they are pipelined behind
+level 16 in the same way.
 
 3.4 Decisions
 -------------
@@ -322,8 +423,15 @@ After the last cost of the last candidate, the accumulator decides the splits
 from the bottom up, and the decision walk (``u_walk``) emits one record per
 coding unit in z-order (*Squaresail-TRF interface*, sections 4.3 and 5). A CTU
 that is not evaluated is walked from the top down from its energies and seeds
-(section 4.4 of that document). The walk stops while the decision output
-register is full and ``dec_ready`` is low.
+(section 4.4 of that document). The walk starts a coding unit only when the
+four-entry record queue of the decision output has room for it and for every
+unit already in the walk's pipeline.
+
+A record moves from the queue to the output register only while that register
+is empty, so that ``dec_ready`` drives no more than the valid flag and the
+slot release. Records therefore leave at most one every second cycle, also
+with ``dec_ready`` held high. A CTU of 64 units of 8x8 takes at least 128
+cycles to leave, which the next CTU's reference load covers.
 
 The slot keeps a flag for a COEF record that arrived in order and complete,
 which a later out-of-order COEF record clears, and a count of the seed beats
@@ -427,12 +535,16 @@ a cycle.
 4.4 Energy and seeds
 --------------------
 
-Each memory holds 64 words for each of the four slots. An energy record
-holds ``low`` in bits 13 to 0, ``high`` in bits 27 to 14 and ``class`` in bits
-29 and 28. A seed word is stored as the header carries it, and the seed beats
-are held so that one word is written per cycle (*Squaresail-TRF interface*,
-section 3.3). The sequencer's base seed reads, the prediction walk's reads
-and the fill writes share each single port, and a read goes first.
+Each memory holds 64 words for each of the four slots. An energy record holds
+``low`` in bits 13 to 0, ``high`` in bits 27 to 14 and the ``dct_field`` bit
+of the block's macroblock in bit 28. Bits 31 to 29 are 0. The record keeps the
+field bit rather than the class, and the decision walk forms the class from it
+and the two energies as it reads the record (*Squaresail-TRF interface*,
+section 3.5). A seed word is stored as the header carries it, and the seed
+beats are held so that one word is written per cycle (*Squaresail-TRF
+interface*, section 3.3). The sequencer's base seed reads, the prediction
+walk's reads and the fill writes share each single port, and a read goes
+first.
 
 5 VDD_CA boundary
 =================
@@ -522,10 +634,10 @@ line in VDD, so no control signal leaves the domain.
      - in
      - 1
      - Source buffer of the CTU
-   * - ``rd_src_row``
+   * - ``rd_src_group``
      - in
-     - 6
-     - Source row of the first of 4 rows, a multiple of 4
+     - 4
+     - Source row of the first of 4 rows, divided by 4
    * - ``rd_src_tile``
      - in
      - 2
@@ -533,7 +645,8 @@ line in VDD, so no control signal leaves the domain.
    * - ``cost``
      - out
      - LANES x 16
-     - Lane 0 cost of the left block, lane 1 of the right block
+     - Cost of each lane. With one lane, the left and then the right block of
+       each strip. With two lanes, lane 0 the left and lane 1 the right block.
    * - ``scan_in``
      - in
      - 4
@@ -550,20 +663,23 @@ line in VDD, so no control signal leaves the domain.
 The latency across the boundary is fixed, because the tags that say which
 candidate and block a cost belongs to stay in VDD. The registered issue
 outputs of the sequencer are valid during the cycle of the issue. For the
-second row half of a strip issued in cycle t:
+second row half of a block issued in cycle t:
 
-* Lane 0's cost of the left block is on ``cost[0]`` in cycles t+9 and t+10.
-* Lane 1's cost of the right block is on ``cost[1]`` in cycles t+10 and t+11.
-* The accumulator takes the clamped cost into its cost register at t+10 for
-  lane 0 and t+11 for lane 1, and adds, compares and selects in the following
-  cycle.
+* Lane 0's cost is on ``cost[0]`` in cycles t+10 and t+11.
+* With two lanes, lane 1's cost of the right block is on ``cost[1]`` in
+  cycles t+11 and t+12.
+* The accumulator takes the clamped cost into its cost register at t+11 for
+  lane 0 and t+12 for lane 1, and adds it at level 16 two cycles later, at
+  t+13 and t+14.
 
 Each cost is held for two cycles, because a lane finishes one block every two
-cycles. The constant ``LANE_COST_LATENCY`` = 9 in ``trf_pkg`` holds the first
+cycles. The constant ``LANE_COST_LATENCY`` = 10 in ``trf_pkg`` holds the first
 of these numbers, and a change to it is made on both sides of the boundary
-together.
-The sequencer holds a simulation assertion that the latency stays at its
-fixed value and at most 15 cycles.
+together. ``LANE_STAGGER`` = 1 is the delay of lane 1, and
+``COST_LATENCY_LIMIT`` = 15 is the limit of section 3.2. The sequencer checks
+at the start of simulation that the latency to the add stays within the
+limit, and asserts in every run that each tag leaves the delay line exactly
+``LANE_COST_LATENCY`` cycles after its issue.
 
 5.3 Read coordinates
 --------------------
@@ -678,9 +794,9 @@ Every net from ``u_ca`` into VDD logic or a port passes ``trf_clamp``, one
 ordinary kit gate per bit under the always-on clamp enable. The lane costs are
 clamped to all ones by an OR gate, so that a cost that leaks while the domain
 is going down is larger than any real cost (at most 32,640). The VDD_CA scan
-outputs are clamped to 0 by an AND gate with the enable inverted. With two
-lanes this makes 36 clamp gates. Lane 0's cost runs east inside the fence, so
-both cost clamps sit beside the accumulator.
+outputs are clamped to 0 by an AND gate with the enable inverted. With one
+lane this makes 20 clamp gates, and 36 with two. The costs run east inside the
+fence, so the cost clamps sit beside the accumulator.
 
 ``ca_clamp`` is registered once beside its pin, and the clamps and all domain
 control follow that register. The clamp enable is the clamp register or the
@@ -731,10 +847,12 @@ to the prediction.
 The rules at the ports are in *Squaresail-TRF interface*, sections 5 and 7.
 Inside, the scheduler counts the head CTU as in flight in its load, issue and
 drain phases, from its base seed reads until the cycle in which the
-accumulator captures its last block cost. With t the cycle of a strip's
-second-half issue, that capture is in cycle t+10 for a lane 0 block and t+11
-for a lane 1 block (section 5.2). With two lanes the last block, 63, is lane
-1's, so a CTU is in flight until 11 cycles after its last issue. If the clamps
+accumulator captures its last block cost. With t the cycle of a block's
+second-half issue, that capture is in cycle t+11 for a lane 0 block and t+12
+for a lane 1 block (section 5.2). With one lane the last block, 63, comes from
+the last issue, so a CTU is in flight until 11 cycles after it. With two lanes
+block 63 is lane 1's, and the CTU is in flight until 12 cycles after its last
+issue. If the clamps
 are set in any of these cycles, the scheduler flushes the sequencer and the
 accumulator and starts the prediction walk of that CTU.
 
@@ -775,18 +893,19 @@ Seed       1      8.36 x 42.0    351.1
 Total      14                    18,162.4
 =========  =====  =============  ===========
 
-About 48,000 cells after scan insertion and repair, at about 0.17 um2 each,
-add about 8,000 um2. The core is then (18,160 + 8,000) / 0.46 = 56,870 um2,
-which in a 3:2 rectangle is 292 um by 195 um. The standard-cell area and the
-frozen outline are to be filled from the first synthesis. The outline is
-frozen with the RTL.
+The block as built synthesizes to 7,110 um2 of cells (section 1.2). The
+floorplan counts each flop at the size of the scan flop that replaces it,
+which adds 861 um2, and estimates 288 um2 of taps. With the macros, 46% then
+gives a core of (7,110 + 861 + 288 + 18,162) / 0.46 = 57,437 um2, which in a
+3:2 rectangle on the row and site grid is 293.7 um by 195.8 um. The outline
+is frozen with the RTL.
 
 10.2 Regions
 ------------
 
 The data enters and leaves on the south edge, and the switched domain lies to
-the north. Coordinates are relative to the core and follow the estimated
-outline. The regions are given in the following table.
+the north. Coordinates are relative to the core of the block as built. The
+regions are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +924,7 @@ outline. The regions are given in the following table.
      - y 50 to 54, full width
      - Always-on routing and the domain clock gate. No cell of ``u_ca``.
    * - VDD_CA fence
-     - y 54 to 195, full width
+     - y 54 to 195.8, full width
      - Exclusive region for every cell of ``u_ca``, its clock and repair
        buffers included
    * - Window groups
@@ -817,14 +936,17 @@ outline. The regions are given in the following table.
    * - Aligner
      - centre, below the source macros
      - Meets the 1,024-bit read from both window groups
-   * - Lanes
-     - below each window group
-     - Lane 0 west, lane 1 east
+   * - Lane
+     - centre, below the aligner
+     - The one lane of the block as built. With two lanes, lane 0 lies below
+       the west window group and lane 1 below the east one.
 
-No VDD cell is placed inside the fence. The fence spans the full width, so no
-always-on net has to cross it. A net from VDD into the domain ends in the
-fence, and a net that feeds cells on both rails is buffered separately on each
-side of the boundary.
+The floorplan places cells by region only. The fence holds every cell of
+``u_ca``, and the places of the aligner and the lane in the table follow from
+their connections. No VDD cell is placed inside the fence. The fence spans the
+full width, so no always-on net has to cross it. A net from VDD into the
+domain ends in the fence, and a net that feeds cells on both rails is buffered
+separately on each side of the boundary.
 
 10.3 Macro groups and channels
 ------------------------------
@@ -836,17 +958,20 @@ the west macro is R180 (pins east) and the east macro MX (pins west), so both
 pin edges face one shared channel. The source block has one such pair for each
 buffer, stacked, with both pairs facing one central channel and flipped the
 same way. The energy and seed macros stand flush south at the west end of the
-strip with their pin edges facing east. All halos are set explicitly.
+strip, with their pin edges facing one channel. All halos are set explicitly.
 
-The north row holds 8 x 16.72 = 133.8 um of window macros and 2 x 33.25 =
-66.5 um of source macros, 200.3 um of a 292 um core. The five pin channels and
-the gaps between the groups share the other 91.8 um. A window macro has 267
-signal pins over 84 um of edge and a source macro 521 over 46.8 um, 3.5 times
-as dense. The window channels are therefore sized near 10 um and the source
-channel near 18 um, which leaves about 34 um for the gaps and halos. Channels
-of 18 um everywhere would not fit. The first floorplan shows that the channels
-fit the outline. Below the window groups about 55 um of fence depth remain for
-the lanes, and below the source block about 45 um for the aligner.
+The north row holds 8 x 16.72 = 133.8 um of window macros and 2 x 33.25 = 66.5
+um of source macros, 200.3 um of the 293.7 um core. The floorplan sizes each
+channel from the pins that face it. Where a group of pins is denser than the
+M6 tracks over it, the excess runs along the channel on M5 and M7, and the
+channel also holds the hold buffers of the macro inputs and the registers
+beside the macros. A window macro has 267 signal pins over 84 um of edge and a
+source macro 521 over 46.8 um, 3.5 times as dense, so only the source channel
+has an excess, 128 connections that run along it. The window channels come out
+at 10.0 um and the source channel at 10.9 um. With the gaps between the pairs
+the north row takes 253.3 um, which leaves 20.2 um on each side of the source
+block. Below the window groups 57.7 um of fence depth remain, and below the
+source block 47.2 um for the aligner and the lane.
 
 10.4 Pin plan
 -------------
@@ -899,8 +1024,9 @@ pad.
 The static drop limit is 3% per rail at 1.25 times full-refine power. Static
 drop scales with current, so the limit is 2.4% (16.8 mV at 0.70 V) at the
 measured full-refine power. Full-refine power is taken over a window of the
-workload run in which both lanes evaluate while the next CTU's header,
-coefficient and source records arrive as fast as the fill port accepts them.
+workload run in which the lane evaluates (both lanes with two) while the next
+CTU's header, coefficient and source records arrive as fast as the fill port
+accepts them.
 The macros count 3 mW for each window and source macro and 1 mW for the
 energy and seed macros, which is 36 mW on VDD_CA and 2 mW on VDD.
 
@@ -941,7 +1067,8 @@ context            context and lambda writes during a CTU, the rate counted once
 
 The RTL holds the latency assertion of section 5.2 and the bank assertion of
 section 4.3, and both are active in all runs. The workload run prints the
-mean cycles per CTU over its steady state, and the limit is 14,700.
+mean cycles per CTU over its steady state. The budget is 29,400 cycles with
+one lane and 14,700 with two (section 1.2).
 
 The project's own scripts cover what the sign-off command does not measure:
 
@@ -974,22 +1101,26 @@ collected in the following table.
      - Design value
      - Limit
      - Margin
+   * - Cycles per CTU, one lane
+     - 25,600 + 1,024 + 60 = 26,684 with a full reload, 26,628 measured
+     - 29,400 at two services
+     - 2,716 cycles (9.2%), 2,772 measured
    * - Cycles per CTU, two lanes
      - 12,800 + 1,024 + 60 = 13,884 with a full reload
-     - 14,700
-     - 816 cycles, 5.5%
-   * - Cycles per CTU, one lane
-     - 25,600 + 1,024 + 60 = 26,684 with a full reload
-     - 29,411 at two services
-     - 2,727 cycles, 9.3%
+     - 14,700 at four services
+     - 816 cycles (5.5%), not built
    * - Fill records during evaluation
      - at least 449 cycles
-     - 12,800 cycles
-     - 12,351 cycles
+     - 25,600 cycles with one lane, 12,800 with two
+     - 25,151 and 12,351 cycles
+   * - Decision records of a CTU
+     - at most 64, one every second cycle, 128 cycles
+     - reference load, at least 512 cycles
+     - 384 cycles
    * - Candidate-to-cost latency
-     - 11 (lane 0), 12 (lane 1)
+     - 13 with one lane, 13 (lane 0) and 14 (lane 1) with two
      - 15 cycles
-     - 3 cycles
+     - 2 cycles with one lane, 1 with two
    * - Block SATD
      - at most 32,640
      - 16-bit cost
@@ -1028,17 +1159,20 @@ collected in the following table.
      - 2.4% at 1x, 3% at 1.25x
      - .
    * - Utilization
-     - 46% in a 3:2 outline, about 292 x 195 um
+     - 46% in a 3:2 outline, 293.7 x 195.8 um
      - 46%
      - .
    * - SLVT share
      - RVT and LVT cells first
      - 25% of cells
      - .
+   * - Cells, ``LANES`` = 1
+     - 47,496 at trial synthesis, about 48,000 planned
+     - 96,000
+     - .
    * - Cells, ``LANES`` = 2
-     - about 48,000 planned
+     - 59,658 at trial synthesis
      - 96,000
      - .
 
-The cell counts for ``LANES`` = 2 and ``LANES`` = 1 are to be filled from the
-first synthesis.
+The cell counts are taken before scan insertion and repair (section 1.2).
