@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk                        Four-state reset and clamp simulations
+# checks.mk                        Four-state reset, clamp and scan simulations
 # ============================================================================
 
 CHECKS        := $(BUILD)/checks
@@ -8,12 +8,15 @@ CHECK_CELLS   := $(CHECKS)/cells
 LANE_DEFINE    = $(if $(LANES),$(call SIM_DEFINE,TRF_LANES=$(LANES)))
 
 .PHONY: xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults
+.PHONY: scan-shift scan-shift-faults
 
 xreset-rtl: $(CHECKS)/xreset-rtl/passed
 xreset-synth: $(CHECKS)/xreset-synth/passed
 xreset-faults: $(CHECKS)/xreset-faults/passed
 xclamp-synth: $(CHECKS)/xclamp-synth/passed
 xclamp-faults: $(CHECKS)/xclamp-faults/passed
+scan-shift: $(CHECKS)/scan-shift/passed
+scan-shift-faults: $(CHECKS)/scan-shift-faults/swap/passed $(CHECKS)/scan-shift-faults/clamp/passed
 
 # ----------------------------------------------------------------------------
 # Cell models
@@ -103,6 +106,51 @@ $(CHECKS)/xclamp-faults/passed: $(NETLIST) $(CELL_MODELS) $(XCLAMP_INPUTS) tests
 	$(call fault_run,xclamp_tb,$(SIM_GATES),XCLAMP)
 	grep -q '^XCLAMP FAIL.*clamp enables' $(@D)/run.log
 	grep -q '^XCLAMP FAIL.*behind a clamp' $(@D)/run.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# The chain lengths are taken from the stitching report, not traced in the
+# netlist under test, so that a chain that was cut, shortened or crossed
+# with another one shows at its scan output.
+SCAN_NETLIST ?= $(BUILD)/layout/place.v
+SCAN_REPORT  ?= $(BUILD)/layout/reports/scan_chains.txt
+SCAN_INPUTS  := tests/scan_shift_tb.sv tests/scan_chains.py
+
+$(BUILD)/layout/place.v: $(BUILD)/layout/place.def
+	test -s $@
+
+$(CHECKS)/scan-shift/inputs.sha256: $(SCAN_NETLIST) FORCE
+	$(call stamp,$(SCAN_NETLIST) $(SCAN_REPORT) $(RTL_MODELS) $(SCAN_INPUTS),$(SIM_RUN) $(SCAN_NETLIST))
+
+$(CHECKS)/scan-shift/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CELL_MODELS)
+	rm -f $@
+	python3 tests/scan_chains.py --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) --output $(@D)/scan_chains.sv
+	printf '%s\n' $(SCAN_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/scan_chains.sv tests/scan_shift_tb.sv > $(@D)/files.f
+	$(call check_run,scan_shift_tb,$(SIM_GATES),SCAN)
+	touch $@
+
+# Two scan flops exchange their scan inputs, which cuts one chain short or
+# joins the head of one chain to the tail of another.
+$(CHECKS)/scan-shift-faults/swap/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CELL_MODELS) tests/cases/scan_swap.py
+	rm -f $@
+	@mkdir -p $(@D)
+	python3 tests/cases/scan_swap.py $(SCAN_NETLIST) $(@D)/trf_swap.v
+	python3 tests/scan_chains.py --report $(SCAN_REPORT) --netlist $(@D)/trf_swap.v --output $(@D)/scan_chains.sv
+	printf '%s\n' $(@D)/trf_swap.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/scan_chains.sv tests/scan_shift_tb.sv > $(@D)/files.f
+	$(call fault_run,scan_shift_tb,$(SIM_GATES),SCAN)
+	touch $@
+
+# The scan clamp of chain 5 stays set, its enable tied to 0
+$(CHECKS)/scan-shift-faults/clamp/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CELL_MODELS) tests/cases/xclamp_bypass.sh
+	rm -f $@
+	@mkdir -p $(@D)
+	tests/cases/xclamp_bypass.sh $(SCAN_NETLIST) $(@D)/trf_clamp.v 'u_clamp_scan.g_bit[1]' "1'b0"
+	python3 tests/scan_chains.py --report $(SCAN_REPORT) --netlist $(@D)/trf_clamp.v --output $(@D)/scan_chains.sv
+	printf '%s\n' $(@D)/trf_clamp.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/scan_chains.sv tests/scan_shift_tb.sv > $(@D)/files.f
+	$(call fault_run,scan_shift_tb,$(SIM_GATES),SCAN)
+	grep -q '^SCAN FAIL.*scan_out\[5\]' $(@D)/run.log
 	touch $@
 
 clean::
