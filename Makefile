@@ -131,4 +131,5 @@ SIGNOFF_JOBS ?= 8
 function:
 	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
-check: function place check-floorplan check-floorplan-faults eqcheck-place early
+check: function place check-floorplan check-floorplan-faults eqcheck-place early \
+       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults
