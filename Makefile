@@ -102,6 +102,7 @@ clean::
 
 -include flow/flow.mk
 include flow/checks.mk
+include flow/power.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist

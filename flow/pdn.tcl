@@ -75,16 +75,16 @@ foreach layer_name {M5 M7 M9} {
         foreach box [$swire getWires] {
             if {[$box isVia] || [$box getTechLayer] ne $layer} continue
             set key [list [$box xMin] [$box xMax]]
-            if {[$box yMax] < $middle} {
+            if {[$box yMin] < $middle} {
                 if {![dict exists $below $key] || [dict get $below $key] < [$box yMax]} { dict set below $key [$box yMax] }
-            } elseif {[$box yMin] > $middle} {
+            } else {
                 if {![dict exists $above $key] || [dict get $above $key] > [$box yMin]} { dict set above $key [$box yMin] }
             }
         }
     }
     set swire [odb::dbSWire_create $vss ROUTED]
     dict for {key top} $below {
-        if {![dict exists $above $key]} continue
+        if {![dict exists $above $key] || $top >= [dict get $above $key]} continue
         lassign $key x0 x1
         odb::dbSBox_create $swire $layer $x0 $top $x1 [dict get $above $key] STRIPE
         incr bridges

@@ -94,8 +94,8 @@ set m7_width          0.544
 set m7_pitch          10.8
 set m7_offset         2.0
 set mesh_width        1.6
-set mesh_pitch        25.0
-set mesh_offset       5.0
+set mesh_pitch        6.25
+set mesh_offset       3.076
 set v6_cut_pitch      0.078
 set v7_cut_pitch      0.078
 set v8_cut_pitch      0.114
