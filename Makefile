@@ -133,4 +133,5 @@ function:
 	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
 check: function place check-floorplan check-floorplan-faults eqcheck-place early \
-       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults
+       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
+       check-power-sources
