@@ -128,9 +128,9 @@ $(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
 
 SIGNOFF_JOBS ?= 8
 
-# Sign-off's function checks on the sources: lock, design, bench, mutants
+# Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
 function:
-	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
 check: function place check-floorplan check-floorplan-faults eqcheck-place early \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
