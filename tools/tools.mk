@@ -15,6 +15,7 @@ SIM_RUN   = poppy sim
 
 # Equivalence of RTL and netlist: FOLDER FILE_LIST SYNTH_FOLDER [LANES]
 EQ_RUN    = THREADS=$(THREADS) tools/eqcheck.sh
+EQ_INPUTS = tools/eqcheck.sh
 
 # Simulator arguments: a file list and a top, netlists without timing
 SIM_ARGS   = -f $(1) --top $(2)
