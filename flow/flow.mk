@@ -1,8 +1,10 @@
 # ============================================================================
-# flow.mk                          Layout stages, floorplan to placement
+# flow.mk                          Layout stages and hand-off views
 # ============================================================================
 
 LAYOUT      := $(BUILD)/layout
+ROUTED      := $(BUILD)/routed
+FINAL       := $(BUILD)/final
 NETLIST     ?= $(BUILD)/synth/trf.v
 SDC_REFINE  ?= constraints/trf_refine.sdc
 OPENROAD    ?= openroad
@@ -13,6 +15,7 @@ LAYOUT_TCL  := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(SDC_REFINE) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan scan pdn place place-picture check-floorplan check-floorplan-faults early
+.PHONY: cts route final eco netlist spef lef liberty gds sdc route-picture
 
 floorplan: $(LAYOUT)/floorplan.odb
 scan: $(LAYOUT)/scan.odb
@@ -22,6 +25,10 @@ place-picture: $(LAYOUT)/place.png
 check-floorplan: $(LAYOUT)/check_floorplan.passed
 check-floorplan-faults: $(LAYOUT)/floorplan_faults.passed
 early: $(LAYOUT)/early.passed
+cts: $(LAYOUT)/cts.odb
+route: $(LAYOUT)/route.odb $(ROUTED)/trf.def
+eco: $(LAYOUT)/eco.odb $(FINAL)/trf.def
+final: netlist spef lef liberty gds sdc route-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -71,6 +78,122 @@ $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 	test -s $@
 
 # ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+LATE_TCL := $(LAYOUT_TCL) flow/corners.tcl
+
+$(LAYOUT)/cts.sha256: $(LAYOUT)/place.def FORCE
+	$(call stamp,$(LATE_TCL) flow/cts.tcl $(CONSTRAINTS) $(LAYOUT)/place.odb,$(PNR_RUN))
+
+$(LAYOUT)/cts.odb: $(LAYOUT)/cts.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LAYOUT)/cts.log
+
+$(LAYOUT)/route.sha256: $(LAYOUT)/cts.odb FORCE
+	$(call stamp,$(LATE_TCL) flow/route.tcl $(CONSTRAINTS) $<,$(PNR_RUN))
+
+$(LAYOUT)/route.odb: $(LAYOUT)/route.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LAYOUT)/route.log
+
+$(ROUTED)/trf.def: $(LAYOUT)/route.odb
+	test -s $@
+
+# The ECO reads the parasitics extracted from the routed database.
+ROUTED_SPEF := $(foreach corner,ss ff,$(ROUTED)/trf_$(corner).spef)
+
+$(ROUTED)/views.sha256: $(LAYOUT)/route.odb FORCE
+	$(call stamp,$(LATE_TCL) flow/final.tcl $(LAYOUT)/route.odb,$(PNR_RUN))
+
+$(ROUTED)/trf.v: $(ROUTED)/views.sha256
+	$(LAYOUT_ENV) FINAL_STEP=views FINAL_STAGE=route FINAL_DIR=$(ROUTED) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROUTED)/views.log
+
+$(ROUTED_SPEF): $(ROUTED)/trf.v
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+$(LAYOUT)/eco.sha256: $(LAYOUT)/route.odb $(ROUTED_SPEF) FORCE
+	$(call stamp,$(LATE_TCL) flow/eco.tcl $(CONSTRAINTS) $(LAYOUT)/route.odb $(ROUTED_SPEF),$(PNR_RUN))
+
+$(LAYOUT)/eco.odb: $(LAYOUT)/eco.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT)/eco.log
+
+$(FINAL)/trf.def: $(LAYOUT)/eco.odb
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the final database
+# ----------------------------------------------------------------------------
+# Timing models are written for each mode and corner, one session each, from
+# copies of the constraints without their driving cells.
+
+MODES       := refine reuse shift
+CORNERS     := ss ff
+SPEF_FILES  := $(foreach corner,$(CORNERS),$(FINAL)/trf_$(corner).spef)
+MODEL_FILES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FINAL)/trf_$(mode)_$(corner).lib))
+SDC_VIEWS   := $(foreach mode,$(MODES),$(FINAL)/trf_$(mode).sdc)
+
+netlist: $(FINAL)/trf.v
+spef: $(SPEF_FILES)
+lef: $(FINAL)/trf.lef
+liberty: $(MODEL_FILES)
+gds: $(FINAL)/trf.gds
+sdc: $(SDC_VIEWS)
+route-picture: $(FINAL)/trf.png
+
+$(FINAL)/views.sha256: $(LAYOUT)/eco.odb FORCE
+	$(call stamp,$(LATE_TCL) flow/final.tcl $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(FINAL)/trf.v: $(FINAL)/views.sha256
+	$(LAYOUT_ENV) FINAL_STEP=views FINAL_STAGE=eco FINAL_DIR=$(FINAL) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(FINAL)/views.log
+
+$(FINAL)/trf.lef $(SPEF_FILES): $(FINAL)/trf.v
+	test -s $@
+
+$(FINAL)/sdc/inputs.sha256: FORCE
+	$(call stamp,$(wildcard constraints/*.sdc constraints/*.tcl),sed /set_driving_cell/d)
+
+$(FINAL)/sdc/copied: $(FINAL)/sdc/inputs.sha256
+	for file in $(wildcard constraints/*.sdc constraints/*.tcl); do sed /set_driving_cell/d $$file > $(@D)/$$(basename $$file); done
+	touch $@
+
+define model_rules
+$(FINAL)/trf_$(1)_$(2).sha256: $(FINAL)/sdc/copied $(FINAL)/trf_$(2).spef FORCE
+	$$(call stamp,$(LATE_TCL) flow/final.tcl $(FINAL)/sdc/trf_$(1).sdc $(FINAL)/trf_$(2).spef $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(FINAL)/trf_$(1)_$(2).lib: $(FINAL)/trf_$(1)_$(2).sha256
+	$(LAYOUT_ENV) FINAL_STEP=model FINAL_STAGE=eco FINAL_DIR=$(FINAL) MODE=$(1) CORNER=$(2) \
+	    MODEL_SDC=$(FINAL)/sdc/trf_$(1).sdc $(PNR_RUN) flow/final.tcl 2>&1 | tee $(FINAL)/model_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
+
+$(FINAL)/trf_%.sdc: $(FINAL)/trf_%_ss.lib
+	test -s $@
+
+# The open tools merge the GDS and draw the picture.
+KLAYOUT  ?= klayout
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM)/lef/$(macro).lef)
+KIT_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/gds.sha256: $(FINAL)/trf.def FORCE
+	$(call stamp,flow/merge_gds.py $<,$(KLAYOUT) $(KIT_LEFS) $(KIT_GDS))
+
+# The kit ships the memories without a layout, so they stay empty cells.
+$(FINAL)/trf.gds: $(FINAL)/gds.sha256
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd design_def=$(@D)/trf.def -rd out=$@ \
+	    -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(KIT_LEFS)" \
+	    -rd gds_files="$(KIT_GDS)" -rd top=trf -rd empty='fakeram.*' 2>&1 | tee $(@D)/gds.log
+
+$(FINAL)/trf.png: $(FINAL)/trf.def flow/final.tcl
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) FINAL_STEP=picture FINAL_DIR=$(FINAL) $(OPENROAD) -exit -no_splash flow/final.tcl 2>&1 | tee $(FINAL)/picture.log
+	test -s $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -99,4 +222,4 @@ $(LAYOUT)/early.passed: $(LAYOUT)/place.def signoff/trf.toml $(CONSTRAINTS)
 	touch $@
 
 clean::
-	rm -rf $(LAYOUT) $(BUILD)/early
+	rm -rf $(LAYOUT) $(BUILD)/early $(ROUTED) $(FINAL)
