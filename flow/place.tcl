@@ -108,8 +108,12 @@ if {$step eq "global"} {
 
     # Repair leaves nets under case analysis unbuffered, and the scan enable
     # reaches every flop, so its case value is lifted for the repair.
+    # Each port that switches gets a buffer of its own beside its pin, so
+    # that an input presents one known load to the chip and an output one
+    # known driver. The clock ports get the roots of their trees instead.
     set known [instance_names]
     unset_case_analysis [get_ports $scan_enable]
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
     repair_design
     set_case_analysis 0 [get_ports $scan_enable]
     adopt_new_cells $known

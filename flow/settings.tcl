@@ -120,3 +120,4 @@ set clock_layers      M4-M7
 set place_density     0.45
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_SL}
 set report_paths      20
+set port_buffer       BUFx4_ASAP7_75t_R
