@@ -30,7 +30,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth eqcheck-synth lint clean FORCE
+.PHONY: synth equiv-synth lint clean FORCE
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -52,12 +52,12 @@ $(SYNTH)/trf.v: $(SYNTH)/inputs.sha256
 # Equivalence of RTL and synthesized netlist
 # ----------------------------------------------------------------------------
 
-EQUIVALENCE := $(BUILD)/eqcheck-synth
+EQUIVALENCE := $(BUILD)/equiv-synth
 
-eqcheck-synth: $(EQUIVALENCE)/passed
+equiv-synth: $(EQUIVALENCE)/passed
 
 $(EQUIVALENCE)/inputs.sha256: $(SYNTH)/trf.v FORCE
-	$(call stamp,$(SYNTH)/trf.v $(RTL_FILES) tools/eqcheck.sh,$(EQ_RUN) lanes=$(LANES))
+	$(call stamp,$(SYNTH)/trf.v $(RTL_FILES) $(EQ_INPUTS),$(EQ_RUN) lanes=$(LANES))
 
 $(EQUIVALENCE)/passed: $(EQUIVALENCE)/inputs.sha256
 	rm -f $@
@@ -103,19 +103,20 @@ clean::
 -include flow/flow.mk
 include flow/checks.mk
 include flow/power.mk
+include flow/final_checks.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist
 # ----------------------------------------------------------------------------
 
-EQUIVALENCE_PLACE := $(BUILD)/eqcheck-place
+EQUIVALENCE_PLACE := $(BUILD)/equiv-place
 
-.PHONY: eqcheck-place function check
+.PHONY: equiv-place function check
 
-eqcheck-place: $(EQUIVALENCE_PLACE)/passed
+equiv-place: $(EQUIVALENCE_PLACE)/passed
 
 $(EQUIVALENCE_PLACE)/inputs.sha256: $(LAYOUT)/place.def FORCE
-	$(call stamp,$(LAYOUT)/place.v $(RTL_FILES) tools/eqcheck.sh,$(EQ_RUN) lanes=$(LANES))
+	$(call stamp,$(LAYOUT)/place.v $(RTL_FILES) $(EQ_INPUTS),$(EQ_RUN) lanes=$(LANES))
 
 $(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
 	rm -f $@
@@ -132,6 +133,6 @@ SIGNOFF_JOBS ?= 8
 function:
 	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
-check: function place check-floorplan check-floorplan-faults eqcheck-place early \
+check: function place check-floorplan check-floorplan-faults equiv-place early \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
        check-power-sources

@@ -3,7 +3,7 @@
 # ============================================================================
 
 CHECKS        := $(BUILD)/checks
-NETLIST       ?= $(BUILD)/synth/trf.v
+CHECK_NETLIST ?= $(BUILD)/synth/trf.v
 CHECK_CELLS   := $(CHECKS)/cells
 LANE_DEFINE    = $(if $(LANES),$(call SIM_DEFINE,TRF_LANES=$(LANES)))
 
@@ -60,21 +60,21 @@ $(CHECKS)/xreset-rtl/passed: $(CHECKS)/xreset-rtl/inputs.sha256 $(CELL_MODELS)
 	$(call check_run,xreset_tb,$(SIM_GATES) $(LANE_DEFINE),XRESET)
 	touch $@
 
-$(CHECKS)/xreset-synth/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(RTL_MODELS) tests/xreset_tb.sv,$(SIM_RUN) $(NETLIST))
+$(CHECKS)/xreset-synth/inputs.sha256: $(CHECK_NETLIST) FORCE
+	$(call stamp,$(CHECK_NETLIST) $(RTL_MODELS) tests/xreset_tb.sv,$(SIM_RUN) $(CHECK_NETLIST))
 
 $(CHECKS)/xreset-synth/passed: $(CHECKS)/xreset-synth/inputs.sha256 $(CELL_MODELS)
 	rm -f $@
-	printf '%s\n' $(NETLIST) $(RTL_MODELS) $(CELL_MODELS) tests/xreset_tb.sv > $(@D)/files.f
+	printf '%s\n' $(CHECK_NETLIST) $(RTL_MODELS) $(CELL_MODELS) tests/xreset_tb.sv > $(@D)/files.f
 	$(call check_run,xreset_tb,$(SIM_GATES),XRESET)
 	touch $@
 
 # The core reset synchronizer is cut off from rst_n, so the core never
 # leaves the unknown state.
-$(CHECKS)/xreset-faults/passed: $(NETLIST) $(CELL_MODELS) tests/xreset_tb.sv tests/cases/xreset_cut.sh
+$(CHECKS)/xreset-faults/passed: $(CHECK_NETLIST) $(CELL_MODELS) tests/xreset_tb.sv tests/cases/xreset_cut.sh
 	rm -f $@
 	@mkdir -p $(@D)
-	tests/cases/xreset_cut.sh $(NETLIST) $(@D)/trf_cut.v
+	tests/cases/xreset_cut.sh $(CHECK_NETLIST) $(@D)/trf_cut.v
 	printf '%s\n' $(@D)/trf_cut.v $(RTL_MODELS) $(CELL_MODELS) tests/xreset_tb.sv > $(@D)/files.f
 	$(call fault_run,xreset_tb,$(SIM_GATES),XRESET)
 	touch $@
@@ -84,23 +84,23 @@ $(CHECKS)/xreset-faults/passed: $(NETLIST) $(CELL_MODELS) tests/xreset_tb.sv tes
 # ----------------------------------------------------------------------------
 XCLAMP_INPUTS := tests/xclamp_tb.sv tests/xclamp_state.py
 
-$(CHECKS)/xclamp-synth/inputs.sha256: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(RTL_MODELS) $(XCLAMP_INPUTS),$(SIM_RUN) $(NETLIST))
+$(CHECKS)/xclamp-synth/inputs.sha256: $(CHECK_NETLIST) FORCE
+	$(call stamp,$(CHECK_NETLIST) $(RTL_MODELS) $(XCLAMP_INPUTS),$(SIM_RUN) $(CHECK_NETLIST))
 
 $(CHECKS)/xclamp-synth/passed: $(CHECKS)/xclamp-synth/inputs.sha256 $(CELL_MODELS)
 	rm -f $@
-	python3 tests/xclamp_state.py --netlist $(NETLIST) --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
-	printf '%s\n' $(NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/xclamp_state.sv tests/xclamp_tb.sv > $(@D)/files.f
+	python3 tests/xclamp_state.py --netlist $(CHECK_NETLIST) --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
+	printf '%s\n' $(CHECK_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/xclamp_state.sv tests/xclamp_tb.sv > $(@D)/files.f
 	$(call check_run,xclamp_tb,$(SIM_GATES),XCLAMP)
 	touch $@
 
 # The first gate of the lane 0 cost clamp takes scan_en, which is 0 in
 # functional mode, as its enable and so passes its data input through. The
 # run must find the enable and also the unknown at the flop behind the gate.
-$(CHECKS)/xclamp-faults/passed: $(NETLIST) $(CELL_MODELS) $(XCLAMP_INPUTS) tests/cases/xclamp_bypass.sh
+$(CHECKS)/xclamp-faults/passed: $(CHECK_NETLIST) $(CELL_MODELS) $(XCLAMP_INPUTS) tests/cases/xclamp_bypass.sh
 	rm -f $@
 	@mkdir -p $(@D)
-	tests/cases/xclamp_bypass.sh $(NETLIST) $(@D)/trf_bypass.v 'u_clamp_cost0.g_bit[0]' scan_en
+	tests/cases/xclamp_bypass.sh $(CHECK_NETLIST) $(@D)/trf_bypass.v 'u_clamp_cost0.g_bit[0]' scan_en
 	python3 tests/xclamp_state.py --netlist $(@D)/trf_bypass.v --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
 	printf '%s\n' $(@D)/trf_bypass.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/xclamp_state.sv tests/xclamp_tb.sv > $(@D)/files.f
 	$(call fault_run,xclamp_tb,$(SIM_GATES),XCLAMP)

@@ -1,0 +1,90 @@
+# ============================================================================
+# final_checks.mk                  Own checks of the final layout, sign-off
+# ============================================================================
+# The four-state and scan simulations of checks.mk run again on the final
+# netlist, each in a folder of its own, and the clock insertion delay and
+# the threshold flavours are counted on the final database.
+
+FINAL_CHECKS := $(BUILD)/final-checks
+FINAL_SPEF   := SPEF_SS=$(FINAL)/trf_ss.spef SPEF_FF=$(FINAL)/trf_ff.spef
+
+.PHONY: final-checks xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults
+.PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults signoff
+
+final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults \
+              insertion-delay insertion-delay-faults slvt-share slvt-share-faults
+
+FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v SCAN_NETLIST=$(FINAL)/trf.v
+
+xreset-final: $(FINAL)/trf.v
+	$(FINAL_SIMS) xreset-synth xreset-faults
+
+xclamp-final: $(FINAL)/trf.v
+	$(FINAL_SIMS) xclamp-synth
+
+xclamp-final-faults: $(FINAL)/trf.v
+	$(FINAL_SIMS) xclamp-faults
+
+scan-shift-final: $(FINAL)/trf.v
+	$(FINAL_SIMS) scan-shift
+
+scan-shift-final-faults: $(FINAL)/trf.v
+	$(FINAL_SIMS) scan-shift-faults
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay at SS and FF, on the extracted final layout
+# ----------------------------------------------------------------------------
+insertion-delay: $(FINAL_CHECKS)/insertion_delay.passed
+insertion-delay-faults: $(FINAL_CHECKS)/insertion_delay_faults.passed
+
+$(FINAL_CHECKS)/insertion_delay.passed: $(FINAL)/trf.def $(SPEF_FILES) scripts/insertion_delay.tcl $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) DEF=$(FINAL)/trf.def $(FINAL_SPEF) $(PNR_RUN) scripts/insertion_delay.tcl 2>&1 | tee $(@D)/insertion_delay.txt
+	grep -q '^pass insertion delay' $(@D)/insertion_delay.txt
+	touch $@
+
+# The same layout against a limit of 250 ps, below the delay that it has,
+# must fail with the script's own failure line.
+$(FINAL_CHECKS)/insertion_delay_faults.passed: $(FINAL_CHECKS)/insertion_delay.passed
+	rm -f $@
+	status=0; $(LAYOUT_ENV) DEF=$(FINAL)/trf.def $(FINAL_SPEF) LIMIT=250 $(PNR_RUN) scripts/insertion_delay.tcl \
+	    > $(@D)/insertion_delay_fault.txt 2>&1 || status=$$?; \
+	grep '^FAIL insertion delay' $(@D)/insertion_delay_fault.txt || { echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a delay above its limit"; exit 1; fi
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Share of SLVT cells in the final netlist
+# ----------------------------------------------------------------------------
+slvt-share: $(FINAL_CHECKS)/slvt_share.passed
+slvt-share-faults: $(FINAL_CHECKS)/slvt_share_faults.passed
+
+$(FINAL_CHECKS)/slvt_share.passed: $(FINAL)/trf.def scripts/slvt_share.tcl $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) DEF=$(FINAL)/trf.def $(PNR_RUN) scripts/slvt_share.tcl 2>&1 | tee $(@D)/slvt_share.txt
+	grep -q '^pass SLVT share' $(@D)/slvt_share.txt
+	touch $@
+
+# Every logic cell of the final netlist swapped to its SLVT twin must fail.
+$(FINAL_CHECKS)/slvt_share_faults.passed: $(FINAL)/trf.v scripts/slvt_share.tcl tests/cases/slvt_swap.sh $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	tests/cases/slvt_swap.sh $(FINAL)/trf.v $(@D)/trf_slvt.v
+	status=0; $(LAYOUT_ENV) NETLIST=$(@D)/trf_slvt.v $(PNR_RUN) scripts/slvt_share.tcl \
+	    > $(@D)/slvt_share_fault.txt 2>&1 || status=$$?; \
+	grep '^FAIL SLVT share' $(@D)/slvt_share_fault.txt || { echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed an all-SLVT netlist"; exit 1; fi
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final layout in every mode and corner
+# ----------------------------------------------------------------------------
+# The whole flow, the hand-off views and the own checks come first. The run
+# writes its report to $(BUILD)/signoff; its verdict is the last line.
+signoff: final final-checks
+	$(SIGNOFF) run signoff/trf.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+
+clean::
+	rm -rf $(FINAL_CHECKS)
