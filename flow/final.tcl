@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set step $::env(FINAL_STEP)
 if {$step ni {views model picture}} { error "FINAL_STEP must be views, model or picture, not $step" }
@@ -35,7 +36,7 @@ if {$step eq "views"} {
     # the same parasitics. Shorts that the router left are counted by the
     # route stage, and the parasitics are kept despite them, so that the ECO
     # stage can repair from them.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+    extract_with_cuts -allow_connection_faults
     foreach corner $corners { write_spef $final_dir/trf_$corner.spef }
 }
 

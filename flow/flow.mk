@@ -82,6 +82,7 @@ $(LAYOUT)/place.png: $(LAYOUT)/place.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 
 LATE_TCL := $(LAYOUT_TCL) flow/corners.tcl
+EXTRACT_TCL := flow/extract.tcl
 
 $(LAYOUT)/cts.sha256: $(LAYOUT)/place.def FORCE
 	$(call stamp,$(LATE_TCL) flow/cts.tcl $(CONSTRAINTS) $(LAYOUT)/place.odb,$(PNR_RUN))
@@ -90,7 +91,7 @@ $(LAYOUT)/cts.odb: $(LAYOUT)/cts.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LAYOUT)/cts.log
 
 $(LAYOUT)/route.sha256: $(LAYOUT)/cts.odb FORCE
-	$(call stamp,$(LATE_TCL) flow/route.tcl $(CONSTRAINTS) $<,$(PNR_RUN))
+	$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/route.tcl $(CONSTRAINTS) $<,$(PNR_RUN))
 
 $(LAYOUT)/route.odb: $(LAYOUT)/route.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(LAYOUT)/route.log
@@ -102,7 +103,7 @@ $(ROUTED)/trf.def: $(LAYOUT)/route.odb
 ROUTED_SPEF := $(foreach corner,ss ff,$(ROUTED)/trf_$(corner).spef)
 
 $(ROUTED)/views.sha256: $(LAYOUT)/route.odb FORCE
-	$(call stamp,$(LATE_TCL) flow/final.tcl $(LAYOUT)/route.odb,$(PNR_RUN))
+	$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/final.tcl $(LAYOUT)/route.odb,$(PNR_RUN))
 
 $(ROUTED)/trf.v: $(ROUTED)/views.sha256
 	$(LAYOUT_ENV) FINAL_STEP=views FINAL_STAGE=route FINAL_DIR=$(ROUTED) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(ROUTED)/views.log
@@ -115,7 +116,7 @@ $(ROUTED_SPEF): $(ROUTED)/trf.v
 # ----------------------------------------------------------------------------
 
 $(LAYOUT)/eco.sha256: $(LAYOUT)/route.odb $(ROUTED_SPEF) FORCE
-	$(call stamp,$(LATE_TCL) flow/eco.tcl $(CONSTRAINTS) $(LAYOUT)/route.odb $(ROUTED_SPEF),$(PNR_RUN))
+	$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/eco.tcl $(CONSTRAINTS) $(LAYOUT)/route.odb $(ROUTED_SPEF),$(PNR_RUN))
 
 $(LAYOUT)/eco.odb: $(LAYOUT)/eco.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT)/eco.log
@@ -144,7 +145,7 @@ sdc: $(SDC_VIEWS)
 route-picture: $(FINAL)/trf.png
 
 $(FINAL)/views.sha256: $(LAYOUT)/eco.odb FORCE
-	$(call stamp,$(LATE_TCL) flow/final.tcl $(LAYOUT)/eco.odb,$(PNR_RUN))
+	$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/final.tcl $(LAYOUT)/eco.odb,$(PNR_RUN))
 
 $(FINAL)/trf.v: $(FINAL)/views.sha256
 	$(LAYOUT_ENV) FINAL_STEP=views FINAL_STAGE=eco FINAL_DIR=$(FINAL) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(FINAL)/views.log
@@ -161,7 +162,7 @@ $(FINAL)/sdc/copied: $(FINAL)/sdc/inputs.sha256
 
 define model_rules
 $(FINAL)/trf_$(1)_$(2).sha256: $(FINAL)/sdc/copied $(FINAL)/trf_$(2).spef FORCE
-	$$(call stamp,$(LATE_TCL) flow/final.tcl $(FINAL)/sdc/trf_$(1).sdc $(FINAL)/trf_$(2).spef $(LAYOUT)/eco.odb,$(PNR_RUN))
+	$$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/final.tcl $(FINAL)/sdc/trf_$(1).sdc $(FINAL)/trf_$(2).spef $(LAYOUT)/eco.odb,$(PNR_RUN))
 
 $(FINAL)/trf_$(1)_$(2).lib: $(FINAL)/trf_$(1)_$(2).sha256
 	$(LAYOUT_ENV) FINAL_STEP=model FINAL_STAGE=eco FINAL_DIR=$(FINAL) MODE=$(1) CORNER=$(2) \
