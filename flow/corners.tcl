@@ -79,6 +79,35 @@ proc open_corners {name} {
     }
 }
 
+# The scan enable is under case analysis in every mode, so the timer leaves
+# its tree without slews and repair_design passes over it, while sign-off
+# holds those slews to the limits: at the routed layout a buffer driving 26
+# loads of the tree had 388 ps against 320. Its case values are lifted for
+# the repair and the constraints read again after it.
+proc repair_design_with_scan_tree {} {
+    global modes scan_enable
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable]
+    }
+    set_mode [lindex $modes 0]
+    repair_design
+    read_mode_constraints
+}
+
+# Slew, capacitance and fanout, the scan enable's tree included
+proc report_limits {file} {
+    global modes scan_enable
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable]
+    }
+    set_mode [lindex $modes 0]
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout }
+    write_report $file $limits
+    read_mode_constraints
+}
+
 # Port budgets count from the mean register clock arrival once the tree
 # exists, so the constraints are read again whenever the tree or its wires
 # change.

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set routed_dir [expr {[info exists ::env(ROUTED_DIR)] ? $::env(ROUTED_DIR) : "$build_dir/routed"}]
 set eco_dir    [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$build_dir/final"}]
@@ -23,8 +24,7 @@ open_corners route
 read_parasitics
 load_tree_constraints
 report_slack_by_scene eco_timing_before.txt
-with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout }
-write_report eco_limits_before.txt $limits
+report_limits eco_limits_before.txt
 
 # ----------------------------------------------------------------------------
 # Places before the edits
@@ -125,7 +125,7 @@ proc legalize_among_fill {} {
 # ----------------------------------------------------------------------------
 # Cells that the repair does not change keep their places.
 global_route -start_incremental
-repair_design
+repair_design_with_scan_tree
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 adopt_new_cells $known
@@ -181,9 +181,8 @@ connect_and_check_supplies
 save_stage eco
 write_def $eco_dir/trf.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_with_cuts -for_timing
 load_tree_constraints
 report_clock_tree eco_clock.txt
 report_slack_by_scene eco_timing.txt
-with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout }
-write_report eco_limits.txt $limits
+report_limits eco_limits.txt

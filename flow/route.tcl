@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 open_corners cts
 file mkdir $report_dir
@@ -27,7 +28,7 @@ report_slack_by_scene route_global_timing_unrepaired.txt
 # Only nets of changed cells are routed again.
 set known [instance_names]
 global_route -start_incremental
-repair_design
+repair_design_with_scan_tree
 repair_timing -setup
 adopt_new_cells $known
 detailed_placement
@@ -73,7 +74,7 @@ write_def $build_dir/routed/trf.def
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_with_cuts -for_timing
 load_tree_constraints
 report_clock_tree route_clock.txt
 report_slack_by_scene route_timing.txt
