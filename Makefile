@@ -23,10 +23,11 @@ KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # A stage's stamp holds the hashes of its inputs and settings. It is written
 # again only when they change, so a stage reruns on new content, not on new
-# dates.
+# dates. The build folder is named BUILD in it, so that the same folder
+# reached by another path keeps its stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; } | sed 's#$(BUILD)/#BUILD/#g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
