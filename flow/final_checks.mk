@@ -9,10 +9,11 @@ FINAL_CHECKS := $(BUILD)/final-checks
 FINAL_SPEF   := SPEF_SS=$(FINAL)/trf_ss.spef SPEF_FF=$(FINAL)/trf_ff.spef
 
 .PHONY: final-checks xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults
-.PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults signoff
+.PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults placement-legal placement-legal-faults signoff
 
 final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults \
-              insertion-delay insertion-delay-faults slvt-share slvt-share-faults
+              insertion-delay insertion-delay-faults slvt-share slvt-share-faults \
+              placement-legal placement-legal-faults
 
 FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v SCAN_NETLIST=$(FINAL)/trf.v
 
@@ -76,6 +77,34 @@ $(FINAL_CHECKS)/slvt_share_faults.passed: $(FINAL)/trf.v scripts/slvt_share.tcl 
 	    > $(@D)/slvt_share_fault.txt 2>&1 || status=$$?; \
 	grep '^FAIL SLVT share' $(@D)/slvt_share_fault.txt || { echo "the check gave no failure line"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed an all-SLVT netlist"; exit 1; fi
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Legal placement of the final layout
+# ----------------------------------------------------------------------------
+# Sign-off's own placement check stops on the row gap between the VDD strip
+# and the fence (signoff/pending), so this one stands in for it.
+placement-legal: $(FINAL_CHECKS)/placement_legal.passed
+placement-legal-faults: $(FINAL_CHECKS)/placement_legal_faults.passed
+
+$(FINAL_CHECKS)/placement_legal.passed: $(FINAL)/trf.def scripts/check_legal.tcl $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(LAYOUT_ENV) DEF=$(FINAL)/trf.def REPORT=$(@D)/placement_legal.rpt $(PNR_RUN) scripts/check_legal.tcl \
+	    2>&1 | tee $(@D)/placement_legal.txt
+	grep -q '^pass placement' $(@D)/placement_legal.txt
+	touch $@
+
+# One scan flop moved onto another must fail.
+$(FINAL_CHECKS)/placement_legal_faults.passed: $(FINAL)/trf.def scripts/check_legal.tcl tests/cases/placement_overlap.py $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 tests/cases/placement_overlap.py $(FINAL)/trf.def $(@D)/trf_overlap.def
+	status=0; $(LAYOUT_ENV) DEF=$(@D)/trf_overlap.def REPORT=$(@D)/placement_overlap.rpt $(PNR_RUN) scripts/check_legal.tcl \
+	    > $(@D)/placement_overlap.txt 2>&1 || status=$$?; \
+	grep '^FAIL placement' $(@D)/placement_overlap.txt || { echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed overlapping cells"; exit 1; fi
+	rm -f $(@D)/trf_overlap.def
 	touch $@
 
 # ----------------------------------------------------------------------------
