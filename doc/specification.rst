@@ -57,6 +57,7 @@ First trial  2      62,774  9,469            -118
 First trial  1      48,968  7,358            -96
 Retimed      2      59,658  9,062            +5
 Retimed      1      47,496  7,110            +31
+Frozen       1      47,214  7,108            .
 ===========  =====  ======  ===============  ========
 
 With the 14 macros at the areas of their timing views (17,765 um2), the block
@@ -104,7 +105,32 @@ robin, every CTU therefore carries a full reload, and the budgets above are
 met with the full reload. The sender is responsible for this rule, and the
 block does not check it.
 
-1.3 CTU flow
+1.3 RTL freeze
+--------------
+
+The RTL is frozen at commit ``5cdf75d``. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit names that reason. The frozen RTL, synthesized with one lane, gives
+the figures in the following table (build of the README's status, synthesis
+reports ``trf.counts.txt`` and floorplan report ``floorplan.txt``).
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Cells at synthesis              47,214, of which 11,820 registers
+Standard-cell area              7,107.8 um2 (timing views)
+Macro area                      17,765.1 um2 (timing views), 18,162.5 um2
+                                (LEF outlines, used for the floorplan)
+Core                            293.7 x 195.8 um (57,506 um2), 3:2
+Die                             297.97 x 200.07 um (59,615 um2)
+Utilization at the floorplan    46% with scan flops and estimated taps
+==============================  ==========================================
+
+The outline is derived in section 10.1. The core is the 46% outline of the
+retimed RTL, whose cell area (7,110 um2) the frozen RTL matches to within
+0.1%, so the outline was kept.
+
+1.4 CTU flow
 ------------
 
 Each header opens one of four CTU slots. The slot holds the header fields, a

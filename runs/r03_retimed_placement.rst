@@ -8,7 +8,7 @@ Run 3: placement of the RTL
 
 Commit d5b4ad8 (RTL of f895d7a, one lane) was built from a clean build
 folder with ``make synth place check-floorplan check-floorplan-faults
-eqcheck-place early`` at six threads, in 2 minutes to placement.
+equiv-place early`` at six threads, in 2 minutes to placement.
 
 The results are given in the following table.
 
