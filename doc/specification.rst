@@ -1113,6 +1113,32 @@ The project's own scripts cover what the sign-off command does not measure:
 Everything else, including timing in every mode, IR drop and the port budgets,
 is checked by the sign-off command.
 
+The sign-off command's mutants are run against the bench. Three mutants of
+the frozen RTL survive every run, and by reasoning, not by a proof, none of
+them can change a port:
+
+* The energy memory's write enable held at 1 also writes during each read,
+  at the address being read. The walk reads each energy entry once per CTU,
+  and the next CTU of the slot writes all 64 entries again before they are
+  read, or, when its COEF record is missing or malformed, reads them as
+  zero. A simulation of the mutant with a monitor on the memory, outside
+  the bench, saw 20,608 such writes in the eleven bench tests and no read
+  of an entry so written before the entry was written again.
+* The core reset removed from ``compare32_valid`` in the quadtree leaves that
+  register at its old value for the first cycle of a reset. Its input,
+  ``total32_valid``, is reset, and every core reset lasts at least the two
+  cycles of its synchronizer, so the register is cleared within the reset.
+* ``accumulate_done`` held at 1 starts the decision as soon as the last
+  capture is taken, eight cycles before the last node costs are written.
+  The decision walks the 64 blocks from the first, one a cycle, and reads
+  each node's best cost only after its last block, so every entry that the
+  last candidate writes is read after that write. A simulation of the
+  mutant with a monitor on the tables, outside the bench, found in the
+  eight bench tests that decide a CTU by evaluation the shortest time from an entry's last write to its read at 65
+  cycles (73 without the mutant), and no write to an entry after its read
+  in a decision. The decision ends eight cycles earlier, which no record
+  shows; the cycles per CTU of the workload run stay at 26,628.
+
 12 Main sizes and margins
 =========================
 

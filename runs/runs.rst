@@ -7,9 +7,9 @@ Runs
 ====
 
 Each run that decided something is listed below. Slack is setup slack at SS
-in refine, with ideal clocks up to placement. Hold, overflow and DRC are
-given from the clock tree and routing on, which no run has reached yet. The
-run records stand beside this file.
+in refine, with ideal clocks up to placement. Hold (worst over the corners),
+overflow and DRC are given from the clock tree and routing on. The run
+records stand beside this file.
 
 ===  =========================  ============  =========  ========  ========  ====  ====  ===  ======================
 Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hold  Ovfl  DRC  Cell area / core (um2)
@@ -18,7 +18,11 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 1b   r01_lane_count.rst         working copy  synthesis  -96       -10.6     .     .     .    7,358 / . (one lane)
 2    r02_first_placement.rst    working copy  placement  +26.5     0         .     .     .    8,865 / 61,680
 3    r03_retimed_placement.rst  d5b4ad8       placement  +102.3    0         .     .     .    7,110 / 57,506
+4    r04_first_full_pass.rst    2889796       sign-off   +74.7     0         +7.7  0     0    8,436 / 57,482
 ===  =========================  ============  =========  ========  ========  ====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
 cb8aedf and f895d7a, so they cannot be repeated exactly.
+
+``signoff.csv`` is written by ``signoff run signoff/trf.toml --record`` and
+holds the figures of run 4.
