@@ -156,5 +156,11 @@ monitor met at one clock edge; the stimulus now changes inside the high
 phase. The same run showed that the flow's extraction gave the vias no
 resistance, which now have the platform's values.
 
+Three more draws of DRC windows were run on the same GDS with ``signoff run
+signoff/trf.toml --only drc --seed N -j 4`` for N = 2, 3 and 4, about 37
+minutes each. Each passed: 126 windows, no marker in a judged rule (105,423
+to 106,630 markers in the rules that stock blocks break too). The draws'
+windows overlap, so the deck has not seen the whole die.
+
 Not checked in this run: ATPG coverage of the scan chains (no ATPG tool is
-used), and the DRC deck on the die windows that sign-off did not draw.
+used), and the DRC deck on the windows that none of the four draws held.
