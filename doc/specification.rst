@@ -675,11 +675,11 @@ line in VDD, so no control signal leaves the domain.
        each strip. With two lanes, lane 0 the left and lane 1 the right block.
    * - ``scan_in``
      - in
-     - 4
+     - 3
      - Scan chain inputs of the domain
    * - ``scan_out``
      - out
-     - 4
+     - 3
      - Scan chain outputs of the domain, 0 in the RTL until the chains are
        stitched
 
@@ -788,9 +788,11 @@ Setup uncertainty is 3% of each period, 33.4 ps on ``clk`` (rounded up) and
 close in every mode at SS and FF with 5% OCV. In reuse the constant clamp
 register output blocks all paths from the domain through the clamps.
 
-There are 8 scan chains, 4 in VDD and 4 in VDD_CA, balanced within each
-domain. No chain crosses the domain boundary. The VDD_CA chains enter through
-``u_ca`` and leave through the scan clamp to ``scan_out[7:4]``. Flops on
+There are 8 scan chains, 5 in VDD and 3 in VDD_CA, balanced within each
+domain. The ports are split in proportion to each domain's flops (about 7,600
+and 4,200), so that no other split gives a shorter longest chain. No chain
+crosses the domain boundary. The VDD_CA chains enter through ``u_ca`` on
+``scan_in[7:5]`` and leave through the scan clamp to ``scan_out[7:5]``. Flops on
 ``reg_clk`` are kept in separate chains from flops on ``clk`` or joined to them
 by a lockup latch, and the reset synchronizers are left out of the chains.
 

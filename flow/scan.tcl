@@ -264,7 +264,7 @@ proc swap_flops {} {
 # Stitching, after the first global placement
 # ============================================================================
 proc stitch_chains {} {
-    global chains_per_domain domain_name lockup_master scan_buffer buffer
+    global vdd_chains domain_chains domain_name lockup_master scan_buffer buffer
     set known [instance_names]
     set scan_flops {}
     foreach inst [[block] getInsts] {
@@ -288,7 +288,7 @@ proc stitch_chains {} {
 
     # VDD chains: the reg_clk flops close the chain whose slice holds their
     # centre, behind a lockup latch, and that chain takes fewer clk flops.
-    set lengths [shares [expr {[llength $vdd_clk] + [llength $vdd_reg]}] $chains_per_domain]
+    set lengths [shares [expr {[llength $vdd_clk] + [llength $vdd_reg]}] $vdd_chains]
     set register_chain 0
     if {[llength $vdd_reg] > 0} {
         set centre 0
@@ -299,7 +299,7 @@ proc stitch_chains {} {
             if {[llength $slice] > 0 && [lindex [[lindex $slice end] getLocation] 0] >= $centre} break
             incr k
         }
-        set register_chain [expr {min($k, $chains_per_domain - 1)}]
+        set register_chain [expr {min($k, $vdd_chains - 1)}]
     }
     set clk_sizes $lengths
     lset clk_sizes $register_chain [expr {[lindex $lengths $register_chain] - [llength $vdd_reg]}]
@@ -315,7 +315,7 @@ proc stitch_chains {} {
         incr k
     }
     set k 0
-    foreach slice [slices $domain_flops [shares [llength $domain_flops] $chains_per_domain]] {
+    foreach slice [slices $domain_flops [shares [llength $domain_flops] $domain_chains]] {
         lappend chains [list domain $k [safe_tail [serpentine $slice] clk] {}]
         incr k
     }
@@ -327,7 +327,7 @@ proc stitch_chains {} {
     lappend lines [format "%-6s %-6s %-12s %7s %7s  %-40s %s" chain domain in clk reg_clk last drives]
     foreach entry $chains {
         lassign $entry domain k main tail
-        set index [expr {$domain eq "vdd" ? $k : $k + $chains_per_domain}]
+        set index [expr {$domain eq "vdd" ? $k : $k + $vdd_chains}]
         set previous [port_net scan_in\[$index\]]
         set last ""
         foreach inst $main {

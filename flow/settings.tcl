@@ -107,7 +107,10 @@ set m9_resistance     8.9e-3
 # ----------------------------------------------------------------------------
 set scan_enable       scan_en
 set register_prefix   reg_
-set chains_per_domain 4
+# Ports split in proportion to each domain's flops, so that both shift about
+# as long
+set vdd_chains        5
+set domain_chains     3
 set band_height       5.4
 set lockup_master     DLLx1_ASAP7_75t_R
 set scan_buffer       BUFx2_ASAP7_75t_R

@@ -38,7 +38,7 @@ proc check_all {} {
     global failures
     global target_utilization target_aspect target_strip target_channel top_signal_layer target_chains
     global macro_count utilization_below utilization_above aspect_tolerance clock_pin_reach
-    global core_utilization core_aspect strip_height channel_height signal_layers chains_per_domain
+    global core_utilization core_aspect strip_height channel_height signal_layers vdd_chains domain_chains
     global domain_name domain_prefix macro_halo channel_min channel_max window_master source_master record_master
     global scan_enable register_prefix clamp_pattern
 
@@ -57,7 +57,7 @@ proc check_all {} {
     result "settings: channel" [expr {$channel_height == $target_channel}] "$channel_height um"
     set top_layer [lindex [split $signal_layers -] end]
     result "settings: signal layers" [expr {$top_layer eq $top_signal_layer}] $signal_layers
-    result "settings: chains" [expr {2 * $chains_per_domain == $target_chains}] [expr {2 * $chains_per_domain}]
+    result "settings: chains" [expr {$vdd_chains + $domain_chains == $target_chains}] "$vdd_chains + $domain_chains"
 
     # ------------------------------------------------------------------------
     # Outline and utilization
@@ -352,7 +352,7 @@ proc check_all {} {
     foreach chain $chains {
         lassign $chain k elements lockups end_net
         lappend lengths [llength $elements]
-        set in_vdd [expr {$k < $chains_per_domain}]
+        set in_vdd [expr {$k < $vdd_chains}]
 
         # Ends: VDD chains on their scan_out port, the others on the clamp
         # that drives theirs
@@ -376,9 +376,22 @@ proc check_all {} {
             if {$member == $in_vdd} { lappend chain_faults "chain $k crosses the boundary at [$inst getName]" }
         }
     }
-    foreach domain_lengths [list [lrange $lengths 0 [expr {$chains_per_domain - 1}]] [lrange $lengths $chains_per_domain end]] {
+    set split [list [lrange $lengths 0 [expr {$vdd_chains - 1}]] [lrange $lengths $vdd_chains end]]
+    foreach domain_lengths $split {
         set spread [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths]}]
         if {$spread > 1} { lappend chain_faults "chains of one domain differ by $spread: $domain_lengths" }
+    }
+
+    # Shift length: no other split of the ports between the domains gives a
+    # shorter longest chain.
+    lassign [lmap domain_lengths $split { tcl::mathop::+ {*}$domain_lengths }] vdd_flops domain_flops
+    set longest [tcl::mathfunc::max {*}$lengths]
+    for {set ports 1} {$ports < $target_chains} {incr ports} {
+        set other [expr {max(($vdd_flops + $ports - 1) / $ports, \
+            ($domain_flops + $target_chains - $ports - 1) / ($target_chains - $ports))}]
+        if {$other < $longest} {
+            lappend chain_faults "$ports and [expr {$target_chains - $ports}] chains would shift $other flops, not $longest"
+        }
     }
 
     # Clock changes along a chain need a lockup latch between the domains,
