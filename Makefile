@@ -128,7 +128,8 @@ $(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
 # Checks of every landing
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
 
 # Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
 function:

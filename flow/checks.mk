@@ -4,6 +4,7 @@
 
 CHECKS        := $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/synth/trf.v
+CHECK_DEF     ?=
 CHECK_CELLS   := $(CHECKS)/cells
 LANE_DEFINE    = $(if $(LANES),$(call SIM_DEFINE,TRF_LANES=$(LANES)))
 
@@ -85,11 +86,11 @@ $(CHECKS)/xreset-faults/passed: $(CHECK_NETLIST) $(CELL_MODELS) tests/xreset_tb.
 XCLAMP_INPUTS := tests/xclamp_tb.sv tests/xclamp_state.py
 
 $(CHECKS)/xclamp-synth/inputs.sha256: $(CHECK_NETLIST) FORCE
-	$(call stamp,$(CHECK_NETLIST) $(RTL_MODELS) $(XCLAMP_INPUTS),$(SIM_RUN) $(CHECK_NETLIST))
+	$(call stamp,$(CHECK_NETLIST) $(CHECK_DEF) $(RTL_MODELS) $(XCLAMP_INPUTS),$(SIM_RUN) $(CHECK_NETLIST))
 
 $(CHECKS)/xclamp-synth/passed: $(CHECKS)/xclamp-synth/inputs.sha256 $(CELL_MODELS)
 	rm -f $@
-	python3 tests/xclamp_state.py --netlist $(CHECK_NETLIST) --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
+	python3 tests/xclamp_state.py --netlist $(CHECK_NETLIST) $(if $(CHECK_DEF),--def $(CHECK_DEF)) --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
 	printf '%s\n' $(CHECK_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/xclamp_state.sv tests/xclamp_tb.sv > $(@D)/files.f
 	$(call check_run,xclamp_tb,$(SIM_GATES),XCLAMP)
 	touch $@
@@ -101,7 +102,7 @@ $(CHECKS)/xclamp-faults/passed: $(CHECK_NETLIST) $(CELL_MODELS) $(XCLAMP_INPUTS)
 	rm -f $@
 	@mkdir -p $(@D)
 	tests/cases/xclamp_bypass.sh $(CHECK_NETLIST) $(@D)/trf_bypass.v 'u_clamp_cost0.g_bit[0]' scan_en
-	python3 tests/xclamp_state.py --netlist $(@D)/trf_bypass.v --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
+	python3 tests/xclamp_state.py --netlist $(@D)/trf_bypass.v $(if $(CHECK_DEF),--def $(CHECK_DEF)) --output $(@D)/xclamp_state.sv $(CELL_MODELS) $(RTL_MODELS)
 	printf '%s\n' $(@D)/trf_bypass.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/xclamp_state.sv tests/xclamp_tb.sv > $(@D)/files.f
 	$(call fault_run,xclamp_tb,$(SIM_GATES),XCLAMP)
 	grep -q '^XCLAMP FAIL.*clamp enables' $(@D)/run.log
@@ -146,7 +147,7 @@ $(CHECKS)/scan-shift-faults/swap/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CE
 $(CHECKS)/scan-shift-faults/clamp/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CELL_MODELS) tests/cases/xclamp_bypass.sh
 	rm -f $@
 	@mkdir -p $(@D)
-	tests/cases/xclamp_bypass.sh $(SCAN_NETLIST) $(@D)/trf_clamp.v 'u_clamp_scan.g_bit[1]' "1'b0"
+	tests/cases/xclamp_bypass.sh $(SCAN_NETLIST) $(@D)/trf_clamp.v 'u_clamp_scan.g_bit[0]' "1'b0"
 	python3 tests/scan_chains.py --report $(SCAN_REPORT) --netlist $(@D)/trf_clamp.v --output $(@D)/scan_chains.sv
 	printf '%s\n' $(@D)/trf_clamp.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/scan_chains.sv tests/scan_shift_tb.sv > $(@D)/files.f
 	$(call fault_run,scan_shift_tb,$(SIM_GATES),SCAN)

@@ -15,7 +15,8 @@ final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final sca
               insertion-delay insertion-delay-faults slvt-share slvt-share-faults \
               placement-legal placement-legal-faults
 
-FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v SCAN_NETLIST=$(FINAL)/trf.v
+FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v \
+             CHECK_DEF=$(FINAL)/trf.def SCAN_NETLIST=$(FINAL)/trf.v
 
 xreset-final: $(FINAL)/trf.v
 	$(FINAL_SIMS) xreset-synth xreset-faults
@@ -113,7 +114,7 @@ $(FINAL_CHECKS)/placement_legal_faults.passed: $(FINAL)/trf.def scripts/check_le
 # The whole flow, the hand-off views and the own checks come first. The run
 # writes its report to $(BUILD)/signoff; its verdict is the last line.
 signoff: final final-checks
-	$(SIGNOFF) run signoff/trf.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) run signoff/trf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 
 clean::
 	rm -rf $(FINAL_CHECKS)

@@ -132,6 +132,20 @@ def read_netlist(path, top):
 # Output
 # ============================================================================
 
+def read_group(path, group):
+    """Members of one group of a DEF, with the escapes of the DEF removed."""
+    with open(path, encoding="utf-8", errors="replace") as handle:
+        text = handle.read()
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path} has no GROUPS section")
+    for entry in section.group(1).split(";"):
+        fields = entry.split()
+        if len(fields) > 1 and fields[0] == "-" and fields[1] == group:
+            return {field.replace("\\", "") for field in fields[2:] if not field.startswith("+")}
+    sys.exit(f"{path} has no group {group}")
+
+
 def reference(scope, net):
     """Hierarchical reference to a net of the design instance."""
     name, _, index = net.partition(" ")
@@ -165,6 +179,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="trf")
     parser.add_argument("--domain", default="u_ca.", help="instance name prefix of the domain")
+    parser.add_argument("--def", dest="layout", help="placed DEF whose group gives the domain's cells")
+    parser.add_argument("--group", default="VDD_CA", help="domain group of the DEF")
     parser.add_argument("--clamp", default=r"u_clamp_\w+\.", help="pattern of clamp gate names")
     parser.add_argument("--clamp-data-pin", default="A")
     parser.add_argument("--scope", default="xclamp_tb.dut", help="design instance in the testbench")
@@ -192,15 +208,23 @@ def main():
                 else:
                     readers.setdefault(net, []).append((name, pin))
 
-    # A cell that the layout adds carries no domain prefix. One whose every
-    # driven input comes from the domain, such as a repair buffer on a domain
-    # net, is counted in the domain, since it stands in the fence.
+    # A cell that the layout adds carries no domain prefix. With a layout, the
+    # fence's group decides. Without one, a cell whose every driven input
+    # comes from the domain, such as a repair buffer on a domain net, is
+    # counted in the domain, since it stands in the fence.
     domain = {name for _, name, _ in instances if name.startswith(options.domain)}
     inputs = {}
     for cell, name, pins in instances:
         inputs[name] = [net for pin, bits in pins.items() if pin not in outputs[cell]
                         for net in bits if net is not None and net in driver]
-    grown = True
+    grown = options.layout is None
+    if options.layout:
+        members = read_group(options.layout, options.group)
+        named = {name for _, name, _ in instances}
+        outside = sorted(name for name in domain if name not in members)
+        if outside:
+            sys.exit(f"{len(outside)} cells of the domain stand outside its group, first {outside[0]}")
+        domain |= members & named
     while grown:
         grown = False
         for cell, name, pins in instances:
