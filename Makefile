@@ -105,6 +105,7 @@ clean::
 include flow/checks.mk
 include flow/power.mk
 include flow/final_checks.mk
+include flow/datasheet.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist
