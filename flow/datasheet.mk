@@ -1,13 +1,21 @@
 # ============================================================================
 # datasheet.mk                     Generated tables and pictures of the datasheet
 # ============================================================================
-# The targets write into doc/ from a build folder. RUN_LABEL names the run
-# or build in the tables.
+# Both targets write into doc/, from a build folder and a sign-off run's
+# output folder. RUN_LABEL names the run or build in the tables, and IR_RUN
+# is the folder that the run's --out gave.
 
 RUN_LABEL   ?= the build in $(BUILD)
+IR_RUN      ?= $(BUILD)/signoff
+PLOT_PYTHON ?= python3
 
-.PHONY: datasheet-tables
+.PHONY: datasheet-tables ir-pictures
 
 # Pins of the final DEF, chains of the stitching report, insertion delay
 datasheet-tables: $(FINAL)/trf.def $(LAYOUT)/reports/scan_chains.txt $(FINAL_CHECKS)/insertion_delay.passed
 	python3 scripts/datasheet_tables.py --build $(BUILD) --output doc/tables --label "$(RUN_LABEL)"
+
+# Drop maps, bump map and IR table, drawn with matplotlib
+ir-pictures: $(FINAL)/trf.def
+	$(PLOT_PYTHON) scripts/ir_pictures.py --run $(IR_RUN) --label "$(RUN_LABEL)" --def $(FINAL)/trf.def \
+	    --pictures doc/pictures --table doc/tables/ir.rst
