@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. ir.rst                         Static IR drop of the trf supplies
+.. ===========================================================================
+
+=================================
+Squaresail-TRF static IR drop
+=================================
+
+1 Supplies and bumps
+====================
+
+The block has two supply rails, VDD and VDD_CA, and a common ground VSS, so
+the drop is taken on three nets. Each rail has its own M8 and M9 mesh over
+its region, and the VSS mesh covers both regions (*Squaresail-TRF
+specification*, section 10.6). The package feeds the meshes through bumps on
+a 50 um grid with 16 um pads. VDD and VSS alternate over the strip, and
+VDD_CA and VSS over the fence. The sources of the IR check are four points on
+each M9 strap of the bump's net under its pad. ``scripts/bump_map.py`` places
+the bumps on the routed DEF, and ``make power-sources`` writes the sources
+into ``signoff/trf.power.toml``.
+
+.. figure:: pictures/bumps.png
+
+   Bumps and feed points over the routed block of build b9bbcc5. The
+   dashed boxes are the VDD strip (south) and the VDD_CA fence (north), the
+   grey boxes the macros. Drawn by ``scripts/ir_pictures.py``
+   (``make ir-pictures``).
+
+2 Results
+=========
+
+The drop is the static drop that the sign-off ``ir`` check computes for
+each net at the power of the sign-off ``power`` check, which runs the
+final netlist with its parasitics on the full-refine window of the bench run
+``workload`` at TT. The supply is 0.70 V. The limit is 3% at 1.25 times that
+power, which is 2.4% at the power itself (16.8 mV). The power of the
+memories in the rail power is an *estimate*, since the memories have only
+typical views and the check adds 3 mW for each window and source macro and
+1 mW for the energy and seed macros, so every drop below is an *estimate*.
+
+.. include:: tables/ir.rst
+
+The run was ``signoff run signoff/trf.toml --only ir -j 2`` (``signoff``
+1.6d) on a copy of build b9bbcc5, which ends SIGNOFF PARTIAL, since it is no
+full sign-off. It simulated the final netlist on the bench run ``workload``
+for the activity, as the ``power`` check does, without judging power. The
+table is written by ``scripts/ir_pictures.py`` from the run's output folder
+(``make ir-pictures IR_RUN=FOLDER RUN_LABEL=NAME``), so that the next full
+run can replace it.
+
+The pictures show the largest drop within each 2 um square, in mV, with the
+sources as white dots and the worst place as a red cross. They are drawn by
+``scripts/ir_pictures.py`` from the voltages that the same run wrote
+(``ir/NET.voltage.csv``).
+
+.. figure:: pictures/ir_vdd.png
+
+   VDD, build b9bbcc5.
+
+.. figure:: pictures/ir_vdd_ca.png
+
+   VDD_CA, build b9bbcc5.
+
+.. figure:: pictures/ir_vss.png
+
+   VSS, build b9bbcc5.
+
+3 Not covered
+=============
+
+The check is static. Dynamic drop, current density on the straps and the
+drop in the package are not computed. Reuse mode, with VDD_CA off, and
+shift mode were not run.
