@@ -207,6 +207,14 @@ def delay_rows(path):
     return head, rows
 
 
+def parasitics(head):
+    match = re.search(r"parasitics: (\w+), limit ([0-9.]+) ps", head)
+    if not match:
+        raise Failure(f"insertion delay header not understood: {head}")
+    kind = "with the extracted parasitics" if match.group(1) == "SPEF" else "without parasitics"
+    return f"{kind}, against a limit of {float(match.group(2)):g} ps"
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -249,7 +257,7 @@ def main():
     write_table(os.path.join(options.output, "insertion_delay.rst"),
                 "make insertion-delay (final-checks/insertion_delay.txt)",
                 f"The insertion delay of {options.label} from each clock pin to the register and macro clock "
-                f"pins, in ps, is given in the following table ({head.split(', ', 1)[1]}).",
+                f"pins, in ps, is given in the following table, {parasitics(head)}.",
                 ["Corner", "Clock", "Edge", "Least", "Greatest", "Latest pin"], rows)
     print(f"tables of {options.label} written to {options.output}")
 
