@@ -1,0 +1,521 @@
+.. ===========================================================================
+.. integration.rst                Integration datasheet of the trf block
+.. ===========================================================================
+
+=======================================
+Squaresail-TRF integration datasheet
+=======================================
+
+1 Block
+=======
+
+Squaresail-TRF (``trf``) is the transcode refiner of an MPEG-2-to-HEVC
+transcoder, delivered as one flat hard block in the ASAP7 kit. It takes a
+256-bit fill stream of CTU records, searches 200 candidate vectors per 64x64
+CTU with one SATD lane and sends one 128-bit decision record per coding unit
+(*Squaresail-TRF specification*, section 1). The block is 297.97 x 200.07 um
+and holds 47,214 cells at synthesis of the frozen RTL and 14 SRAM macros. It runs at 900 MHz on
+``clk`` (1.111 ns at SS, 0.63 V, 100 C) and has a register port on
+``reg_clk`` (10 ns), which is asynchronous to ``clk``.
+
+The block has three supplies. VDD feeds the always-on strip along the south
+edge, VDD_CA feeds the SATD lane, the window aligner and the twelve window and
+source memories in the fence to the north, and VSS is common. The board
+switches VDD_CA off when every service runs reuse-only, and the block sets its
+clamps through ``ca_clamp`` before that (section 7).
+
+The block is **not signed off**. The figures of this datasheet come from the
+runs named beside them. Run 4 is the last recorded full sign-off run and
+predates the split of the scan ports into five VDD and three VDD_CA chains,
+so its layout figures will be replaced by those of the next full run.
+Figures marked *build b9bbcc5* come from the layout of commit ``b9bbcc5``,
+built with ``make final`` at eight threads, and from the IR run and the
+simulations made on a copy of it. Figures marked *estimate* rest on the
+typical-only memory views or on the macro power estimates (section 12).
+
+2 Modes and corners
+===================
+
+The block has three modes, which are fixed names in its constraints and
+timing models (*Squaresail-TRF specification*, section 8). They are given in
+the following table.
+
+======  ===========  ===================================  =========================
+Mode    Supplies on  Fixed inputs                         Clocks
+======  ===========  ===================================  =========================
+refine  VDD, VDD_CA  ``scan_en`` 0                        ``clk`` 1.111 ns,
+                                                          ``reg_clk`` 10 ns
+reuse   VDD          ``scan_en`` 0, clamp register at 1   as in refine
+shift   VDD, VDD_CA  ``scan_en`` 1                        ``clk`` and ``reg_clk``
+                                                          10 ns
+======  ===========  ===================================  =========================
+
+The corners of the kit are given in the following table. The layout is
+repaired at SS and FF, sign-off times every mode at all three corners, and
+power and IR drop are taken at TT.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+3 Pin plan
+==========
+
+All signal pins are on the south edge, on M5, with the fill stream at the
+west end and the decision records at the east end. The supply pins are M9
+straps over the whole of each rail's region, which the bumps of the package
+feed (*Squaresail-TRF static IR drop*, section 1).
+
+.. include:: tables/pins.rst
+
+.. include:: tables/supply_pins.rst
+
+The tables are written by ``scripts/datasheet_tables.py`` from the final DEF
+(``make datasheet-tables``).
+
+4 Clocks and port budgets
+=========================
+
+4.1 Clocks
+----------
+
+The clocks, their uncertainty and their derates are given in the following
+table (``constraints/trf_clocks.tcl`` and the mode files). The memories have
+only a typical timing view, so their delays take a wider derate and every
+path through a macro is an *estimate*.
+
+=======================  ============  ============  ============
+Item                     refine        reuse         shift
+=======================  ============  ============  ============
+``clk`` period           1,111 ps      1,111 ps      10,000 ps
+``reg_clk`` period       10,000 ps     10,000 ps     10,000 ps
+Setup uncertainty        33.4 ps on    33.4 ps on    300 ps
+                         ``clk``,      ``clk``,
+                         300 ps on     300 ps on
+                         ``reg_clk``   ``reg_clk``
+Hold uncertainty         8 ps          8 ps          8 ps
+Derate, cells and wires  0.95 / 1.05   0.95 / 1.05   0.95 / 1.05
+Derate, memories         0.90 / 1.10   0.90 / 1.10   0.90 / 1.10
+=======================  ============  ============  ============
+
+``clk`` and ``reg_clk`` are asynchronous. Every path between them ends at a
+two-flop synchronizer or at register port data that the synchronized
+handshake qualifies, and it is bounded by one ``clk`` period with no hold
+check.
+
+4.2 Port budgets
+----------------
+
+The budgets are the time outside the block, counted from the mean arrival of
+the clock at the block's registers. An integrator who balances the clock to
+the block's registers (section 5) therefore has the full budget from the
+balanced edge. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry
+5 fF. The budgets are given in the following table
+(``constraints/trf_ports.tcl``). They are the same in every mode except
+for the scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Clock
+     - Input (max / min)
+     - Output (max / min)
+   * - ``fill_valid``, ``fill_kind``, ``fill_last``, ``fill_data``
+     - ``clk``
+     - 555 / 0 ps
+     - .
+   * - ``fill_ready``
+     - ``clk``
+     - .
+     - 555 / 0 ps
+   * - ``dec_ready``
+     - ``clk``
+     - 420 / 0 ps
+     - .
+   * - ``dec_valid``, ``dec_data``
+     - ``clk``
+     - .
+     - 420 / 0 ps
+   * - ``ca_clamp``
+     - ``clk``
+     - 550 / 0 ps
+     - .
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 5,000 / 0 ps
+     - .
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - .
+     - 5,000 / 0 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - ``clk`` and ``reg_clk``
+     - 3,000 / 0 ps on each clock
+     - 3,000 / 0 ps on each clock
+   * - ``scan_in``, ``scan_out`` in refine and reuse
+     - none
+     - bound of 3,000 ps to the chain heads, no hold check
+     - bound of 3,000 ps from the chain tails, no hold check
+   * - ``rst_n``
+     - asynchronous
+     - bound of one ``clk`` period to the synchronizer, no removal check
+     - .
+   * - ``reg_rst_n``
+     - asynchronous
+     - bound of 10,000 ps to the synchronizer, no removal check
+     - .
+
+Inside the block this leaves 1,111 - 555 - 33.4 = 522.6 ps for the fill
+stream and 657.6 ps for the decisions, and every such port meets a register
+beside its pin (*Squaresail-TRF specification*, section 12). ``ca_clamp``
+is synchronous to ``clk`` and enters the clamp register without a
+synchronizer, so it must be driven from the ``clk`` domain within its
+budget. ``fill_ready`` depends on no fill input (*Squaresail-TRF interface*,
+section 1).
+
+5 Clock insertion delay
+=======================
+
+``clk`` and ``reg_clk`` enter on the south edge (section 3). The limit is
+350 ps to every register and macro clock pin at every corner
+(*Squaresail-TRF specification*, section 10.5). The insertion delay is
+measured on the extracted final database by ``scripts/insertion_delay.tcl``
+(``make insertion-delay``), which gives the SS and FF corners. TT is not
+measured by it.
+
+.. include:: tables/insertion_delay.rst
+
+The table is written by ``scripts/datasheet_tables.py`` from the output of
+``make insertion-delay``. For balancing, the mean arrival of ``clk`` at the
+port registers in run 4 (sign-off ``clocks``) was 257.2 ps at SS, 193.6 ps at
+TT and 158.2 ps at FF, and that of ``reg_clk`` 70.5, 50.8 and 39.8 ps.
+
+6 Resets
+========
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer in its own clock domain. Every other flop has a synchronous
+reset, so both clocks must run while a reset is asserted. The reset domains
+and the first access after each are given in the following table
+(*Squaresail-TRF interface*, section 2, and *Squaresail-TRF specification*,
+section 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Reset
+     - Clears
+     - First access after the release
+   * - ``rst_n``
+     - The core, the register file, the CTU slots, the counters and the
+       VDD_CA domain. It sets the clamp register. ``fill_ready`` and
+       ``reg_ack`` fall at once, and ``dec_valid`` at the first ``clk``
+       edge with ``rst_n`` low.
+     - The first fill beat at the third ``clk`` edge after ``rst_n`` rises.
+       A register request in the first ``reg_clk`` cycle after the release,
+       with ``reg_ack`` at 0 up to the second ``reg_clk`` edge after
+       ``rst_n`` rises. SRC and REF beats
+       after the VDD_CA restart, whose ``ca_ready`` comes 11 ``clk`` edges
+       after the clamp register clears (section 7).
+   * - ``reg_rst_n``
+     - The register port handshake in the ``reg_clk`` domain only. The
+       register file keeps its contents, and an access in progress is
+       performed once or not at all, without acknowledge.
+     - A register request in the first ``reg_clk`` cycle after the release.
+       It is served once the core has dropped the acknowledge of the
+       interrupted access.
+   * - ``ca_rst`` (inside)
+     - The control and valid registers of the VDD_CA domain, while the
+       clamp register is 1 and for 8 cycles of the restart. The memory
+       contents stay, and their valid bits on VDD are cleared.
+     - Evaluation of the first CTU whose SRC record and full reload arrive
+       complete after ``ca_ready``.
+
+A register request that is pending when ``rst_n`` falls, or is raised during
+the reset, is performed after the reset on the cleared register file and
+then acknowledged. The four-state reset simulation of the final netlist of
+build b9bbcc5 (``make xreset-final``) passed, with no control output unknown
+after the reset, and failed as it must with the core reset synchronizer cut
+off.
+
+7 VDD_CA switching
+==================
+
+7.1 Sequence
+------------
+
+The board and the block switch the domain in the steps of the following
+table. Cycles are ``clk`` cycles (*Squaresail-TRF specification*, section
+9.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Action
+   * - Clamp
+     - The board raises ``ca_clamp``. The clamp register sets at the next
+       ``clk`` edge, which sets the clamps, stops the domain clock and puts
+       the domain into reset.
+   * - Power down
+     - The board keeps VDD_CA up for at least 2 cycles after raising
+       ``ca_clamp`` and may then switch it off.
+   * - Power up
+     - The board switches VDD_CA on at least 2 cycles before it lowers
+       ``ca_clamp``.
+   * - Restart
+     - From the edge that clears the clamp register, the domain clock runs
+       with the domain in reset for 8 cycles. The clamps stay set for 2 more
+       cycles, and ``ca_ready`` is set at the 11th edge. The first SRC or
+       REF beat can be accepted at the 12th edge.
+   * - After ``rst_n``
+     - The clamp register is 1 until the third ``clk`` edge after ``rst_n``
+       rises, and the restart runs once ``ca_clamp`` is 0.
+
+``ca_clamp`` is sampled at every ``clk`` edge within the input budget of
+section 4.2. STATUS shows ``ca_ready`` in bit 0, ``ca_idle`` in bit 1 and the
+clamp register in bit 2 (*Squaresail-TRF interface*, section 6.2).
+``ca_idle`` is 0 from a CTU's first issue to the capture of its last block
+cost. It does not cover a closed CTU that still waits for its evaluation,
+which the clamps also send to the prediction (*Squaresail-TRF
+specification*, section 9.3).
+
+7.2 Traffic while clamped
+-------------------------
+
+The block keeps taking the fill stream while the clamps are set, as given in
+the following table (*Squaresail-TRF interface*, sections 7 and 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Traffic
+     - Outcome
+   * - HDR and COEF records
+     - Taken as usual. Reuse-only CTUs are decided as usual and never carry
+       ``clamped``.
+   * - SRC and REF beats with the clamp register at 1
+     - Accepted without waiting, dropped and counted in BEATS_DROPPED. Both
+       source buffers and the windows become not valid.
+   * - SRC and REF beats during the restart
+     - Wait until ``ca_ready``.
+   * - CTU in flight, or closed and waiting for its evaluation
+     - Decided from the prediction with reason ``clamped``.
+   * - First CTU after the restart
+     - Evaluated only when its SRC record and a full reload arrive complete
+       after ``ca_ready``. A slide after the restart leaves the windows not
+       valid.
+   * - Register accesses and decision records
+     - Served as usual.
+
+The four-state simulation of the clamps on the final netlist is described,
+with its result, in *Squaresail-TRF clamp simulation*.
+
+8 Register port
+===============
+
+The register port is a four-phase handshake on ``reg_clk``, whose steps are
+given in the following table (*Squaresail-TRF interface*, section 6.1). The
+register map is in section 6.2 of that document.
+
+====  =====================================================================
+Step  Action
+====  =====================================================================
+1     The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata``.
+2     The requester raises ``reg_req`` and holds all four until ``reg_ack``
+      is 1.
+3     The block performs the access in the ``clk`` domain and raises
+      ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+4     The requester lowers ``reg_req``, and the block lowers ``reg_ack``.
+5     A new request may start once ``reg_ack`` is 0.
+====  =====================================================================
+
+The request and the acknowledge cross between ``reg_clk`` and ``clk`` through
+two-flop synchronizers, so an access takes a few cycles of both clocks. The
+data fields are qualified by the handshake and need no synchronizer.
+
+9 Scan
+======
+
+The block has 8 scan chains, 5 of flops on VDD and 3 of flops on VDD_CA, and
+no chain crosses the domain boundary (*Squaresail-TRF specification*, section
+8). The VDD_CA chains leave through the scan clamp, which ``scan_en`` opens.
+The 63 flops on ``reg_clk`` form the tail of one VDD chain behind a lockup
+latch, and the reset synchronizers are in no chain. Each flop takes the
+inverted output of the one before it, so a chain of odd length shows each
+bit inverted at its output.
+
+.. include:: tables/chains.rst
+
+The table is written by ``scripts/datasheet_tables.py`` from the stitching
+report of the layout. The shift simulation of the final netlist of build
+b9bbcc5 (the target that ``make scan-shift-final`` calls) shifted patterns
+through every chain in two passes of 1,779 cycles, the first with
+``ca_clamp`` at 0 and the second at 1. It checked 2,036 to 2,159 bits a
+chain and found none wrong or unknown. Its fault with the scan clamp of
+chain 5 held failed on ``scan_out[5]`` as it must.
+Shift is set up as follows, which is how that simulation drives the block:
+
+* VDD and VDD_CA are on.
+* ``rst_n`` and ``reg_rst_n`` are released.
+* ``scan_en`` is 1, which opens the clamps and the domain clock gate whatever
+  ``ca_clamp`` is.
+* ``clk`` and ``reg_clk`` run at 10 ns or slower with their edges together,
+  so that the lockup latch adds no cycle.
+
+The shift mode's constraints time the scan ports with 3 ns outside the block
+on each clock. The capture cycle and test patterns are not part of the
+delivery, because the flow has no pattern generator (section 12).
+
+10 Power, IR drop and throughput
+================================
+
+10.1 Power by mode
+------------------
+
+Power is taken by the sign-off ``power`` check on the final netlist with its
+parasitics, in refine at TT, over the full-refine window of the bench run
+``workload``. In that window the lane evaluates while the next CTU's header,
+coefficient and source records arrive as fast as the fill port takes them
+(*Squaresail-TRF specification*, section 10.6). The power of the memories
+is an *estimate*, because their Liberty views are typical only and the
+sign-off adds 3 mW for each window and source macro and 1 mW for the energy
+and seed macros. The results are given in the following table.
+
+======  ===========================  ==================  ===================================
+Mode    Power                        Of it in macros     Run
+======  ===========================  ==================  ===================================
+refine  105.9 mW at TT (*estimate*)  74.5 mW             run 4, sign-off ``power``
+                                     (*estimate*)
+refine  106 mW at TT (*estimate*)    .                   IR run of build b9bbcc5, power
+                                                         computed for the ``ir`` check and
+                                                         not judged
+reuse   not measured                 .                   .
+shift   not measured                 .                   .
+======  ===========================  ==================  ===================================
+
+Of the 105.9 mW of run 4, 67.9 mW are the power that the Liberty views give
+(52.2 mW internal, 13.9 mW switching and 1.8 mW leakage), and 38.0 mW are
+the added macro estimate. No run has measured the block in reuse, where
+VDD_CA is off, or in shift.
+
+10.2 IR drop
+------------
+
+The static drop of each rail is taken by the sign-off ``ir`` check at the
+power of section 10.1, with the rails fed at the M9 straps under the bumps.
+The limit is 2.4% at that power, which stands for 3% at 1.25 times it. The
+worst drop of each rail, its place, the rail power and the number of sources
+are in *Squaresail-TRF static IR drop*, section 2, with a picture of each
+rail. In the IR run of build b9bbcc5 every rail was within the limit, and
+its figures rest on the macro power *estimate*.
+
+10.3 Throughput
+---------------
+
+The bench run ``workload`` measures 26,628 cycles per CTU with one lane and
+full reloads (run 4, sign-off ``bench``). The simulation of the final netlist
+of build b9bbcc5 on the same run, which the IR run made for the activity,
+printed the same figure. The budget of one lane is 29,400
+cycles, which serves two 1080-line services at 30 frames per second, so the
+margin is 2,772 cycles (9.4%). The plan of two lanes for four services
+(14,700 cycles) is not built (*Squaresail-TRF specification*, section 1.2).
+
+11 Hand-off views
+=================
+
+11.1 Views
+----------
+
+``make handoff`` builds the views of the final database that are given in
+the following table. It is not yet part of the flow of commit ``b9bbcc5``,
+whose ``make final`` writes the SPEF and the Liberty models at SS and FF
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - GDS
+     - The merged layout of the block with the kit's cells. The memories
+       stay empty cells, because the kit ships them without a layout.
+   * - LEF abstract
+     - The outline, the signal pins on the south edge and the VDD, VDD_CA
+       and VSS pins on the top layers, with the obstructions.
+   * - Verilog netlist
+     - One netlist with the power pins and the physical cells, and one
+       without them.
+   * - SPEF
+     - The extracted parasitics at SS, TT and FF.
+   * - SDC
+     - The constraints of each mode (refine, reuse and shift).
+   * - Liberty
+     - A timing model of each mode at SS, TT and FF.
+   * - UPF
+     - The supplies, domains, clamps and power states of the block.
+   * - Manifest
+     - The list of the views with their checksums and the build they came
+       from.
+
+11.2 Timing model accuracy
+--------------------------
+
+Each Liberty model is compared with the block timed with its own netlist and
+parasitics in the same mode and corner. The comparison is made by ``make
+handoff``, and its figures will be given in the following table. No figure
+has been entered yet.
+
+======  ======  =================  =================  ================  ================  =======================  ===
+Mode    Corner  Setup, model (ps)  Setup, block (ps)  Hold, model (ps)  Hold, block (ps)  Largest difference (ps)  Run
+======  ======  =================  =================  ================  ================  =======================  ===
+refine  SS      .                  .                  .                 .                 .                        .
+refine  TT      .                  .                  .                 .                 .                        .
+refine  FF      .                  .                  .                 .                 .                        .
+reuse   SS      .                  .                  .                 .                 .                        .
+reuse   TT      .                  .                  .                 .                 .                        .
+reuse   FF      .                  .                  .                 .                 .                        .
+shift   SS      .                  .                  .                 .                 .                        .
+shift   TT      .                  .                  .                 .                 .                        .
+shift   FF      .                  .                  .                 .                 .                        .
+======  ======  =================  =================  ================  ================  =======================  ===
+
+12 Known weaknesses and estimates
+=================================
+
+The weaknesses and estimates of the block as delivered are as follows:
+
+* Hold at FF has 7.7 ps of slack (run 4) at a bank enable of the window
+  memory. An integrator who times the block flat with its neighbours has
+  that margin.
+* The memories have one typical timing view, which serves every corner with
+  a derate of 10%, so timing through the macros is an *estimate*.
+* The macro power is the sign-off's estimate of 3 mW for each window and
+  source macro and 1 mW for each energy and seed macro, so the power and
+  the IR drop are *estimates*.
+* Power and IR drop were taken in refine only. Reuse and shift were not
+  measured.
+* The insertion delay is measured at SS and FF. TT is given only as the
+  mean arrival at the port registers of run 4.
+* No ATPG was run, because no pattern generator is part of the flow. The
+  chains are shown to shift by the simulation only, and capture is not
+  checked.
+* The DRC deck ran on four draws of 126 of the die's 630 windows (run 4),
+  which overlap, so some windows were never checked.
+* Sign-off's placement check gives no verdict on this block. The
+  ``check_placement`` run of ``make placement-legal`` stands in for it.
+* Three mutants of the RTL survive every bench run. By reasoning, not by a
+  proof, none of them can change a port (*Squaresail-TRF specification*,
+  section 11).
+* The throughput meets the one-lane budget of two services per refiner, not
+  the two-lane goal of four (section 10.3).
