@@ -19,7 +19,7 @@ class Failure(Exception):
 # ----------------------------------------------------------------------------
 def grid_table(header, rows):
     """A simple reStructuredText table, with the first column left as is."""
-    widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(f"{str(cell):<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
     for row in rows:
