@@ -89,8 +89,9 @@ steps are given in the following table.
        by evaluation, with no reason set. 20 cycles later no domain flop may
        be unknown.
    * - Clamp in mid-evaluation
-     - The next CTU is sent, and ``ca_clamp`` rises 600 cycles into its
-       evaluation. 2 cycles later the domain nets are forced unknown again.
+     - The next CTU is sent, and ``ca_clamp`` rises 600 cycles after its
+       last beat, while it is evaluated. 2 cycles later the domain nets are
+       forced unknown again.
        One reuse-only CTU and one full CTU follow, and the CTU caught in its
        evaluation must come out predicted with ``clamped``.
    * - Second restart
