@@ -413,11 +413,10 @@ VDD_CA is off, or in shift.
 
 The static drop of each rail is taken by the sign-off ``ir`` check at the
 power of section 10.1, with the rails fed at the M9 straps under the bumps.
-The limit is 2.4% at that power, which stands for 3% at 1.25 times it. The
-worst drop of each rail, its place, the rail power and the number of sources
-are in *Squaresail-TRF static IR drop*, section 2, with a picture of each
-rail. In the IR run of build b9bbcc5 every rail was within the limit, and
-its figures rest on the macro power *estimate*.
+The limit, the worst drop of each rail, its place, the rail power and the
+number of sources are in *Squaresail-TRF static IR drop*, section 2, with a
+picture of each rail. In the IR run of build b9bbcc5 every rail was within
+the limit, and its figures rest on the macro power *estimate*.
 
 10.3 Throughput
 ---------------
