@@ -34,9 +34,9 @@ table.
    * - Item
      - How it is found
    * - Domain cells
-     - Every instance under ``u_ca.``, and every cell that the layout added
-       whose inputs all come from the domain, such as a repair buffer in the
-       fence.
+     - Every instance under ``u_ca.``, and on a layout's netlist every member
+       of the VDD_CA fence group of its DEF. Without a DEF, every cell whose
+       inputs all come from the domain, such as a repair buffer in the fence.
    * - Clamp gates
      - The instances of ``u_clamp_*`` outside the domain.
    * - Nets leaving the domain
@@ -142,13 +142,11 @@ enable.
 6 Result on the final netlist
 =============================
 
-The simulation ran on the final netlist of build b9bbcc5, the layout of
-commit ``b9bbcc5``, with the targets that ``make xclamp-final`` and ``make
-xclamp-final-faults`` call (``make xclamp-synth xclamp-faults
-CHECKS=build/final-checks CHECK_NETLIST=build/final/trf.v``), the netlist
-held as built and the simulator on two threads. The netlist analysis found
-20,796 domain cells, 1,704 of them without the prefix, 19 clamp gates and 19
-nets that leave the domain, none of them past the clamps. The run printed the
+The simulation ran on the final netlist and DEF of the layout of commit
+``b9bbcc5`` with ``make xclamp-final xclamp-final-faults`` (commit
+``6ba6092``). The netlist analysis found 21,165 domain cells, 2,073 of them
+without the prefix, 19 clamp gates and 19 nets that leave the domain, none of
+them past the clamps. The run printed the
 lines in the following table and ended with ``XCLAMP PASS``.
 
 .. list-table::
@@ -207,15 +205,15 @@ time, as the first lines show.
 In the first domain-off period that flop bit was unknown from power-up, so
 the run counted 15 of 16 bits held and could not yet show the leak.
 
-The netlist analysis of commit ``b9bbcc5`` took one cell that the timing
+Before the analysis read the fence group, it took one cell that the timing
 repair had added in the fence for a VDD cell. It is ``remap24168``, an OA211
 on VDD_CA that drives only the domain flop ``u_ca.issue_count[0]`` and has
 one input from VDD. Its three inputs from the domain were counted as nets
-past the clamps, and ``make xclamp-final`` of build b9bbcc5 failed with
-``XCLAMP FAIL at 102.212 ns: 3 domain nets pass the clamps or clamp enables
-come from another source``, with no leak seen at any flop. The analysis now
-counts a logic cell that reads the domain and feeds only domain cells in the
-domain, and the results above are those of the changed analysis.
+past the clamps, and ``make xclamp-final`` of the layout of ``b9bbcc5``
+failed with ``XCLAMP FAIL at 102.212 ns: 3 domain nets pass the clamps or
+clamp enables come from another source``, with no leak seen at any flop.
+The layout's group is the supply that each cell has, so the final netlist is
+now judged by it, and the results above are those of the changed analysis.
 
 7 Not covered
 =============
