@@ -12,6 +12,7 @@ set clock_max_slew     55
 set clock_max_skew     30
 set insertion_limit    350
 set hold_margin        10
+set memory_hold_margin 20
 set hold_cell          BUFx2_ASAP7_75t_R
 set hold_setup_reserve 60
 set halo_clearance     3.0
@@ -378,12 +379,19 @@ proc connect_and_check_supplies {} {
 # endpoints short of the margin. Each such endpoint gets a buffer of its own
 # in front of its data pin, beside the halo for a memory pin, unless its
 # setup slack is under the reserve.
+#
+# Memory pins keep a wider margin. The memories' one typical view gives them
+# a 50 ps hold at every corner, their clock branch arrives about 30 ps after
+# the registers that feed them, and sign-off read them 4 ps under this
+# timer at FF.
 proc short_hold_pins {} {
-    global hold_margin hold_setup_reserve
+    global hold_margin memory_hold_margin hold_setup_reserve
     set pins {}
     foreach pin [sta::endpoints] {
         if {[get_property $pin is_port]} continue
-        if {[get_property $pin slack_min] >= $hold_margin} continue
+        set slack [get_property $pin slack_min]
+        if {$slack >= $memory_hold_margin} continue
+        if {$slack >= $hold_margin && ![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         if {[get_property $pin slack_max] < $hold_setup_reserve} continue
         lappend pins $pin
     }
