@@ -835,7 +835,7 @@ ordinary kit gate per bit under the always-on clamp enable. The lane costs are
 clamped to all ones by an OR gate, so that a cost that leaks while the domain
 is going down is larger than any real cost (at most 32,640). The VDD_CA scan
 outputs are clamped to 0 by an AND gate with the enable inverted. With one
-lane this makes 20 clamp gates, and 36 with two. The costs run east inside the
+lane this makes 19 clamp gates, and 35 with two. The costs run east inside the
 fence, so the cost clamps sit beside the accumulator.
 
 ``ca_clamp`` is registered once beside its pin, and the clamps and all domain
@@ -1019,17 +1019,17 @@ source block 47.2 um for the aligner and the lane.
 All pins are on the south edge. The groups are given in the following table,
 from west to east.
 
-===============================================  =====  ==========================
-Group                                            Pins   Place
-===============================================  =====  ==========================
-``fill_*``                                       261    west end, at the receiver
-``scan_*``                                       17     west of the centre
-``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``   4      centre
-``ca_clamp``                                     1      centre, at the clamp register
-``reg_*``                                        79     east of the centre
-``dec_*``                                        130    east end, at the output stage
-Total                                            492
-===============================================  =====  ==========================
+================================================  ====  =========================================
+Group                                             Pins  Place
+================================================  ====  =========================================
+``fill_*``                                        261   west end, at the receiver
+``reg_clk``, ``reg_rst_n``, ``reg_*``, ``rst_n``  82    west of the centre
+``clk``                                           1     centre
+``ca_clamp``                                      1     east of the centre, at the clamp register
+``scan_*``                                        17    east of the centre
+``dec_*``                                         130   east end, at the output stage
+Total                                             492
+================================================  ====  =========================================
 
 10.5 Clock tree
 ---------------
