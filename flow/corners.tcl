@@ -391,7 +391,7 @@ proc short_hold_pins {} {
         if {[get_property $pin is_port]} continue
         set slack [get_property $pin slack_min]
         if {$slack >= $memory_hold_margin} continue
-        if {$slack >= $hold_margin && ![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        if {$slack >= $hold_margin && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
         if {[get_property $pin slack_max] < $hold_setup_reserve} continue
         lappend pins $pin
     }
