@@ -471,6 +471,21 @@ slot release. Records therefore leave at most one every second cycle, also
 with ``dec_ready`` held high. A CTU of 64 units of 8x8 takes at least 128
 cycles to leave, which the next CTU's reference load covers.
 
+The split decision starts only once the last candidate's node costs have been
+written at every level, level 64 last, and the walk of an evaluated CTU starts
+when the decision ends. The first record of an evaluated CTU therefore leaves
+at a fixed time after its close when no earlier CTU holds a slot at the close
+and the clamp register stays 0 from the first beat of its REF record to that
+record. ``dec_valid`` is then 1 for the first time at the 25,724th ``clk`` edge
+after the edge that accepts the last beat of the REF record with one lane,
+and at the 12,925th with two lanes. These are the 25,600 and 12,800 cycles of
+the issue of 200 candidates, and 124 cycles (125 with two lanes, for the
+stagger of lane 1) to load the base seeds, drain the lanes, accumulate,
+decide and start the walk. Both figures were measured with the bench's
+workload and range runs on the RTL of commit 6d7f23c, built with one and with
+two lanes. A CTU that finds an earlier CTU in a slot at its close waits for
+that CTU and leaves later.
+
 The slot keeps a flag for a COEF record that arrived in order and complete,
 which a later out-of-order COEF record clears, and a count of the seed beats
 received. Without the flag the walk skips the energy reads and treats every
