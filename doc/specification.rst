@@ -1114,7 +1114,8 @@ clamp_eval         clamp set during evaluation, restart, first CTU after it
 clamp_record       clamp set and released in the middle of SRC and REF records
 clamp_drain        clamp set in each cycle of the drain after the last issue
 reset              ``rst_n`` in mid-traffic, during an access, with ``ca_clamp`` low
-reg_reset          ``reg_rst_n`` in mid-traffic, access in the first cycle after it
+reg_reset          ``reg_rst_n`` in mid-traffic, access in the first cycle after it, a
+                   COEF record against the energy reads of a decision walk
 range              seeds and candidates at the range limits, window wrap
 malformed          short, long and out-of-order records, missing records
 context            context and lambda writes during a CTU, the rate counted once
