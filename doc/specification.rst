@@ -543,7 +543,9 @@ The macros have all pins on the left edge in M4 and block M1 to M4 over their
 area. Their views have one timing arc for all corners (218 ps read access),
 so timing through the macros is an estimate. The kit's simulation models are
 not used, because one is an empty stub and the others OR new data into old.
-The project keeps its own models with the macros' names and pins.
+The project keeps its own models with the macros' names and pins. In these a
+read returns the word as it stood before the cycle, also when the same cycle
+writes that address.
 
 4.2 Window
 ----------
@@ -598,6 +600,12 @@ beats are held so that one word is written per cycle (*Squaresail-TRF
 interface*, section 3.3). The sequencer's base seed reads, the prediction
 walk's reads and the fill writes share each single port, and a read goes
 first.
+
+The prediction walk reads the 64 energy words of its slot once each, in block
+order. It starts the reads only when the coefficient ingest holds no beat or
+energy record, so every word that it reads was written by the CTU's own COEF
+record (section 3.4). A word that a walk has read is not read again until the
+next complete COEF record of the slot has written it.
 
 5 VDD_CA boundary
 =================
@@ -784,9 +792,11 @@ at once.
 
 These synchronizers are the only flops with an asynchronous input. All other
 flops have a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one, and the clocks must therefore run while a reset is asserted. What each
-reset pin does at the ports is given in *Squaresail-TRF interface*, sections 2
-and 8.
+one, and the clocks must therefore run while a reset is asserted. A
+synchronizer releases its reset at the second clock edge after the pin rises,
+so a reset pin that is low for any length of time holds the other flops of
+its domain in reset at two clock edges at least. What each reset pin does at
+the ports is given in *Squaresail-TRF interface*, sections 2 and 8.
 
 The domain reset ``ca_rst`` is driven by the domain control, not by a pin. It
 is asserted while the clamp register is 1 and for the first 8 cycles of the
@@ -1143,31 +1153,30 @@ The project's own scripts cover what the sign-off command does not measure:
 Everything else, including timing in every mode, IR drop and the port budgets,
 is checked by the sign-off command.
 
-The sign-off command's mutants are run against the bench. Three mutants of
-the frozen RTL survive every run, and by reasoning, not by a proof, none of
-them can change a port:
+The sign-off command's mutants are run against the bench. With signoff 1.6d
+(``signoff run signoff/trf.toml --only mutants`` at commit 4eeeb05) the bench
+catches 28 of the 30 mutants drawn over all modules and all 20 drawn in
+control logic. Mutant 103, ``accumulate_done`` held at 1, starts the split
+decision before the last level 32 and 64 costs are written, so the first
+record of an evaluated CTU leaves 25,716 cycles after its close. The bench
+requires the time of section 3.4, and the mutant fails every run that has a
+CTU evaluated alone. Two mutants survive, because no port can show them:
 
-* The energy memory's write enable held at 1 also writes during each read,
-  at the address being read. The walk reads each energy entry once per CTU,
-  and the next CTU of the slot writes all 64 entries again before they are
-  read, or, when its COEF record is missing or malformed, reads them as
-  zero. A simulation of the mutant with a monitor on the memory, outside
-  the bench, saw 20,608 such writes in the eleven bench tests and no read
-  of an entry so written before the entry was written again.
-* The core reset removed from ``compare32_valid`` in the quadtree leaves that
-  register at its old value for the first cycle of a reset. Its input,
-  ``total32_valid``, is reset, and every core reset lasts at least the two
-  cycles of its synchronizer, so the register is cleared within the reset.
-* ``accumulate_done`` held at 1 starts the decision as soon as the last
-  capture is taken, eight cycles before the last node costs are written.
-  The decision walks the 64 blocks from the first, one a cycle, and reads
-  each node's best cost only after its last block, so every entry that the
-  last candidate writes is read after that write. A simulation of the
-  mutant with a monitor on the tables, outside the bench, found in the
-  eight bench tests that decide a CTU by evaluation the shortest time from an entry's last write to its read at 65
-  cycles (73 without the mutant), and no write to an entry after its read
-  in a decision. The decision ends eight cycles earlier, which no record
-  shows; the cycles per CTU of the workload run stay at 26,628.
+* Mutant 21 holds the energy memory's write enable at 1 at the macro. In a
+  cycle in which the walk reads a word, the macro then also writes the
+  coefficient ingest's waiting record, or an old one, into that word. The read
+  returns the old word (section 4.1), the ingest still holds its record and
+  writes it to its own address after the reads, and the word so overwritten
+  has already been read and is not read again before the next complete COEF
+  record of its slot writes it (section 4.4). The reg_reset run sends a COEF
+  record against the reads of a walk, so that a lost energy write would
+  change a prediction.
+* Mutant 28 removes the core reset from ``compare32_valid`` in the quadtree,
+  which then takes the old ``total32_valid`` at the first edge of a reset.
+  ``total32_valid`` is reset, and so is ``order32_valid``, the only reader of
+  ``compare32_valid``. Every core reset holds at two ``clk`` edges at least
+  (section 7), so ``compare32_valid`` is 0 after the second edge, while
+  ``order32_valid`` is still held in reset.
 
 12 Main sizes and margins
 =========================
