@@ -106,6 +106,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist

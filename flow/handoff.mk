@@ -1,0 +1,80 @@
+# ============================================================================
+# handoff.mk                       Hand-off views of the final database
+# ============================================================================
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff-work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_TCL     := $(LAYOUT_TCL) $(EXTRACT_TCL) flow/handoff.tcl
+HANDOFF_COMMIT   = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain), modified)
+PYTHON          ?= python3
+
+HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trf_$(corner).spef)
+HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/trf_$(mode).sdc)
+HANDOFF_MODELS  := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trf_$(mode)_$(corner).lib))
+HANDOFF_VIEWS   := $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef $(HANDOFF)/trf.v $(HANDOFF)/trf_physical.v \
+                   $(HANDOFF)/trf.upf $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)/manifest.txt
+
+# ----------------------------------------------------------------------------
+# Netlists, abstract and parasitics
+# ----------------------------------------------------------------------------
+$(HANDOFF_WORK)/views.sha256: $(LAYOUT)/eco.odb FORCE
+	$(call stamp,$(HANDOFF_TCL) $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(HANDOFF)/trf.v: $(HANDOFF_WORK)/views.sha256
+	$(HANDOFF_ENV) HANDOFF_STEP=views $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/views.log
+
+$(HANDOFF)/trf.lef $(HANDOFF)/trf_physical.v $(HANDOFF_SPEF): $(HANDOFF)/trf.v
+	test -s $@
+
+$(HANDOFF)/trf.gds: $(FINAL)/trf.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/trf.upf: upf/trf.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Timing models and constraints
+# ----------------------------------------------------------------------------
+# Each model is written in a session of its own, from copies of the mode's
+# constraints without set_driving_cell. The SDC of each mode comes from its
+# SS session.
+HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+MODEL_CONSTRAINTS   := $(addprefix $(HANDOFF_WORK)/constraints/,$(notdir $(HANDOFF_CONSTRAINTS)))
+
+$(HANDOFF_WORK)/constraints/inputs.sha256: FORCE
+	$(call stamp,$(HANDOFF_CONSTRAINTS),sed /set_driving_cell/d)
+
+$(HANDOFF_WORK)/constraints/copied: $(HANDOFF_WORK)/constraints/inputs.sha256
+	for file in $(HANDOFF_CONSTRAINTS); do sed /set_driving_cell/d $$file > $(@D)/$$(basename $$file); done
+	if grep -l set_driving_cell $(MODEL_CONSTRAINTS); then echo "set_driving_cell is left in the copies"; exit 1; fi
+	touch $@
+
+define handoff_model
+$(HANDOFF_WORK)/model_$(1)_$(2).sha256: $(HANDOFF_WORK)/constraints/copied $(HANDOFF)/trf_$(2).spef FORCE
+	$$(call stamp,$(HANDOFF_TCL) $(MODEL_CONSTRAINTS) $(HANDOFF)/trf_$(2).spef $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(HANDOFF)/trf_$(1)_$(2).lib: $(HANDOFF_WORK)/model_$(1)_$(2).sha256
+	$(HANDOFF_ENV) HANDOFF_STEP=model MODE=$(1) CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/constraints/trf_$(1).sdc \
+	    $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/model_$(1)_$(2).log
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+$(HANDOFF_SDC): $(HANDOFF)/trf_%.sdc: $(HANDOFF)/trf_%_ss.lib
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Manifest
+# ----------------------------------------------------------------------------
+$(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)"
+
+clean::
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
