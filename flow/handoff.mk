@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk                       Hand-off views of the final database
+# handoff.mk                       Hand-off views and their read-back
 # ============================================================================
 
 HANDOFF         := $(BUILD)/handoff
@@ -9,6 +9,7 @@ HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_TCL     := $(LAYOUT_TCL) $(EXTRACT_TCL) flow/handoff.tcl
 HANDOFF_COMMIT   = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain), modified)
 PYTHON          ?= python3
+GDS_PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 HANDOFF_SPEF    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/trf_$(corner).spef)
 HANDOFF_SDC     := $(foreach mode,$(MODES),$(HANDOFF)/trf_$(mode).sdc)
@@ -16,7 +17,7 @@ HANDOFF_MODELS  := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$
 HANDOFF_VIEWS   := $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef $(HANDOFF)/trf.v $(HANDOFF)/trf_physical.v \
                    $(HANDOFF)/trf.upf $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-faults
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -75,6 +76,55 @@ $(HANDOFF_SDC): $(HANDOFF)/trf_%.sdc: $(HANDOFF)/trf_%_ss.lib
 # ----------------------------------------------------------------------------
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)"
+
+# ============================================================================
+# Read-back of every view
+# ============================================================================
+handoff-check: $(HANDOFF_WORK)/lef.passed $(HANDOFF_WORK)/netlist.passed $(HANDOFF_WORK)/gds.passed
+
+# LEF into an empty database
+$(HANDOFF_WORK)/lef.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/check_lef.tcl
+	rm -f $@
+	LEF=$(HANDOFF)/trf.lef NETLIST=$(HANDOFF)/trf.v REPORT=$(HANDOFF)/lef_check.txt \
+	    $(OPENROAD) -exit -no_splash scripts/check_lef.tcl 2>&1 | tee $(@D)/lef_check.log
+	grep -q '^pass LEF' $(@D)/lef_check.log
+	touch $@
+
+# The open tool's UPF reader has no supply sets, so the router reads the
+# physical netlist and the UPF.
+$(HANDOFF_WORK)/netlist.passed: $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.upf $(FINAL)/trf.def scripts/check_netlist.tcl
+	rm -f $@
+	$(LAYOUT_ENV) NETLIST=$(HANDOFF)/trf_physical.v DEF=$(FINAL)/trf.def UPF=$(HANDOFF)/trf.upf \
+	    REPORT=$(HANDOFF)/netlist_check.txt $(PNR_RUN) scripts/check_netlist.tcl 2>&1 | tee $(@D)/netlist_check.log
+	grep -q '^pass netlist' $(@D)/netlist_check.log
+	touch $@
+
+$(HANDOFF_WORK)/gds.passed: $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef scripts/check_gds.py
+	rm -f $@
+	$(GDS_PYTHON) scripts/check_gds.py $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef $(HANDOFF)/gds_check.txt 2>&1 | tee $(@D)/gds_check.log
+	grep -q '^pass GDS' $(@D)/gds_check.log
+	touch $@
+
+# ============================================================================
+# Faulty views
+# ============================================================================
+# Each faulty abstract must fail the LEF check with status 1.
+handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed
+
+LEF_FAULTS := supply obstruction edge closed
+
+$(HANDOFF_WORK)/lef_faults.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/check_lef.tcl tests/cases/lef_faults.py
+	rm -f $@
+	@mkdir -p $(@D)/faults
+	for fault in $(LEF_FAULTS); do \
+	    $(PYTHON) tests/cases/lef_faults.py $$fault $(HANDOFF)/trf.lef $(@D)/faults/$$fault.lef; \
+	    status=0; \
+	    LEF=$(@D)/faults/$$fault.lef NETLIST=$(HANDOFF)/trf.v REPORT=$(@D)/faults/$$fault.txt \
+	        $(OPENROAD) -exit -no_splash scripts/check_lef.tcl > $(@D)/faults/$$fault.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the LEF check gave no failure line on the $$fault fault"; exit 1; }; \
+	    if [ $$status -ne 1 ]; then echo "the LEF check gave status $$status on the $$fault fault"; exit 1; fi; \
+	done
+	touch $@
 
 clean::
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
