@@ -8,6 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_TCL     := $(LAYOUT_TCL) $(EXTRACT_TCL) flow/handoff.tcl
 HANDOFF_COMMIT   = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain), modified)
+STA             ?= sta
 PYTHON          ?= python3
 GDS_PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -80,7 +81,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 # ============================================================================
 # Read-back of every view
 # ============================================================================
-handoff-check: $(HANDOFF_WORK)/lef.passed $(HANDOFF_WORK)/netlist.passed $(HANDOFF_WORK)/gds.passed
+handoff-check: $(HANDOFF_WORK)/lef.passed $(HANDOFF_WORK)/netlist.passed $(HANDOFF_WORK)/gds.passed \
+               $(HANDOFF_WORK)/models.passed $(HANDOFF_WORK)/models_open.passed
 
 # LEF into an empty database
 $(HANDOFF_WORK)/lef.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/check_lef.tcl
@@ -105,11 +107,63 @@ $(HANDOFF_WORK)/gds.passed: $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef scripts/check_
 	grep -q '^pass GDS' $(@D)/gds_check.log
 	touch $@
 
+# ----------------------------------------------------------------------------
+# Models against the block
+# ----------------------------------------------------------------------------
+# The block is the final netlist with the corner's SPEF and the mode's SDC,
+# and the model sits in a one-instance wrapper, both timed in one timer. In
+# the router's timer, which wrote the models, a difference over 5 ps fails.
+# That bound is above the models' interpolation between their table points
+# and below the 10 ps hold margin of the flow. OpenSTA reads the same views
+# again. Its differences also hold those of the two timers' delay
+# calculation, so they are reported without a verdict.
+MODEL_TOLERANCE := 5
+TIMING          := $(HANDOFF_WORK)/timing
+OPEN_TIMING     := $(HANDOFF_WORK)/open-timing
+OPEN_TIMER      := $(STA) -no_init -exit
+TABLE_NAMES     := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                   block_$(mode)_$(corner).tsv model_$(mode)_$(corner).tsv))
+
+# A session that stops early writes no table.
+define port_timing
+	@mkdir -p $(@D)
+	rm -f $@
+	VIEW=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF)/trf.v SDC=$(HANDOFF)/trf_$(2).sdc $(4) TABLE=$@ \
+	    $(5) scripts/port_timing.tcl > $(basename $@).log 2>&1 || true
+	test -s $@ || { tail -20 $(basename $@).log; echo "timing of the $(1) gave no table"; exit 1; }
+endef
+
+define handoff_timing
+$(3)/block_$(1)_$(2).tsv: $(HANDOFF)/trf.v $(HANDOFF)/trf_$(2).spef $(HANDOFF)/trf_$(1).sdc scripts/port_timing.tcl
+	$$(call port_timing,block,$(1),$(2),SPEF=$(HANDOFF)/trf_$(2).spef,$(4))
+
+$(3)/model_$(1)_$(2).tsv: $(HANDOFF)/trf_$(1)_$(2).lib $(HANDOFF)/trf.v $(HANDOFF)/trf_$(1).sdc scripts/port_timing.tcl
+	$$(call port_timing,model,$(1),$(2),MODEL=$(HANDOFF)/trf_$(1)_$(2).lib WRAPPER=$(3)/wrapper_$(1)_$(2).v,$(4))
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_timing,$(mode),$(corner),$(TIMING),$(PNR_RUN)))\
+    $(eval $(call handoff_timing,$(mode),$(corner),$(OPEN_TIMING),$(OPEN_TIMER)))))
+
+$(HANDOFF_WORK)/models.passed: $(addprefix $(TIMING)/,$(TABLE_NAMES)) scripts/compare_models.py
+	rm -f $@
+	$(PYTHON) scripts/compare_models.py --tables $(TIMING) --report $(HANDOFF)/model_comparison.txt \
+	    --modes $(MODES) --corners $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE) \
+	    --source "the router's timer, make handoff-check at $(HANDOFF_COMMIT)"
+	touch $@
+
+$(HANDOFF_WORK)/models_open.passed: $(addprefix $(OPEN_TIMING)/,$(TABLE_NAMES)) scripts/compare_models.py
+	rm -f $@
+	$(PYTHON) scripts/compare_models.py --tables $(OPEN_TIMING) --report $(HANDOFF)/model_comparison_opensta.txt \
+	    --modes $(MODES) --corners $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE) --no-verdict \
+	    --source "OpenSTA, make handoff-check at $(HANDOFF_COMMIT)"
+	touch $@
+
 # ============================================================================
 # Faulty views
 # ============================================================================
-# Each faulty abstract must fail the LEF check with status 1.
-handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed
+# Each faulty abstract must fail the LEF check with status 1, and a model
+# with one setup arc raised by 20 ps must fail the comparison.
+handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed $(HANDOFF_WORK)/model_fault.passed
 
 LEF_FAULTS := supply obstruction edge closed
 
@@ -124,6 +178,28 @@ $(HANDOFF_WORK)/lef_faults.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/c
 	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the LEF check gave no failure line on the $$fault fault"; exit 1; }; \
 	    if [ $$status -ne 1 ]; then echo "the LEF check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done
+	touch $@
+
+SHIFTED := $(HANDOFF_WORK)/shifted
+
+$(SHIFTED)/trf_refine_ss.lib: $(HANDOFF)/trf_refine_ss.lib tests/cases/model_shift.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/model_shift.py $< $@ fill_valid setup_rising 20
+
+$(SHIFTED)/model_refine_ss.tsv: $(SHIFTED)/trf_refine_ss.lib $(HANDOFF)/trf.v $(HANDOFF)/trf_refine.sdc scripts/port_timing.tcl
+	$(call port_timing,model,refine,ss,MODEL=$< WRAPPER=$(SHIFTED)/wrapper.v,$(PNR_RUN))
+
+$(SHIFTED)/block_refine_ss.tsv: $(TIMING)/block_refine_ss.tsv
+	cp $< $@
+
+$(HANDOFF_WORK)/model_fault.passed: $(SHIFTED)/model_refine_ss.tsv $(SHIFTED)/block_refine_ss.tsv scripts/compare_models.py
+	rm -f $@
+	status=0; \
+	$(PYTHON) scripts/compare_models.py --tables $(SHIFTED) --report $(SHIFTED)/model_comparison.txt \
+	    --modes refine --corners ss --tolerance $(MODEL_TOLERANCE) --source "the shifted model" \
+	    > $(SHIFTED)/compare.log 2>&1 || status=$$?; \
+	grep '^FAIL fill_valid refine ss setup' $(SHIFTED)/compare.log || { echo "the comparison gave no failure line for fill_valid"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the comparison passed a shifted model"; exit 1; fi
 	touch $@
 
 clean::
