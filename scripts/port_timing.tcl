@@ -28,6 +28,8 @@ set samples {
     dec_data[0]     decision  clk
     dec_data[127]   decision  clk
     reg_req         register  reg_clk
+    reg_addr[11]    register  reg_clk
+    reg_wdata[0]    register  reg_clk
     reg_wdata[31]   register  reg_clk
     reg_ack         register  reg_clk
     reg_rdata[0]    register  reg_clk
