@@ -84,11 +84,11 @@ def main():
         'Tolerance %.1f ps on each difference (model less block).' % arguments.tolerance,
         'Figures marked estimate rest on the memories\' typical view at SS or FF.',
         '',
-        '%-15s %-10s %-7s %-7s %-16s %9s %9s %11s  %s' % ('Port', 'Interface', 'Mode', 'Corner', 'Arc',
+        '%-15s %-10s %-7s %-7s %-20s %9s %9s %11s  %s' % ('Port', 'Interface', 'Mode', 'Corner', 'Arc',
                                                          'Model ps', 'Block ps', 'Difference', 'Note'),
     ]
     for port, interface, mode, corner, arc, model_ps, block_ps, difference, estimate in rows:
-        lines.append('%-15s %-10s %-7s %-7s %-16s %9s %9s %11s  %s' % (
+        lines.append('%-15s %-10s %-7s %-7s %-20s %9s %9s %11s  %s' % (
             port, interface, mode, corner.upper(), arc, number(model_ps), number(block_ps),
             '.' if difference is None else '%+.1f' % difference, 'estimate' if estimate else ''))
     compared = [row for row in rows if row[7] is not None]

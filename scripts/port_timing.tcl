@@ -119,39 +119,49 @@ foreach {port interface clock} $samples {
     }
 }
 
-# Setup is the arrival at the worst check against the port's clock, less
-# the clock's arrival there, plus the check's own time. Clock-to-output is
-# the arrival at the port. A figure rests on the memories' typical view
-# when a pin of its path is on a memory.
+# Setup is the arrival at the worst late check against the port's clock,
+# less the clock's arrival there, plus the check's own time. Hold is the
+# clock's early arrival at the worst early check, plus the check's time,
+# less the data's arrival. Clock-to-output is the latest and the earliest
+# arrival at the port. A figure rests on the memories' typical view when a
+# pin of its path is on a memory.
 set lines {}
 foreach {port interface clock} $samples {
     set object [get_ports $port]
     set input [expr {[get_property $object direction] eq "input"}]
-    set arc [expr {$input ? "setup" : "clock-to-output"}]
-    set ends [expr {$input ? [find_timing_paths -from $object -path_delay max -group_path_count 200 -endpoint_path_count 1]
-                           : [find_timing_paths -to $object -path_delay max -group_path_count 200 -endpoint_path_count 1]}]
-    set worst ""
-    foreach end $ends {
-        set target [$end target_clk]
-        if {$target eq "NULL" || [get_name $target] ne $clock} continue
-        if {$input && ![$end is_check]} continue
-        if {!$input && ![$end is_output_delay]} continue
-        set seconds [expr {$input ? [$end data_arrival_time] - [$end target_clk_delay] + [$end margin] : [$end data_arrival_time]}]
-        set value [sta::time_sta_ui $seconds]
-        if {$worst ne "" && $value <= [lindex $worst 0]} continue
-        set memory 0
-        foreach pin [[$end path] pins] {
-            set instance [$pin instance]
-            if {$instance ne "NULL" && [string match fakeram* [get_property $instance ref_name]]} { set memory 1 }
+    foreach side {max min} {
+        set arc [dict get {1 {max setup min hold} 0 {max {max clock-to-output} min {min clock-to-output}}} $input $side]
+        set ends [expr {$input ? [find_timing_paths -from $object -path_delay $side -group_path_count 200 -endpoint_path_count 1]
+                               : [find_timing_paths -to $object -path_delay $side -group_path_count 200 -endpoint_path_count 1]}]
+        set worst ""
+        foreach end $ends {
+            set target [$end target_clk]
+            if {$target eq "NULL" || [get_name $target] ne $clock} continue
+            if {$input && ![$end is_check]} continue
+            if {!$input && ![$end is_output_delay]} continue
+            set arrival [$end data_arrival_time]
+            switch $arc {
+                setup   { set seconds [expr {$arrival - [$end target_clk_delay] + [$end margin]}] }
+                hold    { set seconds [expr {[$end target_clk_delay] + [$end margin] - $arrival}] }
+                default { set seconds $arrival }
+            }
+            set value [sta::time_sta_ui $seconds]
+            set rank [expr {$arc eq "min clock-to-output" ? -$value : $value}]
+            if {$worst ne "" && $rank <= [lindex $worst 0]} continue
+            set memory 0
+            foreach pin [[$end path] pins] {
+                set instance [$pin instance]
+                if {$instance ne "NULL" && [string match fakeram* [get_property $instance ref_name]]} { set memory 1 }
+            }
+            set worst [list $rank $value $memory [get_full_name [$end pin]]]
         }
-        set worst [list $value $memory [get_full_name [$end pin]]]
+        if {$worst eq ""} {
+            lappend lines [join [list $port $interface $clock $arc none 0 -] \t]
+            continue
+        }
+        lassign $worst rank value memory pin
+        lappend lines [join [list $port $interface $clock $arc [format %.1f $value] $memory $pin] \t]
     }
-    if {$worst eq ""} {
-        lappend lines [join [list $port $interface $clock $arc none 0 -] \t]
-        continue
-    }
-    lassign $worst value memory pin
-    lappend lines [join [list $port $interface $clock $arc [format %.1f $value] $memory $pin] \t]
 }
 
 set file [open $::env(TABLE) w]
