@@ -1,5 +1,5 @@
 # ============================================================================
-# final.tcl                        Hand-off netlist, parasitics and models
+# final.tcl                        Final netlist, parasitics and picture
 # ============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
@@ -7,13 +7,13 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] extract.tcl]
 
 set step $::env(FINAL_STEP)
-if {$step ni {views model picture}} { error "FINAL_STEP must be views, model or picture, not $step" }
+if {$step ni {views picture}} { error "FINAL_STEP must be views or picture, not $step" }
 set final_dir   [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$build_dir/final"}]
 set final_stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "eco"}]
 file mkdir $final_dir
 
 # ============================================================================
-# Netlist, parasitics and abstract
+# Netlist and parasitics
 # ============================================================================
 if {$step eq "views"} {
     open_corners $final_stage
@@ -28,9 +28,6 @@ if {$step eq "views"} {
         }
     }
     write_verilog -remove_cells $physical_cells $final_dir/trf.v
-    write_verilog -include_pwr_gnd -remove_cells $physical_cells $final_dir/trf_supplies.v
-
-    write_abstract_lef -bloat_occupied_layers $final_dir/trf.lef
 
     # The kit has one set of extraction rules, so both corners' files hold
     # the same parasitics. Shorts that the router left are counted by the
@@ -38,28 +35,6 @@ if {$step eq "views"} {
     # stage can repair from them.
     extract_with_cuts -allow_connection_faults
     foreach corner $corners { write_spef $final_dir/trf_$corner.spef }
-}
-
-# ============================================================================
-# Timing model of one mode at one corner
-# ============================================================================
-# One corner is loaded alone, since a session that holds both gives the fast
-# model the slow clock-to-output times. The constraints are copies without
-# set_driving_cell, which would be counted into every arc of the model.
-if {$step eq "model"} {
-    set mode   $::env(MODE)
-    set corner $::env(CORNER)
-    set_thread_count $thread_count
-    foreach file $liberty_files {
-        read_liberty [expr {$corner eq "ss" ? $file : [string map {_SS_ _FF_} $file]}]
-    }
-    read_db $layout_dir/$final_stage.odb
-    read_spef $final_dir/trf_$corner.spef
-    set ::clock_tree_built 1
-    read_checked_sdc $::env(MODEL_SDC)
-    set_propagated_clock [all_clocks]
-    write_timing_model -library_name trf_${mode}_$corner -cell_name trf $final_dir/trf_${mode}_$corner.lib
-    if {$corner eq "ss"} { write_sdc $final_dir/trf_$mode.sdc }
 }
 
 # ============================================================================

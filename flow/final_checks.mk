@@ -111,9 +111,10 @@ $(FINAL_CHECKS)/placement_legal_faults.passed: $(FINAL)/trf.def scripts/check_le
 # ----------------------------------------------------------------------------
 # Sign-off of the final layout in every mode and corner
 # ----------------------------------------------------------------------------
-# The whole flow, the hand-off views and the own checks come first. The run
-# writes its report to $(BUILD)/signoff; its verdict is the last line.
-signoff: final final-checks
+# The whole flow, the hand-off views with their read-back and the own checks
+# come first. The run writes its report to $(BUILD)/signoff; its verdict is
+# the last line.
+signoff: final final-checks handoff handoff-check handoff-check-faults
 	$(SIGNOFF) run signoff/trf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 
 clean::

@@ -15,7 +15,7 @@ LAYOUT_TCL  := flow/settings.tcl flow/common.tcl
 CONSTRAINTS := $(SDC_REFINE) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan scan pdn place place-picture check-floorplan check-floorplan-faults early
-.PHONY: cts route final eco netlist spef lef liberty gds sdc route-picture
+.PHONY: cts route final eco netlist spef gds route-picture
 
 floorplan: $(LAYOUT)/floorplan.odb
 scan: $(LAYOUT)/scan.odb
@@ -28,7 +28,7 @@ early: $(LAYOUT)/early.passed
 cts: $(LAYOUT)/cts.odb
 route: $(LAYOUT)/route.odb $(ROUTED)/trf.def
 eco: $(LAYOUT)/eco.odb $(FINAL)/trf.def
-final: netlist spef lef liberty gds sdc route-picture
+final: netlist spef gds route-picture
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -125,23 +125,18 @@ $(FINAL)/trf.def: $(LAYOUT)/eco.odb
 	test -s $@
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the final database
+# Netlist, parasitics, GDS and picture of the final database
 # ----------------------------------------------------------------------------
-# Timing models are written for each mode and corner, one session each, from
-# copies of the constraints without their driving cells.
+# The own checks read these. The views for integration, with the abstract
+# and the timing models, are written by handoff.mk.
 
 MODES       := refine reuse shift
 CORNERS     := ss ff
 SPEF_FILES  := $(foreach corner,$(CORNERS),$(FINAL)/trf_$(corner).spef)
-MODEL_FILES := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FINAL)/trf_$(mode)_$(corner).lib))
-SDC_VIEWS   := $(foreach mode,$(MODES),$(FINAL)/trf_$(mode).sdc)
 
 netlist: $(FINAL)/trf.v
 spef: $(SPEF_FILES)
-lef: $(FINAL)/trf.lef
-liberty: $(MODEL_FILES)
 gds: $(FINAL)/trf.gds
-sdc: $(SDC_VIEWS)
 route-picture: $(FINAL)/trf.png
 
 $(FINAL)/views.sha256: $(LAYOUT)/eco.odb FORCE
@@ -150,27 +145,7 @@ $(FINAL)/views.sha256: $(LAYOUT)/eco.odb FORCE
 $(FINAL)/trf.v: $(FINAL)/views.sha256
 	$(LAYOUT_ENV) FINAL_STEP=views FINAL_STAGE=eco FINAL_DIR=$(FINAL) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(FINAL)/views.log
 
-$(FINAL)/trf.lef $(SPEF_FILES): $(FINAL)/trf.v
-	test -s $@
-
-$(FINAL)/sdc/inputs.sha256: FORCE
-	$(call stamp,$(wildcard constraints/*.sdc constraints/*.tcl),sed /set_driving_cell/d)
-
-$(FINAL)/sdc/copied: $(FINAL)/sdc/inputs.sha256
-	for file in $(wildcard constraints/*.sdc constraints/*.tcl); do sed /set_driving_cell/d $$file > $(@D)/$$(basename $$file); done
-	touch $@
-
-define model_rules
-$(FINAL)/trf_$(1)_$(2).sha256: $(FINAL)/sdc/copied $(FINAL)/trf_$(2).spef FORCE
-	$$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/final.tcl $(FINAL)/sdc/trf_$(1).sdc $(FINAL)/trf_$(2).spef $(LAYOUT)/eco.odb,$(PNR_RUN))
-
-$(FINAL)/trf_$(1)_$(2).lib: $(FINAL)/trf_$(1)_$(2).sha256
-	$(LAYOUT_ENV) FINAL_STEP=model FINAL_STAGE=eco FINAL_DIR=$(FINAL) MODE=$(1) CORNER=$(2) \
-	    MODEL_SDC=$(FINAL)/sdc/trf_$(1).sdc $(PNR_RUN) flow/final.tcl 2>&1 | tee $(FINAL)/model_$(1)_$(2).log
-endef
-$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
-
-$(FINAL)/trf_%.sdc: $(FINAL)/trf_%_ss.lib
+$(SPEF_FILES): $(FINAL)/trf.v
 	test -s $@
 
 # The open tools merge the GDS and draw the picture.
