@@ -21,7 +21,7 @@ into ``signoff/trf.power.toml``.
 
 .. figure:: pictures/bumps.png
 
-   Bumps and feed points over the routed block of build b9bbcc5. The
+   Bumps and feed points over the routed block of run 6. The
    dashed boxes are the VDD strip (south) and the VDD_CA fence (north), the
    grey boxes the macros. Drawn by ``scripts/ir_pictures.py``
    (``make ir-pictures``).
@@ -40,13 +40,10 @@ typical views and the check adds 3 mW for each window and source macro and
 
 .. include:: tables/ir.rst
 
-The run was ``signoff run signoff/trf.toml --only ir -j 2`` (``signoff``
-1.6d) on a copy of build b9bbcc5, which ends SIGNOFF PARTIAL, since it is no
-full sign-off. It simulated the final netlist on the bench run ``workload``
-for the activity, as the ``power`` check does, without judging power. The
-table is written by ``scripts/ir_pictures.py`` from the run's output folder
-(``make ir-pictures IR_RUN=FOLDER RUN_LABEL=NAME``), so that the next full
-run can replace it.
+The run was the full sign-off of run 6 (``signoff run signoff/trf.toml -j
+6``, ``signoff`` 1.6d) on the layout of commit ``7d1e5ef``. The table is
+written by ``scripts/ir_pictures.py`` from the run's output folder (``make
+ir-pictures IR_RUN=FOLDER RUN_LABEL=NAME``).
 
 The pictures show the largest drop within each 2 um square, in mV, with the
 sources as white dots and the worst place as a red cross. They are drawn by
@@ -55,15 +52,15 @@ sources as white dots and the worst place as a red cross. They are drawn by
 
 .. figure:: pictures/ir_vdd.png
 
-   VDD, build b9bbcc5.
+   VDD, run 6.
 
 .. figure:: pictures/ir_vdd_ca.png
 
-   VDD_CA, build b9bbcc5.
+   VDD_CA, run 6.
 
 .. figure:: pictures/ir_vss.png
 
-   VSS, build b9bbcc5.
+   VSS, run 6.
 
 3 Not covered
 =============

@@ -11,18 +11,20 @@ in refine, with ideal clocks up to placement. Hold (worst over the corners),
 overflow and DRC are given from the clock tree and routing on. The run
 records stand beside this file.
 
-===  =========================  ============  =========  ========  ========  ====  ====  ===  ======================
-Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hold  Ovfl  DRC  Cell area / core (um2)
-===  =========================  ============  =========  ========  ========  ====  ====  ===  ======================
-1a   r01_lane_count.rst         working copy  synthesis  -118      -25.7     .     .     .    9,469 / . (two lanes)
-1b   r01_lane_count.rst         working copy  synthesis  -96       -10.6     .     .     .    7,358 / . (one lane)
-2    r02_first_placement.rst    working copy  placement  +26.5     0         .     .     .    8,865 / 61,680
-3    r03_retimed_placement.rst  d5b4ad8       placement  +102.3    0         .     .     .    7,110 / 57,506
-4    r04_first_full_pass.rst    2889796       sign-off   +74.7     0         +7.7  0     0    8,436 / 57,482
-===  =========================  ============  =========  ========  ========  ====  ====  ===  ======================
+===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
+Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hold   Ovfl  DRC  Cell area / core (um2)
+===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
+1a   r01_lane_count.rst         working copy  synthesis  -118      -25.7     .      .     .    9,469 / . (two lanes)
+1b   r01_lane_count.rst         working copy  synthesis  -96       -10.6     .      .     .    7,358 / . (one lane)
+2    r02_first_placement.rst    working copy  placement  +26.5     0         .      .     .    8,865 / 61,680
+3    r03_retimed_placement.rst  d5b4ad8       placement  +102.3    0         .      .     .    7,110 / 57,506
+4    r04_first_full_pass.rst    2889796       sign-off   +74.7     0         +7.7   0     0    8,436 / 57,482
+5    r05_scan_split.rst         b9bbcc5       sign-off   +111.6    0         +6.1   0     0    8,509 / 57,482
+6    r06_memory_hold.rst        7d1e5ef       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
+===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
 cb8aedf and f895d7a, so they cannot be repeated exactly.
 
 ``signoff.csv`` is written by ``signoff run signoff/trf.toml --record`` and
-holds the figures of run 4.
+holds the figures of the last recorded run.
