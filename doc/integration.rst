@@ -14,8 +14,8 @@ transcoder, delivered as one flat hard block in the ASAP7 kit. It takes a
 256-bit fill stream of CTU records, searches 200 candidate vectors per 64x64
 CTU with one SATD lane and sends one 128-bit decision record per coding unit
 (*Squaresail-TRF specification*, section 1). The block is 297.97 x 200.07 um
-and holds 47,214 cells at synthesis of the frozen RTL and 14 SRAM macros. It runs at 900 MHz on
-``clk`` (1.111 ns at SS, 0.63 V, 100 C) and has a register port on
+and holds 48,395 cells at synthesis and 14 SRAM macros. It runs at 900 MHz
+on ``clk`` (1.111 ns at SS, 0.63 V, 100 C) and has a register port on
 ``reg_clk`` (10 ns), which is asynchronous to ``clk``.
 
 The block has three supplies. VDD feeds the always-on strip along the south
@@ -24,14 +24,12 @@ source memories in the fence to the north, and VSS is common. The board
 switches VDD_CA off when every service runs reuse-only, and the block sets its
 clamps through ``ca_clamp`` before that (section 7).
 
-The block is **not signed off**. The figures of this datasheet come from the
-runs named beside them. Run 4 is the last recorded full sign-off run and
-predates the split of the scan ports into five VDD and three VDD_CA chains,
-so its layout figures will be replaced by those of the next full run.
-Figures marked *build b9bbcc5* come from the layout of commit ``b9bbcc5``,
-built with ``make final`` at eight threads, and from the IR run and the
-simulations made on a copy of it. Figures marked *estimate* rest on the
-typical-only memory views or on the macro power estimates (section 12).
+The block is **not signed off**. Its full sign-off (run 6) passes every
+check but the placement check, which gives no verdict on this block because
+of a fault of the check (section 12). The figures of this datasheet come
+from run 6, the layout of commit ``7d1e5ef``, unless another run is named
+beside them. Figures marked *estimate* rest on the typical-only memory views
+or on the macro power estimates (section 12).
 
 2 Modes and corners
 ===================
@@ -193,8 +191,8 @@ measured by it.
 
 The table is written by ``scripts/datasheet_tables.py`` from the output of
 ``make insertion-delay``. For balancing, the mean arrival of ``clk`` at the
-port registers in run 4 (sign-off ``clocks``) was 257.2 ps at SS, 193.6 ps at
-TT and 158.2 ps at FF, and that of ``reg_clk`` 70.5, 50.8 and 39.8 ps.
+port registers in run 6 (sign-off ``clocks``) was 247.2 ps at SS, 184.4 ps at
+TT and 149.1 ps at FF, and that of ``reg_clk`` 65.7, 48.0 and 37.8 ps.
 
 6 Resets
 ========
@@ -241,7 +239,7 @@ section 7).
 A register request that is pending when ``rst_n`` falls, or is raised during
 the reset, is performed after the reset on the cleared register file and
 then acknowledged. The four-state reset simulation of the final netlist of
-build b9bbcc5 (``make xreset-final``) passed, with no control output unknown
+run 6 (``make xreset-final``) passed, with no control output unknown
 after the reset, and failed as it must with the core reset synchronizer cut
 off.
 
@@ -357,8 +355,8 @@ bit inverted at its output.
 .. include:: tables/chains.rst
 
 The table is written by ``scripts/datasheet_tables.py`` from the stitching
-report of the layout. The shift simulation of the final netlist of build
-b9bbcc5 (the target that ``make scan-shift-final`` calls) shifted patterns
+report of the layout. The shift simulation of the final netlist of run 6
+(``make scan-shift-final``) shifted patterns
 through every chain in two passes of 1,779 cycles, the first with
 ``ca_clamp`` at 0 and the second at 1. It checked 2,036 to 2,159 bits a
 chain and found none wrong or unknown. Its fault with the scan clamp of
@@ -391,20 +389,17 @@ is an *estimate*, because their Liberty views are typical only and the
 sign-off adds 3 mW for each window and source macro and 1 mW for the energy
 and seed macros. The results are given in the following table.
 
-======  ===========================  ==================  ===================================
+======  ===========================  ==================  =========================
 Mode    Power                        Of it in macros     Run
-======  ===========================  ==================  ===================================
-refine  105.9 mW at TT (*estimate*)  74.5 mW             run 4, sign-off ``power``
+======  ===========================  ==================  =========================
+refine  106.2 mW at TT (*estimate*)  74.5 mW             run 6, sign-off ``power``
                                      (*estimate*)
-refine  106 mW at TT (*estimate*)    .                   IR run of build b9bbcc5, power
-                                                         computed for the ``ir`` check and
-                                                         not judged
 reuse   not measured                 .                   .
 shift   not measured                 .                   .
-======  ===========================  ==================  ===================================
+======  ===========================  ==================  =========================
 
-Of the 105.9 mW of run 4, 67.9 mW are the power that the Liberty views give
-(52.2 mW internal, 13.9 mW switching and 1.8 mW leakage), and 38.0 mW are
+Of the 106.2 mW of run 6, 68.2 mW are the power that the Liberty views give
+(52.2 mW internal, 14.2 mW switching and 1.8 mW leakage), and 38.0 mW are
 the added macro estimate. No run has measured the block in reuse, where
 VDD_CA is off, or in shift.
 
@@ -415,16 +410,17 @@ The static drop of each rail is taken by the sign-off ``ir`` check at the
 power of section 10.1, with the rails fed at the M9 straps under the bumps.
 The limit, the worst drop of each rail, its place, the rail power and the
 number of sources are in *Squaresail-TRF static IR drop*, section 2, with a
-picture of each rail. In the IR run of build b9bbcc5 every rail was within
-the limit, and its figures rest on the macro power *estimate*.
+picture of each rail. In run 6 every rail was within the limit (VSS 1.56%,
+VDD_CA 1.29%, VDD 0.96%, against 2.4%), and these figures rest on the macro
+power *estimate*.
 
 10.3 Throughput
 ---------------
 
 The bench run ``workload`` measures 26,628 cycles per CTU with one lane and
-full reloads (run 4, sign-off ``bench``). The simulation of the final netlist
-of build b9bbcc5 on the same run, which the IR run made for the activity,
-printed the same figure. The budget of one lane is 29,400
+full reloads (run 6, sign-off ``bench``), and the simulation of the final
+netlist on the same run, which the ``power`` check makes for the activity,
+gives the same figure. The budget of one lane is 29,400
 cycles, which serves two 1080-line services at 30 frames per second, so the
 margin is 2,772 cycles (9.4%). The plan of two lanes for four services
 (14,700 cycles) is not built (*Squaresail-TRF specification*, section 1.2).
@@ -435,68 +431,99 @@ margin is 2,772 cycles (9.4%). The plan of two lanes for four services
 11.1 Views
 ----------
 
-``make handoff`` builds the views of the final database that are given in
-the following table. It is not yet part of the flow of commit ``b9bbcc5``,
-whose ``make final`` writes the SPEF and the Liberty models at SS and FF
-only.
+``make handoff`` writes the views of the final database into
+``build/handoff``, and ``make signoff`` builds them before its sign-off run.
+They are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - View
      - Content
-   * - GDS
+   * - ``trf.gds``
      - The merged layout of the block with the kit's cells. The memories
        stay empty cells, because the kit ships them without a layout.
-   * - LEF abstract
-     - The outline, the signal pins on the south edge and the VDD, VDD_CA
-       and VSS pins on the top layers, with the obstructions.
-   * - Verilog netlist
-     - One netlist with the power pins and the physical cells, and one
-       without them.
-   * - SPEF
-     - The extracted parasitics at SS, TT and FF.
-   * - SDC
-     - The constraints of each mode (refine, reuse and shift).
-   * - Liberty
-     - A timing model of each mode at SS, TT and FF.
-   * - UPF
+   * - ``trf.lef``
+     - The outline (297.972 x 200.070 um), the 492 signal pins on the south
+       edge on M5, and VDD, VDD_CA and VSS as power pins on the M9 straps.
+       M1 to M7 are obstructed over the whole outline, M8 and M9 only where
+       the block has straps.
+   * - ``trf.v``, ``trf_physical.v``
+     - The netlist without supplies and physical cells, and the netlist
+       with the supply pins and every fill and tap cell.
+   * - ``trf_ss.spef``, ``trf_tt.spef``, ``trf_ff.spef``
+     - The extracted parasitics. The kit has one set of extraction rules, so
+       the three files are equal.
+   * - ``trf_refine.sdc``, ``trf_reuse.sdc``, ``trf_shift.sdc``
+     - The constraints of each mode, without ``set_driving_cell``.
+   * - ``trf_MODE_CORNER.lib``
+     - A timing model of each mode at SS, TT and FF, each written in a
+       session of its own with one corner loaded.
+   * - ``trf.upf``
      - The supplies, domains, clamps and power states of the block.
-   * - Manifest
-     - The list of the views with their checksums and the build they came
-       from.
+   * - ``manifest.txt``
+     - Every view with its mode, corner, size, checksum and the commit it
+       came from.
+
+``make handoff-check`` reads each view back in a fresh session. The LEF is
+read into an empty database and checked for the outline, the pin edge and
+layers, the power pins and the obstructions. The netlist with physical cells
+must hold every component of the DEF, the UPF must give both domains, and
+the GDS must hold one top cell within the outline with the 14 memories.
+``make handoff-check-faults`` shows that the LEF check fails on four faulty
+abstracts (a supply pin removed, M4 open, a pin on the north edge, M9 closed
+over the supply pins) and that the model comparison fails on a model with
+one arc shifted by 20 ps.
 
 11.2 Timing model accuracy
 --------------------------
 
-Each Liberty model is compared with the block timed with its own netlist and
-parasitics in the same mode and corner. The comparison is made by ``make
-handoff``, and its figures will be given in the following table. No figure
-has been entered yet.
+Each model is compared with the block in the same mode and corner, both
+timed in the router's timer: the model in a wrapper of one ``trf`` instance,
+the block from its netlist, SPEF and SDC. Sixteen ports of the four
+interfaces (``fill_*``, ``dec_*``, ``reg_*`` and ``ca_clamp``) are timed with
+zero port delay, for setup and hold at inputs and the latest and earliest
+clock-to-output at outputs. The tolerance is 5 ps. The results on the layout
+of run 6 (``make handoff-check``, commit ``4209ddf`` with the flow of commit
+``4f94fcc``) are given in the following table.
 
-======  ======  =================  =================  ================  ================  =======================  ===
-Mode    Corner  Setup, model (ps)  Setup, block (ps)  Hold, model (ps)  Hold, block (ps)  Largest difference (ps)  Run
-======  ======  =================  =================  ================  ================  =======================  ===
-refine  SS      .                  .                  .                 .                 .                        .
-refine  TT      .                  .                  .                 .                 .                        .
-refine  FF      .                  .                  .                 .                 .                        .
-reuse   SS      .                  .                  .                 .                 .                        .
-reuse   TT      .                  .                  .                 .                 .                        .
-reuse   FF      .                  .                  .                 .                 .                        .
-shift   SS      .                  .                  .                 .                 .                        .
-shift   TT      .                  .                  .                 .                 .                        .
-shift   FF      .                  .                  .                 .                 .                        .
-======  ======  =================  =================  ================  ================  =======================  ===
+======  ======  ====  =======================  ===================================
+Mode    Corner  Arcs  Largest difference (ps)  Where
+======  ======  ====  =======================  ===================================
+refine  SS      30    +0.5                     ``fill_ready`` latest clock-to-output
+refine  TT      30    +0.6                     ``fill_ready`` latest clock-to-output
+refine  FF      30    +0.5                     ``fill_ready`` latest clock-to-output
+reuse   SS      30    +0.6                     ``fill_ready`` latest clock-to-output
+reuse   TT      30    +0.5                     ``fill_ready`` latest clock-to-output
+reuse   FF      30    +0.3                     ``fill_ready`` latest clock-to-output
+shift   SS      30    +0.5                     ``fill_ready`` latest clock-to-output
+shift   TT      30    +0.6                     ``fill_ready`` latest clock-to-output
+shift   FF      30    +0.5                     ``fill_ready`` latest clock-to-output
+======  ======  ====  =======================  ===================================
+
+A positive difference means that the model is the more pessimistic. The
+``reg_wdata[31]`` port has no arc on either side in every mode and corner,
+because write data bits 31 to 12 are not stored, so a top gets no
+constraint on those 20 bits. No compared path passes a memory, so none of
+these figures rests on the memories' typical view.
+
+The same comparison made in OpenSTA, which a top may use, is reported and
+not judged. There the model is up to 7.2 ps more pessimistic than the block
+(``fill_kind[1]`` setup in reuse at SS), and 8 of the 270 arcs differ by
+more than 5 ps, all at SS and all on the pessimistic side. The two timers
+give one cell of that path (an AO332, A1 to Y falling) 56.1 and 49.5 ps at
+the same slew and load, so the difference lies between the timers and not
+in the model.
 
 12 Known weaknesses and estimates
 =================================
 
 The weaknesses and estimates of the block as delivered are as follows:
 
-* Hold at FF has 7.7 ps of slack (run 4) at a bank enable of the window
-  memory. An integrator who times the block flat with its neighbours has
-  that margin.
+* Hold at FF has 11.0 ps of slack (run 6), on short paths between
+  registers. An integrator who times the block flat with its neighbours
+  has that margin. The memory pins keep at least 14.6 ps.
 * The memories have one typical timing view, which serves every corner with
   a derate of 10%, so timing through the macros is an *estimate*.
 * The macro power is the sign-off's estimate of 3 mW for each window and
@@ -505,16 +532,17 @@ The weaknesses and estimates of the block as delivered are as follows:
 * Power and IR drop were taken in refine only. Reuse and shift were not
   measured.
 * The insertion delay is measured at SS and FF. TT is given only as the
-  mean arrival at the port registers of run 4.
+  mean arrival at the port registers of run 6.
 * No ATPG was run, because no pattern generator is part of the flow. The
   chains are shown to shift by the simulation only, and capture is not
   checked.
-* The DRC deck ran on four draws of 126 of the die's 630 windows (run 4),
-  which overlap, so some windows were never checked.
+* The DRC deck runs on a draw of 126 of the die's 630 windows in each
+  sign-off run, so one run leaves most of the die unchecked. The run
+  records in ``runs/`` name the draws that were run.
 * Sign-off's placement check gives no verdict on this block. The
   ``check_placement`` run of ``make placement-legal`` stands in for it.
-* Three mutants of the RTL survive every bench run. By reasoning, not by a
-  proof, none of them can change a port (*Squaresail-TRF specification*,
-  section 11).
-* The throughput meets the one-lane budget of two services per refiner, not
-  the two-lane goal of four (section 10.3).
+* Two mutants of the RTL survive every bench run, and the specification
+  gives the behaviour that makes each invisible at the ports
+  (*Squaresail-TRF specification*, section 11).
+* The block has one lane, so a refiner serves two services, not the four
+  of the two-lane plan (section 10.3).
