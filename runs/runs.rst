@@ -21,10 +21,11 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 4    r04_first_full_pass.rst    2889796       sign-off   +74.7     0         +7.7   0     0    8,436 / 57,482
 5    r05_scan_split.rst         b9bbcc5       sign-off   +111.6    0         +6.1   0     0    8,509 / 57,482
 6    r06_memory_hold.rst        7d1e5ef       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
+7    r07_release.rst            a2cbb65       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
 cb8aedf and f895d7a, so they cannot be repeated exactly.
 
 ``signoff.csv`` is written by ``signoff run signoff/trf.toml --record`` and
-holds the figures of the last recorded run.
+holds the figures of run 7, the release run.

@@ -2,16 +2,16 @@ name,figure,value
 trf,bench_ctu_cycles,26628
 trf,bench_power_from_ns,61723
 trf,bench_power_to_ns,62230
-trf,cell_area_um2,8436.24
+trf,cell_area_um2,8532.87
 trf,core_area_um2,57482.4
 trf,die_area_um2,59615.3
-trf,excepted_endpoints,484
+trf,excepted_endpoints,486
 trf,exceptions,16
-trf,hold_slack_ns,0.00765
+trf,hold_slack_ns,0.011021
 trf,max_delays_ns,14.111
 trf,period_ns,1.111
-trf,power_mw,105.949
-trf,setup_slack_ns,0.074733
-trf,synth_cells,47200
-trf,timed_endpoints,78067
-trf,wire_length_um,687367
+trf,power_mw,106.212
+trf,setup_slack_ns,0.115273
+trf,synth_cells,48381
+trf,timed_endpoints,78070
+trf,wire_length_um,709550
