@@ -21,3 +21,7 @@ EQ_INPUTS = tools/eqcheck.sh
 SIM_ARGS   = -f $(1) --top $(2)
 SIM_GATES  = -nospecify
 SIM_DEFINE = -D $(1)
+
+# Functional ECO patch with its proof: FOLDER OLD_NETLIST NEW_NETLIST LIBRARY_LIST
+ECO_PROOF_RUN    = THREADS=$(THREADS) tools/eco_proof.sh
+ECO_PROOF_INPUTS = tools/eco_proof.sh
