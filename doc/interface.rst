@@ -10,6 +10,11 @@ This document specifies everything that is seen at the ports and registers of
 the refiner ``trf``. A testbench written from it and from the reference model
 must be able to predict every decision record and every register read.
 
+It describes release 1.1. Release 1.1 adds a split rate per service, the
+field ``split_bits`` of CONTEXT (sections 4.3, 6.2 and 6.3). In release 1.0
+those bits read 0 and writes to them are ignored, and every decision is that
+of release 1.1 with ``split_bits`` at 0.
+
 1 Ports
 =======
 
@@ -333,8 +338,16 @@ sum can reach 2^24, so none is limited, and a final cost is at most 64 x
 
 The decision is made from the bottom up. A block's final cost is its best
 cost. A larger node is split when the sum of the final costs of its four
-children is strictly less than its own best cost, and its final cost is then
-that sum. Otherwise it is kept whole with its best cost and best candidate.
+children plus ``split_bits`` x lambda is strictly less than its own best cost,
+and its final cost is then that sum plus ``split_bits`` x lambda. Otherwise it
+is kept whole with its best cost and best candidate. ``split_bits`` and lambda
+are those of the CTU's slot (section 6.3). In release 1.0 the split rate is 0:
+a node is split when the sum of its children's final costs alone is below its
+best cost, and its final cost is that sum.
+
+A final cost is never larger than the node's own best cost, so the bound
+above also holds for final costs. The largest sum that a decision compares is
+that of four children at their largest plus 3 x 4,095 = 12,285.
 
 4.4 Prediction
 --------------
@@ -428,7 +441,7 @@ Address        Name            Type  Reset        Content
 0x003          CTUS_PREDICTED  RC    0            CTUs decided from the prediction, 16 bits, wraps
 0x004          BEATS_DROPPED   RC    0            SRC and REF beats dropped while clamped, saturates at 0xFFFF
 0x005          RECORDS_BAD     RC    0            malformed records, saturates at 0xFFFF
-0x010-0x013    CONTEXT[s]      RW    0            service s: [5:0] qp
+0x010-0x013    CONTEXT[s]      RW    0            service s: [5:0] qp, [9:8] split_bits
 0x040-0x07F    LAMBDA[q]       RW    0            lambda for qp q: [11:0]
 =============  ==============  ====  ===========  ====================================
 
@@ -437,6 +450,10 @@ counts a CTU when its last decision record is taken, and CTUS_PREDICTED does
 the same for a CTU decided from the prediction. BEATS_DROPPED counts every SRC
 and REF beat accepted while the clamp register is 1, in order or not.
 RECORDS_BAD counts each malformed record once (section 3.2).
+
+``split_bits`` of CONTEXT is the split rate of the service in units of
+lambda, 0 to 3 (section 4.3). It was added in release 1.1. In release 1.0
+bits 9:8 of CONTEXT read 0 and writes to them are ignored.
 
 STATUS holds ``ca_ready`` in bit 0, ``ca_idle`` in bit 1, the clamp register
 in bit 2 and the occupancy of CTU slots 0 to 3 in bits 7 to 4. ``ca_idle`` is
@@ -447,10 +464,10 @@ evaluation is not in flight and leaves ``ca_idle`` at 1.
 --------------------------
 
 Each HDR takes the next of four CTU slots in turn. The slot keeps the header
-fields, the energies, the seeds and lambda = LAMBDA[CONTEXT[service].qp], which
-is read from the registers as they stand in the cycle after the one in which
-the header's field beat is accepted. A write to CONTEXT or LAMBDA never
-changes a CTU already in a slot. A slot is freed when the last record of its
+fields, the energies, the seeds, lambda = LAMBDA[CONTEXT[service].qp] and
+CONTEXT[service].split_bits. Both are read from the registers as they stand in
+the cycle after the one in which the header's field beat is accepted. A write
+to CONTEXT or LAMBDA never changes a CTU already in a slot. A slot is freed when the last record of its
 CTU has been taken, and the waits for a free slot are given in section 3.8.
 
 7 Clamp and the VDD_CA domain
@@ -508,7 +525,8 @@ ports, either outcome may be seen, and the order is free.
      - Outcome
    * - CONTEXT or LAMBDA write against a HDR
      - A write acknowledged before the field beat is accepted applies to the
-       CTU, and a write requested after it does not. Between the two the
+       CTU, lambda and ``split_bits`` alike, and a write requested after it
+       does not. Between the two the
        order is free (section 6.3).
    * - RC clearing write against a counted event
      - An event in the cycle of the write is counted after the clear, so the

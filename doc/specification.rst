@@ -146,8 +146,9 @@ outline is unchanged.
 ------------
 
 Each header opens one of four CTU slots. The slot holds the header fields, a
-copy of lambda for the service's qp, the energy records and the seeds
-(*Squaresail-TRF interface*, section 6.3). The slot index travels with the
+copy of lambda for the service's qp, the service's split rate (release 1.1,
+section 13), the energy records and the seeds (*Squaresail-TRF interface*,
+section 6.3). The slot index travels with the
 candidate tags and the decision walk, so a register write or the next header
 never changes a CTU that is already in a slot.
 
@@ -155,7 +156,9 @@ The register file keeps the lambda of each service in a register, which
 follows the LAMBDA and CONTEXT registers one cycle late. The scheduler
 therefore takes the slot's lambda two cycles after the field beat is accepted,
 and it is the value of the registers in the cycle after that beat, as the
-interface requires.
+interface requires. The split rate is read from the context register itself,
+so it is taken one cycle earlier, with the field beat, and shows the same
+cycle of the registers.
 
 The records of a CTU arrive in a fixed order, and the fill receiver checks
 each record against the kind that it expects next (*Squaresail-TRF interface*,
@@ -470,6 +473,12 @@ is empty, so that ``dec_ready`` drives no more than the valid flag and the
 slot release. Records therefore leave at most one every second cycle, also
 with ``dec_ready`` held high. A CTU of 64 units of 8x8 takes at least 128
 cycles to leave, which the next CTU's reference load covers.
+
+In release 1.1 a node is split when the sum of its children's final costs
+plus the split rate, ``split_bits`` x lambda of the slot, is below its best
+cost, and the sum then includes the split rate (section 13). The first child
+of each node starts the sum from the split rate instead of zero, so the
+compare and the select are those of release 1.0.
 
 The split decision starts only once the last candidate's node costs have been
 written at every level, level 64 last, and the walk of an evaluated CTU starts
