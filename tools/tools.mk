@@ -21,7 +21,9 @@ EQ_INPUTS = tools/eqcheck.sh
 SIM_ARGS   = -f $(1) --top $(2)
 SIM_GATES  = -nospecify
 SIM_DEFINE = -D $(1)
+SIM_TIMESCALE = --timescale 1ns/1ps
 
 # Functional ECO patch with its proof: FOLDER OLD_NETLIST NEW_NETLIST LIBRARY_LIST
 ECO_PROOF_RUN    = THREADS=$(THREADS) tools/eco_proof.sh
 ECO_PROOF_INPUTS = tools/eco_proof.sh
+ECO_FAULT_RUN    = THREADS=$(THREADS) tools/eco_proof_fault.sh
