@@ -107,6 +107,7 @@ include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
 include flow/handoff.mk
+include flow/eco_split.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist
@@ -137,6 +138,6 @@ SIGNOFF_FLAGS ?=
 function:
 	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
-check: function place check-floorplan check-floorplan-faults equiv-place early \
+check: function split-check place check-floorplan check-floorplan-faults equiv-place early \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
        check-power-sources

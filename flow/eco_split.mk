@@ -1,0 +1,176 @@
+# ============================================================================
+# eco_split.mk                     Split-rate ECO of release 1.1
+# ============================================================================
+# The patches of eco/split_rate/ are applied to a copy of the released RTL,
+# bench, model and cases in the build folder. The copy is synthesized for
+# the equivalence reference, and the difference of the two netlists is
+# patched into the released routed database by flow/eco_split.tcl. The
+# views, own checks and hand-off of the ECO come from the same rules as the
+# release's, made again with BUILD set to the ECO's folder.
+
+SPLIT         := $(BUILD)/split_rate
+SPLIT_COPY    := $(SPLIT)/src
+SPLIT_SYNTH   := $(SPLIT)/synth
+SPLIT_PATCH   := $(SPLIT)/patch
+SPLIT_PATCHES := eco/split_rate/rtl.patch eco/split_rate/test.patch
+SPLIT_SOURCES := $(RTL_FILES) $(RTL_MODELS) tb/trf_tb.sv model/trf_model.py tests/gen_cases.py design.json \
+                 $(sort $(shell find tests/cases -path '*/cases/*/*' -type f))
+SPLIT_MAKE     = $(MAKE) --no-print-directory BUILD=$(SPLIT) -o $(SPLIT)/layout/eco.odb -o $(SPLIT_SYNTH)/trf.v \
+                 HANDOFF_RELEASE=1.1
+
+.PHONY: split-copy split-synth split-patch split-patch-faults split-eco split-final split-final-checks
+.PHONY: split-handoff split-handoff-check split-check split-function split-frozen check-split-frozen split-signoff
+
+split-copy: $(SPLIT_COPY)/design.json
+split-synth: $(SPLIT_SYNTH)/trf.v
+split-patch: $(SPLIT_PATCH)/patch.tcl
+split-eco: $(SPLIT)/final/trf.def
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+$(SPLIT_COPY)/inputs.sha256: FORCE
+	$(call stamp,$(SPLIT_SOURCES) $(SPLIT_PATCHES) scripts/patched_design.py,patch -p1)
+
+$(SPLIT_COPY)/design.json: $(SPLIT_COPY)/inputs.sha256
+	rm -rf $(SPLIT_COPY)/rtl $(SPLIT_COPY)/tb $(SPLIT_COPY)/model $(SPLIT_COPY)/tests
+	mkdir -p $(SPLIT_COPY)
+	cp -r rtl tb model tests design.json $(SPLIT_COPY)/
+	for patch in $(SPLIT_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(SPLIT_COPY) < $$patch; done
+	python3 scripts/patched_design.py $(SPLIT_COPY)
+
+# ----------------------------------------------------------------------------
+# Release 1.0's bench on the patched RTL
+# ----------------------------------------------------------------------------
+# Release 1.0's bench and cases, unchanged, run on the patched RTL, where
+# they leave split_bits at 0. Its context and reuse runs write ones into
+# CONTEXT bits 9:8 and expect them to read back 0, as release 1.0 specifies,
+# so the context run must fail here, on the first read-back of those bits.
+RELEASE_RUNS  := workload backpressure clamp_eval clamp_record clamp_drain reset reg_reset range malformed \
+                 backpressure/seed=2
+RELEASE_BENCH := $(SPLIT)/release-bench
+
+.PHONY: split-release-bench split-release-bench-faults
+split-release-bench: $(RELEASE_BENCH)/passed
+split-release-bench-faults: $(RELEASE_BENCH)/fault.passed
+
+$(RELEASE_BENCH)/files.f: $(SPLIT_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tb/trf_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(SPLIT_RTL) $(RTL_MODELS) $(CELL_MODELS) tb/trf_tb.sv > $@
+
+$(RELEASE_BENCH)/passed: $(RELEASE_BENCH)/files.f $(SPLIT_COPY)/design.json tests/cases/common/coef.hex
+	rm -f $@
+	for run in $(RELEASE_RUNS); do \
+	    log=$(@D)/$$(echo $$run | tr / _).log; \
+	    $(SIM_RUN) $(call SIM_ARGS,$<,trf_tb) $(SIM_GATES) $(SIM_TIMESCALE) +test=$$(echo $$run | sed 's|/| +|g') \
+	        +period_ns=1.111 > $$log 2>&1 || { tail -5 $$log; echo "release 1.0's run $$run failed"; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || { tail -5 $$log; echo "release 1.0's run $$run gave no BENCH PASS"; exit 1; }; \
+	    echo "pass release 1.0 run $$run"; \
+	done
+	touch $@
+
+$(RELEASE_BENCH)/fault.passed: $(RELEASE_BENCH)/files.f $(SPLIT_COPY)/design.json
+	rm -f $@
+	status=0; $(SIM_RUN) $(call SIM_ARGS,$<,trf_tb) $(SIM_GATES) $(SIM_TIMESCALE) +test=context +period_ns=1.111 \
+	    > $(@D)/context.log 2>&1 || status=$$?; \
+	grep -m 1 'BENCH FAIL.*register 00000010' $(@D)/context.log || { echo "the context run gave no read-back failure"; exit 1; }; \
+	if grep -q '^BENCH PASS' $(@D)/context.log; then echo "the context run passed"; exit 1; fi
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the copy
+# ----------------------------------------------------------------------------
+SPLIT_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SPLIT_COPY)/design.json)
+
+$(SPLIT_SYNTH)/inputs.sha256: $(SPLIT_COPY)/design.json FORCE
+	$(call stamp,$(SPLIT_RTL) $(SDC_FILES) tools/synth.tcl,$(SYNTH_RUN))
+
+$(SPLIT_SYNTH)/trf.v: $(SPLIT_SYNTH)/inputs.sha256
+	printf '%s\n' $(SPLIT_RTL) > $(SPLIT_SYNTH)/files.f
+	$(SYNTH_RUN) files $(SPLIT_SYNTH)/files.f sdc constraints/trf_refine.sdc out $(SPLIT_SYNTH) \
+	    threads $(THREADS) 2>&1 | tee $(SPLIT_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# Patch of the netlist, proved on the released synthesis
+# ----------------------------------------------------------------------------
+$(SPLIT_PATCH)/inputs.sha256: $(SPLIT_SYNTH)/trf.v $(SYNTH)/trf.v FORCE
+	$(call stamp,$(SYNTH)/trf.v $(SPLIT_SYNTH)/trf.v scripts/eco_patch.py $(ECO_PROOF_INPUTS),$(ECO_PROOF_RUN))
+
+$(SPLIT_PATCH)/patch.tcl: $(SPLIT_PATCH)/inputs.sha256
+	$(ECO_PROOF_RUN) $(SPLIT_PATCH) $(SYNTH)/trf.v $(SPLIT_SYNTH)/trf.v $(SYNTH)/libraries.txt 2>&1 | tee $(SPLIT_PATCH)/proof.log
+	test -s $@
+
+# A patched netlist with one copied inverter made a buffer must fail the
+# proof.
+split-patch-faults: $(SPLIT_PATCH)/fault.passed
+
+$(SPLIT_PATCH)/fault.passed: $(SPLIT_PATCH)/patch.tcl tests/cases/eco_patch_fault.py tools/eco_proof_fault.sh
+	rm -f $@
+	python3 tests/cases/eco_patch_fault.py $(SPLIT_PATCH)/in/patched.v $(SPLIT_PATCH)/faulty.v
+	$(ECO_FAULT_RUN) $(SPLIT_PATCH) $(SPLIT_PATCH)/faulty.v $(SYNTH)/libraries.txt 2>&1 | tee $(SPLIT_PATCH)/fault.log
+	grep -q '^pass ECO patch fault' $(SPLIT_PATCH)/fault.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO on the released routed database
+# ----------------------------------------------------------------------------
+SPLIT_ENV := $(LAYOUT_ENV) ECO_PATCH=$(SPLIT_PATCH)/patch.tcl ECO_BUILD=$(SPLIT)
+
+$(SPLIT)/layout/eco.sha256: $(LAYOUT)/eco.odb $(SPEF_FILES) $(SPLIT_PATCH)/patch.tcl FORCE
+	$(call stamp,$(LATE_TCL) $(EXTRACT_TCL) flow/eco_split.tcl $(CONSTRAINTS) $(LAYOUT)/eco.odb $(SPEF_FILES) \
+	    $(SPLIT_PATCH)/patch.tcl $(LAYOUT)/reports/scan_chains.txt,$(PNR_RUN))
+
+$(SPLIT)/layout/eco.odb: $(SPLIT)/layout/eco.sha256
+	$(SPLIT_ENV) $(PNR_RUN) flow/eco_split.tcl 2>&1 | tee $(SPLIT)/layout/eco.log
+
+$(SPLIT)/final/trf.def: $(SPLIT)/layout/eco.odb
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Views, own checks and hand-off of the ECO
+# ----------------------------------------------------------------------------
+split-final: $(SPLIT)/final/trf.def
+	$(SPLIT_MAKE) final
+
+split-final-checks: split-final
+	$(SPLIT_MAKE) final-checks
+
+split-handoff: split-final
+	$(SPLIT_MAKE) handoff
+
+split-handoff-check: split-handoff
+	$(SPLIT_MAKE) handoff-check handoff-check-faults
+
+# The removed cells are the only exceptions of the frozen placement. Their
+# list is generated by the ECO and committed, and must equal the built one.
+SPLIT_FROZEN := signoff/trf_split.frozen.toml
+
+split-frozen: $(SPLIT)/final/trf.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(SPLIT)/layout/reports/eco_removed.txt $(SPLIT_FROZEN)
+
+check-split-frozen: $(SPLIT)/final/trf.def scripts/frozen_except.py
+	python3 scripts/frozen_except.py $(SPLIT)/layout/reports/eco_removed.txt $(SPLIT)/trf_split.frozen.toml
+	diff -u $(SPLIT_FROZEN) $(SPLIT)/trf_split.frozen.toml || \
+	    { echo "$(SPLIT_FROZEN) differs from the cells that the ECO removed: run make split-frozen"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+SPLIT_SIGNOFF := $(SIGNOFF) run signoff/trf_split.toml -D build=$(BUILD)
+
+# The ECO's lock, design and bench run in every landing's checks, its
+# coverage and mutants with the whole sign-off.
+split-check: split-copy split-release-bench split-release-bench-faults
+	$(SPLIT_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-split-check
+
+split-function: split-copy
+	$(SPLIT_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-split-function
+
+split-signoff: split-final-checks split-handoff-check check-split-frozen
+	$(SPLIT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-split 2>&1 | tee $(BUILD)/signoff-split.log
+
+clean::
+	rm -rf $(SPLIT)
+
+# make signoff runs the ECO's sign-off ahead of the release's.
+signoff: split-signoff
