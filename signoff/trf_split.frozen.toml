@@ -1,0 +1,3 @@
+[frozen]
+start = "$build/final/trf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
