@@ -8,6 +8,7 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_ENV      = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 HANDOFF_TCL     := $(LAYOUT_TCL) $(EXTRACT_TCL) flow/handoff.tcl
 HANDOFF_COMMIT   = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain), modified)
+HANDOFF_RELEASE ?= 1.0
 STA             ?= sta
 PYTHON          ?= python3
 GDS_PYTHON      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -76,7 +77,7 @@ $(HANDOFF_SDC): $(HANDOFF)/trf_%.sdc: $(HANDOFF)/trf_%_ss.lib
 # Manifest
 # ----------------------------------------------------------------------------
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)"
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)" "$(HANDOFF_RELEASE)"
 
 # ============================================================================
 # Read-back of every view

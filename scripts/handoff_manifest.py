@@ -2,7 +2,7 @@
 # ============================================================================
 # handoff_manifest.py              List of the hand-off views
 # ============================================================================
-# Usage: handoff_manifest.py FOLDER DATABASE COMMIT MODES CORNERS
+# Usage: handoff_manifest.py FOLDER DATABASE COMMIT MODES CORNERS RELEASE
 import hashlib
 import sys
 from pathlib import Path
@@ -10,6 +10,7 @@ from pathlib import Path
 folder, database = Path(sys.argv[1]), Path(sys.argv[2])
 commit = sys.argv[3]
 modes, corners = sys.argv[4].split(), sys.argv[5].split()
+release = sys.argv[6]
 
 
 def digest(path):
@@ -37,6 +38,7 @@ if missing:
 lines = [
     'Hand-off views of trf',
     '',
+    'Release      %s' % release,
     'Checkout     %s' % commit,
     'Database     %s, sha256 %s' % (database.name, digest(database)),
     '',
