@@ -1138,7 +1138,22 @@ reg_reset          ``reg_rst_n`` in mid-traffic, access in the first cycle after
 range              seeds and candidates at the range limits, window wrap
 malformed          short, long and out-of-order records, missing records
 context            context and lambda writes during a CTU, the rate counted once
+split              release 1.1: ``split_bits`` of 0 to 3 on the four services, with
+                   lambda up to 4,095, decisions that the split rate changes at levels
+                   16, 32 and 64 and a tie, CONTEXT writes while a CTU of the service
+                   holds a slot or waits for one, read-back of bits 9:8 and their
+                   reset value
 =================  ===================================================================
+
+Release 1.0's bench has a second ``backpressure`` run with ``+seed=2`` in
+place of ``split``. Release 1.1's bench is release 1.0's with the case folder
+passed as the define ``TRF_CASES``, and its ``context`` and ``reuse`` runs
+write 0 into CONTEXT bits 9:8, which release 1.0's runs fill with noise. Its
+records are those of release 1.0 in every run but ``split``. Release 1.0's
+bench also runs unchanged on the RTL of release 1.1, as a second bench of the
+ECO's sign-off and as an own check, except its ``context`` and ``reuse`` runs,
+which read back bits 9:8 as release 1.0 specifies. The own check requires the
+``context`` run to fail there.
 
 The RTL holds the latency assertion of section 5.2 and the bank assertion of
 section 4.3, and both are active in all runs. The workload run prints the
@@ -1276,3 +1291,72 @@ collected in the following table.
      - .
 
 The cell counts are taken before scan insertion and repair (section 1.2).
+
+13 Release 1.1
+==============
+
+13.1 Split rate
+---------------
+
+Release 1.1 lets the encoder back end charge the rate of signalling a split,
+set per service, so that services at a low rate keep larger coding units.
+CONTEXT[s] gains ``split_bits`` in bits 9:8 (*Squaresail-TRF interface*,
+section 6.2). A slot takes ``split_bits`` with lambda, and the decision of an
+evaluated CTU splits a node larger than 8x8 when the sum of its children's
+final costs plus ``split_bits`` x lambda is below its best cost (section 4.3
+of that document). With ``split_bits`` at 0 every decision and record is
+that of release 1.0. Prediction, the records and every other register are
+unchanged.
+
+The change is made in three units, as given in the following table.
+
+==============  ===============================================================
+Unit            Change
+==============  ===============================================================
+``u_regs``      ``context_split_bits``, four fields of 2 bits written with
+                CONTEXT, reset 0, read back in bits 9:8 through
+                ``split_bits_read``
+``u_sched``     ``pending_split_bits`` taken with the field beat,
+                ``slot_split_bits`` written with the slot's lambda, and
+                ``evaluation_split_bits`` of the head slot beside
+                ``evaluation_lambda``
+``u_quadtree``  ``split_rate``, the product ``split_bits`` x lambda, formed
+                from the lambda registers, and the first child of each node
+                in the decision starting its sum from it
+==============  ===============================================================
+
+The product is 0, lambda, 2 x lambda or the registered 3 x lambda of the rate
+term, selected into a register of 14 bits. It holds for the whole evaluation
+and decision of the head slot, so it adds no logic to the decision's paths.
+The first synthesis of the change muxed the running sum and the split rate
+ahead of the adder by a compare of the node index, and the sums of levels 16
+and 32 missed the clock by 56 ps at synthesis (ideal clocks). The first-child
+flag of each level is therefore registered a cycle ahead in both polarities,
+one copy per half add, as the level accumulator does, and the worst path at
+synthesis is then +23.6 ps, against +25.9 ps in release 1.0.
+
+13.2 Widths
+-----------
+
+No width changes. A split node's final cost is below its own best cost, so
+the largest final cost of each level is that of release 1.0. Only the sum
+that a decision compares grows, by at most 3 x 4,095 = 12,285, as given in
+the following table (clamped lane costs of 65,535, the worst case).
+
+=======  =========================================  ============  ==========
+Level    Largest compared sum                       Value         Width
+=======  =========================================  ============  ==========
+16       4 x (65,535 + 5 x 4,095) + 12,285          356,325       19 bits
+32       4 x (4 x 65,535 + 5 x 4,095) + 12,285      1,142,745     21 bits
+64       4 x (16 x 65,535 + 5 x 4,095) + 12,285     4,288,425     23 bits
+=======  =========================================  ============  ==========
+
+13.3 Registers and scan
+-----------------------
+
+The change adds 48 registers, all in the VDD domain and on ``clk``: 8 of
+``context_split_bits``, 2 of ``split_bits_read``, 12 in the scheduler, 14 of
+``split_rate`` and 12 first-child flags. Each is a scan flop of its own
+domain. They join the five VDD chains, each after the nearest flop of its
+chain, so that the chains stay within one flop of each other. No chain
+crosses the domain boundary.

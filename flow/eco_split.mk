@@ -15,8 +15,7 @@ SPLIT_PATCH   := $(SPLIT)/patch
 SPLIT_PATCHES := eco/split_rate/rtl.patch eco/split_rate/test.patch
 SPLIT_SOURCES := $(RTL_FILES) $(RTL_MODELS) tb/trf_tb.sv model/trf_model.py tests/gen_cases.py design.json \
                  $(sort $(shell find tests/cases -path '*/cases/*/*' -type f))
-SPLIT_MAKE     = $(MAKE) --no-print-directory BUILD=$(SPLIT) -o $(SPLIT)/layout/eco.odb -o $(SPLIT_SYNTH)/trf.v \
-                 HANDOFF_RELEASE=1.1
+SPLIT_MAKE     = $(MAKE) --no-print-directory BUILD=$(SPLIT) LAYOUT_FROZEN=1 HANDOFF_RELEASE=1.1
 
 .PHONY: split-copy split-synth split-patch split-patch-faults split-eco split-final split-final-checks
 .PHONY: split-handoff split-handoff-check split-check split-function split-frozen check-split-frozen split-signoff

@@ -36,6 +36,10 @@ final: netlist spef gds route-picture
 # Each stage reads the database of the one before it. Its stamp holds the
 # hashes of its scripts, constraints and input database.
 
+# A build of the views and checks of a finished database, such as the ECO's,
+# sets LAYOUT_FROZEN, so that no stage rule can remake its database.
+ifndef LAYOUT_FROZEN
+
 $(LAYOUT)/floorplan.sha256: $(NETLIST) FORCE
 	$(call stamp,$(LAYOUT_TCL) flow/floorplan.tcl $(NETLIST) $(CONSTRAINTS),$(PNR_RUN))
 
@@ -120,6 +124,8 @@ $(LAYOUT)/eco.sha256: $(LAYOUT)/route.odb $(ROUTED_SPEF) FORCE
 
 $(LAYOUT)/eco.odb: $(LAYOUT)/eco.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LAYOUT)/eco.log
+
+endif
 
 $(FINAL)/trf.def: $(LAYOUT)/eco.odb
 	test -s $@

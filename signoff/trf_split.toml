@@ -139,12 +139,13 @@ plusargs  = [
 # ----------------------------------------------------------------------------
 # ECO size
 # ----------------------------------------------------------------------------
-# The resynthesized difference is 36 registers and 517 logic cells. New
-# cells may add half as many again in repair buffers and hold cells. No cell
-# of the release moves.
+# The resynthesized difference is 48 registers and 466 logic cells, 514 in
+# all. Repair may add half as many again in buffers and hold cells, each new
+# cell may touch four nets on average (its output and inputs shared with the
+# release), and no cell of the release moves.
 [[goal]]
 figure = "cells_added"
-max = 830
+max = 771
 
 [[goal]]
 figure = "cells_moved"
@@ -152,4 +153,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 2056
