@@ -241,3 +241,29 @@ following table.
      - every bench run, whose model checks each record that depends on a
        cost, with the latency assertion. The unit checks of the lane's SATD
        made during the change were not kept.
+   * - AC-2
+     - Release 1.1 adds the split rate to the decision. With the split rate
+       muxed ahead of each decision sum by a compare of the node index, the
+       level 16 and 32 sums missed the 1.111 ns cycle by 56 ps at synthesis,
+       and the first ECO layout read -648 ps before repair on
+       ``sum8_low[9]``, with the compare driving 19 and 17 loads ahead of a
+       10-bit ripple add.
+     - serious
+     - The first-child flag of each decision level is registered a cycle
+       ahead in both polarities, one copy per half add, so the base of each
+       sum is one AND-OR of registers. Synthesis then reads +23.6 ps worst
+       slack, against +25.9 ps in release 1.0 (*Squaresail-TRF
+       specification*, section 13.1).
+     - split, and the ECO's sign-off (run 8)
+   * - AC-3
+     - Release 1.0's context and reuse runs write ones into CONTEXT bits 9:8
+       and expect them to read back 0. On release 1.1 the bits are
+       ``split_bits``, so these runs fail on the read-back, and any software
+       that writes ones there would set a split rate.
+     - minor
+     - The interface gives bits 9:8 as release 1.1's field and release 1.0's
+       behaviour beside it. Release 1.1's runs of context and reuse write 0
+       there and keep release 1.0's records. Release 1.0's other ten runs
+       run unchanged on the new RTL.
+     - context, reuse, and the own check ``make split-release-bench``, whose
+       fault case is release 1.0's context run
