@@ -269,7 +269,7 @@ foreach entry $new_registers {
 # chains so that the chains stay within one flop of each other, each after
 # the nearest flop of its chain, never after the last one.
 # The next scan input or lockup latch behind a net, through the port and
-# hold buffers on the way: the first pin on the net and the element reached.
+# hold buffers on the way: the first pin on the net and the pin reached.
 proc scan_path {net} {
     set queue [lmap iterm [$net getITerms] { list $iterm $iterm }]
     for {set step 0} {$step < 400 && [llength $queue] > 0} {incr step} {
@@ -390,14 +390,17 @@ foreach pair [lsort -integer -index 0 $pairs] {
 }
 if {[dict size $joined] != [llength $new_registers]} { error "not every new register found a chain" }
 
+# The new flop takes the scan input of the flop behind it, with the buffers
+# on the way left in place, since they may also drive functional loads.
 dict for {name place} $joined {
     lassign $place index after
     set flop [find_inst $name]
     set previous [[inst_pin [find_inst $after] QN] getNet]
-    set next [lindex [scan_path $previous] 0]
+    set next [lindex [scan_path $previous] 1]
+    set source [$next getNet]
     $next disconnect
     $next connect [[inst_pin $flop QN] getNet]
-    [inst_pin $flop SI] connect $previous
+    [inst_pin $flop SI] connect $source
     set chain [dict get $chains $index]
     set main [dict get $chain main]
     set position [lsearch -exact [lmap inst $main { $inst getName }] $after]
