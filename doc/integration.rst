@@ -431,9 +431,11 @@ margin is 2,772 cycles (9.4%). The plan of two lanes for four services
 11.1 Views
 ----------
 
-``make handoff`` writes the views of the final database into
-``build/handoff``, and ``make signoff`` builds them before its sign-off run.
-They are given in the following table.
+``make handoff`` writes the views of release 1.0's final database into
+``build/handoff``, and ``make split-handoff`` those of release 1.1 into
+``build/split_rate/handoff`` (section 13). ``make signoff`` builds both
+before its sign-off runs. Each folder has the same files, and its manifest
+names the release. They are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +548,28 @@ The weaknesses and estimates of the block as delivered are as follows:
   (*Squaresail-TRF specification*, section 11).
 * The block has one lane, so a refiner serves two services, not the four
   of the two-lane plan (section 10.3).
+
+13 Release 1.1
+==============
+
+Release 1.1 adds a split rate per service to the quadtree decision, built as
+an ECO on the routed database of release 1.0 (*Squaresail-TRF
+specification*, section 13). For integration it differs from release 1.0 in
+the following points alone:
+
+* CONTEXT[s] holds ``split_bits`` in bits 9:8, reset 0 (*Squaresail-TRF
+  interface*, section 6.2). Software written for release 1.0 that writes
+  ones into those bits sets a split rate on release 1.1, so it must write 0
+  there to keep release 1.0's decisions.
+* The ports, pins, outline, supplies, fence, power grid and macro places
+  are those of release 1.0. The LEF abstract of release 1.1 is the same
+  file as release 1.0's, so a top that was built around release 1.0 takes
+  release 1.1 in place.
+* The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
+  seven or eight more each. The domain's chains are unchanged.
+* The timing models and the parasitics are those of the ECO's layout,
+  given with their figures in the README and in run 8.
+
+The clamp, reset, scan, insertion delay, SLVT and placement checks of
+sections 7 to 9 were run again on the ECO's final netlist and database
+(``make split-final-checks``) and pass, each failing on its faulty input.

@@ -86,13 +86,16 @@ proc patch_net {reference} {
 # New registers are the scan twins of the synthesized ones. Each takes the
 # clock of the register of the release that the patch names beside it, until
 # it is placed and given the nearest leaf of that clock's tree.
+# Register names keep their brackets escaped, as the netlist reader of the
+# release stored them, so that the DEF, the netlist and the parasitics name
+# the new registers alike.
 set new_registers {}
 foreach entry $eco_registers {
     lassign $entry name master reference data output
     set twin [scan_twin $master]
     if {$twin eq ""} { error "$name is a $master, which has no scan twin" }
     set model [find_inst $reference]
-    set flop [odb::dbInst_create [block] [find_master $twin] $name]
+    set flop [odb::dbInst_create [block] [find_master $twin] [string map {[ \\[ ] \\]} $name]]
     [inst_pin $flop CLK] connect [[inst_pin $model CLK] getNet]
     [inst_pin $flop SE] connect [[inst_pin $model SE] getNet]
     [inst_pin $flop QN] connect [patch_net [list new $output]]
