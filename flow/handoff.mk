@@ -125,18 +125,14 @@ OPEN_TIMER      := $(STA) -no_init -exit
 TABLE_NAMES     := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                    block_$(mode)_$(corner).tsv model_$(mode)_$(corner).tsv))
 
-# A session that stops early writes no table. OpenSTA once stopped on a
-# range check in its timing graph, on inputs that it had timed before and
-# timed again, so a session without a table is run a second time.
+# A session that stops early writes no table and fails the target. It is
+# not run again, because a second run in the same environment on the same
+# inputs stopped in the same way.
 define port_timing
 	@mkdir -p $(@D)
 	rm -f $@
-	for attempt in 1 2; do \
-	    VIEW=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF)/trf.v SDC=$(HANDOFF)/trf_$(2).sdc $(4) TABLE=$@ \
-	        $(5) scripts/port_timing.tcl > $(basename $@).log 2>&1 || true; \
-	    test -s $@ && break; \
-	    echo "session $$attempt of the $(1) gave no table"; \
-	done
+	VIEW=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF)/trf.v SDC=$(HANDOFF)/trf_$(2).sdc $(4) TABLE=$@ \
+	    $(5) scripts/port_timing.tcl > $(basename $@).log 2>&1 || true
 	test -s $@ || { tail -20 $(basename $@).log; echo "timing of the $(1) gave no table"; exit 1; }
 endef
 

@@ -47,7 +47,31 @@ if {$view eq "block"} {
     link_design trf
     read_spef $::env(SPEF)
     report_parasitic_annotation
-    read_sdc $::env(SDC)
+
+    # The SDC is read from a copy without the sample ports' delays, so that
+    # none is unset. OpenSTA reads an input delay freed by unset_input_delay
+    # in its next full search, and the session aborted or crashed whenever
+    # that memory had been reused, which the process environment decides.
+    set sample_clocks [dict create]
+    foreach {port interface clock} $samples { dict set sample_clocks $port $clock }
+    set removed {}
+    set source [open $::env(SDC)]
+    set constraints [file rootname $::env(TABLE)].sdc
+    set copy [open $constraints w]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\s*set_(?:input|output)_delay\s.*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
+                $line -> clock port] && [dict exists $sample_clocks $port] && [dict get $sample_clocks $port] eq $clock} {
+            lappend removed $port
+            continue
+        }
+        puts $copy $line
+    }
+    close $source
+    close $copy
+    dict for {port clock} $sample_clocks {
+        if {$port ni $removed} { error "no delay of port $port against $clock in $::env(SDC)" }
+    }
+    read_sdc $constraints
     set_propagated_clock [all_clocks]
 }
 
@@ -111,10 +135,8 @@ foreach {port interface clock} $samples {
     set object [get_ports $port]
     if {[llength $object] != 1} { error "no port $port" }
     if {[get_property $object direction] eq "input"} {
-        if {$view eq "block"} { unset_input_delay -clock [get_clocks $clock] $object }
         set_input_delay 0 -clock [get_clocks $clock] $object
     } else {
-        if {$view eq "block"} { unset_output_delay -clock [get_clocks $clock] $object }
         set_output_delay 0 -clock [get_clocks $clock] $object
     }
 }
