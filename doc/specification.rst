@@ -1202,6 +1202,11 @@ CTU evaluated alone. Two mutants survive, because no port can show them:
   (section 7), so ``compare32_valid`` is 0 after the second edge, while
   ``order32_valid`` is still held in reset.
 
+Release 1.1's bench, with ``signoff`` 1.6d on the ECO's configuration
+(run 8), catches 28 of the 30 mutants drawn over all modules and all 20
+drawn in control logic. The survivors are mutants 21 and 28 above. The draw
+put no mutant into the logic that release 1.1 changes.
+
 12 Main sizes and margins
 =========================
 
@@ -1360,3 +1365,26 @@ The change adds 48 registers, all in the VDD domain and on ``clk``: 8 of
 domain. They join the five VDD chains, each after the nearest flop of its
 chain, so that the chains stay within one flop of each other. No chain
 crosses the domain boundary.
+
+13.4 Build as an ECO
+--------------------
+
+Release 1.1 is built on release 1.0's final routed database and keeps its
+cells in place. The copy of the RTL with the patch is synthesized by the
+release's script. The registers whose next state differs from release
+1.0's synthesis are found by simulating both netlists on the same random
+register values, and the patch holds the new registers, the fan-in cones of
+the changed and new registers from the new netlist, and the data pins that
+move to them: 48 registers, 466 logic cells and 68 pins. Release 1.0's
+synthesis with the patch applied is proved equal to the new synthesis,
+register by register, before the layout is touched.
+
+The layout stage applies the same patch to the routed database. It removes
+the 269 cells that drove only the moved pins, places the new cells in free
+sites beside their connections with every release cell locked, stitches the
+new registers into the VDD chains, repairs the new logic, routes the
+touched nets again, repairs once more on the extracted wires and fills the
+rows. No cell of release 1.0 moves, and the ports, pins and outline stay as
+they are. The ECO's sign-off configuration holds these with a frozen table
+that lists the removed cells as its only exceptions, and bounds the cells
+added and the nets routed again by the size of the patch (run 8).

@@ -22,10 +22,13 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 5    r05_scan_split.rst         b9bbcc5       sign-off   +111.6    0         +6.1   0     0    8,509 / 57,482
 6    r06_memory_hold.rst        7d1e5ef       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
 7    r07_release.rst            a2cbb65       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
+8    r08_eco_split.rst          bcf599a       sign-off   +42.4     0         +11.0  0     0    8,573 / 57,482 (ECO)
+9    r09_release_1_1.rst        bcf599a       sign-off   +42.4     0         +11.0  0     0    8,573 / 57,482 (ECO)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
 cb8aedf and f895d7a, so they cannot be repeated exactly.
 
-``signoff.csv`` is written by ``signoff run signoff/trf.toml --record`` and
-holds the figures of run 7, the release run.
+``signoff.csv`` is written by ``signoff run ... --record``. Its rows
+``trf`` hold the figures of run 7, the release run of 1.0, and its rows
+``trf-split`` those of run 8, the ECO of release 1.1, which run 9 gave again.
