@@ -15,3 +15,19 @@ trf,setup_slack_ns,0.115273
 trf,synth_cells,48381
 trf,timed_endpoints,78070
 trf,wire_length_um,709550
+trf-split,bench_ctu_cycles,26628
+trf-split,bench_power_from_ns,61723
+trf-split,bench_power_to_ns,62230
+trf-split,cell_area_um2,8573.48
+trf-split,core_area_um2,57482.4
+trf-split,die_area_um2,59615.3
+trf-split,excepted_endpoints,486
+trf-split,exceptions,16
+trf-split,hold_slack_ns,0.011039
+trf-split,max_delays_ns,14.111
+trf-split,period_ns,1.111
+trf-split,power_mw,106.293
+trf-split,setup_slack_ns,0.042444
+trf-split,synth_cells,47249
+trf-split,timed_endpoints,78358
+trf-split,wire_length_um,715600
