@@ -182,5 +182,11 @@ split-signoff: split-equiv split-final-checks split-handoff-check check-split-fr
 clean::
 	rm -rf $(SPLIT)
 
-# make signoff runs the ECO's sign-off ahead of the release's.
+# make handoff, handoff-check and signoff serve both releases: the ECO's
+# views and sign-off come ahead of the release's. Makes of the ECO's own
+# folder leave these out.
+ifndef LAYOUT_FROZEN
+handoff: split-handoff
+handoff-check: split-handoff-check
 signoff: split-signoff
+endif
