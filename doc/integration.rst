@@ -432,9 +432,9 @@ margin is 2,772 cycles (9.4%). The plan of two lanes for four services
 ----------
 
 ``make handoff`` writes the views of release 1.0's final database into
-``build/handoff``, and ``make split-handoff`` those of release 1.1 into
-``build/split_rate/handoff`` (section 13). ``make signoff`` builds both
-before its sign-off runs. Each folder has the same files, and its manifest
+``build/handoff`` and those of release 1.1 into
+``build/split_rate/handoff`` (section 13), and ``make handoff-check`` reads
+both back. ``make signoff`` builds both before its sign-off runs. Each folder has the same files, and its manifest
 names the release. They are given in the following table.
 
 .. list-table::
