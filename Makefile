@@ -5,6 +5,13 @@
 BUILD ?= build
 LANES ?=
 
+# Sign-off configuration and layout settings of the level being built. A
+# derivative sets its own, and the release leaves these.
+SIGNOFF_CONFIG  ?= signoff/trf.toml
+LIMITS_FILE     ?= signoff/trf.limits.toml
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
@@ -107,7 +114,10 @@ include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
 include flow/handoff.mk
+ifndef DERIVATIVE
 include flow/eco_split.mk
+include flow/dual.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Equivalence of RTL and placed netlist
@@ -136,7 +146,7 @@ SIGNOFF_FLAGS ?=
 
 # Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
 function:
-	$(SIGNOFF) run signoff/trf.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
 check: function split-check place check-floorplan check-floorplan-faults equiv-place early \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \

@@ -115,7 +115,7 @@ $(FINAL_CHECKS)/placement_legal_faults.passed: $(FINAL)/trf.def scripts/check_le
 # come first. The run writes its report to $(BUILD)/signoff; its verdict is
 # the last line.
 signoff: final final-checks handoff handoff-check handoff-check-faults
-	$(SIGNOFF) run signoff/trf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 
 clean::
 	rm -rf $(FINAL_CHECKS)

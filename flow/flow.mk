@@ -10,8 +10,8 @@ SDC_REFINE  ?= constraints/trf_refine.sdc
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 
-LAYOUT_ENV  := BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_REFINE=$(SDC_REFINE)
-LAYOUT_TCL  := flow/settings.tcl flow/common.tcl
+LAYOUT_ENV  := BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_REFINE=$(SDC_REFINE) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+LAYOUT_TCL  := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 CONSTRAINTS := $(SDC_REFINE) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan scan pdn place place-picture check-floorplan check-floorplan-faults early
@@ -198,9 +198,9 @@ $(LAYOUT)/floorplan_faults.passed: $(LAYOUT)/place.def scripts/check_floorplan.t
 	done
 	touch $@
 
-$(LAYOUT)/early.passed: $(LAYOUT)/place.def signoff/trf.toml $(CONSTRAINTS)
+$(LAYOUT)/early.passed: $(LAYOUT)/place.def $(SIGNOFF_CONFIG) $(CONSTRAINTS)
 	rm -f $@
-	$(SIGNOFF) run signoff/trf.toml --early $< --out $(BUILD)/early 2>&1 | tee $(LAYOUT)/early.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/early 2>&1 | tee $(LAYOUT)/early.log
 	touch $@
 
 clean::

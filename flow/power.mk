@@ -4,7 +4,7 @@
 
 POWER         := $(BUILD)/power
 POWER_DEF     ?= $(LAYOUT)/place.def
-POWER_SOURCES := signoff/trf.power.toml
+POWER_SOURCES ?= signoff/trf.power.toml
 
 .PHONY: power-sources check-power-sources ir-estimate
 
@@ -31,10 +31,10 @@ check-power-sources: $(POWER_DEF) scripts/bump_map.py
 
 ir-estimate: $(POWER)/ir_estimate.txt
 
-$(POWER)/ir_estimate.txt: $(LAYOUT)/place.def $(POWER_SOURCES) signoff/trf.limits.toml scripts/ir_estimate.tcl $(LAYOUT_TCL)
+$(POWER)/ir_estimate.txt: $(LAYOUT)/place.def $(POWER_SOURCES) $(LIMITS_FILE) scripts/ir_estimate.tcl $(LAYOUT_TCL)
 	@mkdir -p $(@D)
 	rm -f $@
-	$(LAYOUT_ENV) DEF=$(LAYOUT)/place.def POWER_SOURCES=$(POWER_SOURCES) \
+	$(LAYOUT_ENV) DEF=$(LAYOUT)/place.def POWER_SOURCES=$(POWER_SOURCES) LIMITS_FILE=$(LIMITS_FILE) \
 	    $(PNR_RUN) scripts/ir_estimate.tcl 2>&1 | tee $(POWER)/ir_estimate.log
 	test -s $@
 

@@ -124,3 +124,11 @@ set place_density     0.45
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_SL}
 set report_paths      20
 set port_buffer       BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Derivative
+# ----------------------------------------------------------------------------
+# A derivative's own settings file overrides the values above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}

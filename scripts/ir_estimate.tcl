@@ -7,7 +7,7 @@ source [file join $flow_dir common.tcl]
 
 set def_file      [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$layout_dir/place.def"}]
 set sources_file  [expr {[info exists ::env(POWER_SOURCES)] ? $::env(POWER_SOURCES) : "signoff/trf.power.toml"}]
-set limits_file   signoff/trf.limits.toml
+set limits_file   [expr {[info exists ::env(LIMITS_FILE)] ? $::env(LIMITS_FILE) : "signoff/trf.limits.toml"}]
 set output_dir    $build_dir/power
 set supplies      [list VDD $domain_name]
 set ground        VSS
