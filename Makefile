@@ -148,6 +148,6 @@ SIGNOFF_FLAGS ?=
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
-check: function split-check place check-floorplan check-floorplan-faults equiv-place early \
+check: function split-check dual-check place check-floorplan check-floorplan-faults equiv-place early \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
        check-power-sources

@@ -11,7 +11,9 @@ into *Squaresail-TRF specification* and *Squaresail-TRF interface*. Rows DR
 come from the first review of the plan, rows SR from the second, and rows SP
 were found while the specification was written. Rows AC are changes of the
 architecture made after the RTL was written, each with the case that forced
-it. Runs are named by their ``+test`` names. The faults are listed in the
+it. Rows DV come from the review of the two-lane derivative's plan
+(*Squaresail-TRF specification*, section 14), made with only the
+requirements and that section. Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
 .. list-table::
@@ -267,3 +269,76 @@ following table.
        run unchanged on the new RTL.
      - context, reuse, and the own check ``make split-release-bench``, whose
        fault case is release 1.0's context run
+   * - DV-1
+     - The plan counted the latency from the issue of a strip's second row
+       half. Counted from its first row half, lane 0 takes 14 cycles and lane
+       1 takes 15, which is the limit with no cycle to spare, and the plan did
+       not say how one tag serves two costs that arrive in different cycles.
+     - serious
+     - Both counts are stated, with lane 1 at the limit in the second. Each
+       lane reads its tag from its own tap of the delay line, at depths 10
+       and 11. A stage added to a lane must be taken out elsewhere in the
+       same path.
+     - the latency assertion in every bench run, and every bench run's
+       decision records, which a cost matched to a wrong tag changes
+   * - DV-2
+     - The plan kept the grid and bumps on a larger die with a second lane on
+       VDD_CA, and gave no power or drop, so the IR limit could not be judged
+       from it.
+     - serious
+     - Release 1.0's power (106.2 mW, 38.0 mW of it the macro estimate) and
+       drops are stated. The grid holds while the power stays below 1.54
+       times release 1.0's, with VSS first at the limit.
+     - sign-off ``power`` and ``ir`` of the derivative (run 11), over the
+       workload window that the own power-window check holds to both lanes
+       busy and the fill stream running
+   * - DV-3
+     - The clock estimate took the farthest sinks 12 um farther away, and
+       the die is 12.1 um wider and 8.1 um taller, which puts them about 14
+       um farther away. The plan did not say whether the figure counts the
+       macro clock pins or a derate.
+     - minor
+     - The distance and what the figure counts are stated, and the routed
+       figure is taken by the own script.
+     - ``make dual-final-checks`` (insertion delay on the routed database,
+       run 11) and sign-off ``clocks``
+   * - DV-4
+     - A lambda or context write made between two headers reaches a
+       different CTU in the one-lane block, whose evaluation takes twice as
+       long, so "the same inputs give the same records" did not hold as
+       written.
+     - minor
+     - The plan states the rule with the writes ordered by CTU header. A
+       slot takes lambda and context with its header, so a write after a
+       header acts from the next CTU of that service in both blocks.
+     - context and split, which write CONTEXT while a CTU holds a slot and
+       while a header waits, against the model's records
+   * - DV-5
+     - The drain of about 60 cycles was added to the total although it
+       overlaps the next load, and 64 decision records take up to 128
+       cycles.
+     - minor
+     - The plan states that the drain and the decision walk overlap a load
+       of at least 512 cycles, and that a longer stall of ``dec_ready``
+       stalls the next evaluation.
+     - workload (13,828 cycles per CTU), backpressure
+   * - DV-6
+     - One paragraph had lane 1 take its block a cycle later and another had
+       both lanes compute in the same cycles. These are different circuits.
+     - minor
+     - The stagger is one register at lane 1's output, and both lanes
+       compute in the same cycles.
+     - the latency assertion in every bench run
+   * - DV-7
+     - With two lanes the level 16 accumulator takes a child in every cycle,
+       so its add, compare and select must close in one cycle, and the plan
+       gave no timing for that loop.
+     - minor
+     - The plan states the one-cycle loop, which release 1.0 was designed
+       for, and the derivative's sign-off times it.
+     - sign-off ``slack`` of the derivative in every mode at SS (run 11)
+   * - DV-8
+     - The strip's north edge at y = 50 um is off the row grid of 0.27 um.
+     - minor
+     - The strip is 185 rows, 49.95 um, and the boundary channel 4.05 um.
+     - ``make dual-place`` with ``check-floorplan``

@@ -1388,3 +1388,186 @@ rows. No cell of release 1.0 moves, and the ports, pins and outline stay as
 they are. The ECO's sign-off configuration holds these with a frozen table
 that lists the removed cells as its only exceptions, and bounds the cells
 added and the nets routed again by the size of the patch (run 8).
+
+14 Two-lane derivative
+======================
+
+The derivative is release 1.1 with the two lanes that the requirements
+plan: one 8x8 candidate cost per cycle, so that a refiner serves four
+services. Its function is that of release 1.1, split rate included, and with
+the same inputs its decision records equal those of the one-lane block. It
+has its own outline and layout, and it will be release 2.0.
+
+14.1 Lanes and throughput
+-------------------------
+
+Each strip of 16 x 8 samples is issued once, in two cycles of four rows.
+Lane 0 takes the left 8x8 block and lane 1 the right block. Both compute in
+the same cycles, and lane 1 holds its cost in one more register at its
+output (``LANE_STAGGER`` = 1), so a cost reaches the accumulator in every
+cycle in z-order and each 16x16 quad is complete in four consecutive cycles.
+The budget of a CTU is given in the following table.
+
+==========================  ============  ===========================================
+Phase                       Cycles        Note
+==========================  ============  ===========================================
+Evaluation                  12,800        200 candidates x 64 blocks, one cost a cycle
+Reference load              512 to 1,024  slide or full reload, one beat per cycle
+Drain and decisions         about 60      counted, although it overlaps the next load
+Total                       <= 13,884     with a full reload
+Budget                      14,700        four services at 30 frames per second
+Margin                      816 (5.5%)    with a full reload
+==========================  ============  ===========================================
+
+The workload run of the testbench, with a full reload for every CTU,
+measures 13,828 cycles per CTU (run 10), 872 cycles (5.9%) under the
+budget. That is 4 cycles above evaluation and load, because the drain and
+the decision walk (section 3.4) overlap the next reference load of at least
+512 cycles. The at most 64 decision records of a CTU leave at one every
+second cycle, 128 cycles at most, within that load. A back end
+that holds ``dec_ready`` low for longer than the load stalls the next
+evaluation, as in release 1.0. The header, coefficient and source records of the next CTU take at
+least 449 cycles of the fill stream, within the 12,800 cycles of an
+evaluation.
+
+The tag of a strip enters the delay line with the issue of its second row
+half in cycle t. Lane 0's cost is on ``cost[0]`` in cycles t+10 and t+11 and
+lane 1's on ``cost[1]`` in t+11 and t+12, and the accumulator adds them at
+t+13 and t+14. Each lane reads its tag from its own tap of the line, at
+depths 10 and 11. The latency to the add is therefore 13 cycles for lane 0
+and 14 for lane 1 from the tag's entry, and 14 and 15 from the issue of the
+strip's first row half, against the limit of 15 cycles. Lane 1 meets the
+limit with no cycle to spare in the second count, so a stage added to either
+lane must be taken out elsewhere in the same path. The decision latency, from the last fill beat
+of a CTU to its first decision record, is 12,925 cycles with two lanes,
+against 25,724 with one.
+
+The level 16 accumulator now takes a child in every cycle, so its add,
+compare and select close in one cycle. Release 1.0 was designed for this
+rate (section 3.3), and the derivative's sign-off times the loop at SS.
+
+With the same fill stream, and the same register writes made before each
+CTU's header, the decision records equal those of the one-lane block. A
+slot takes its service's lambda and context with the header (section 1.4),
+so a write after a header acts from the next CTU of that service in both
+blocks. A write between two headers can act on an earlier CTU of the
+one-lane block, whose evaluation takes longer, and the records then differ
+by design.
+
+14.2 Window read and lane placement
+-----------------------------------
+
+One read of the eight window macros gives 1,024 bits, four rows of a
+16-sample strip, and the source macros give 512 bits of the same rows. The
+aligner rotates each row to the strip's samples, registers it and forms 16
+residuals for each row against the source. Lane i takes residual columns 8i
+to 8i+7, so the read is fanned out once, at the aligner, and each lane loads
+half of its outputs. Both lanes compute in the same cycles, and lane 1
+holds its cost in one more register, so that the costs reach the
+accumulator one per cycle.
+
+The aligner lies in the middle of the fence, between the two window groups
+and below the source macros. Lane 0 is placed between the west window group
+and the aligner, and lane 1 between the aligner and the east window group,
+each at the mouth of its window group's pin channel. The floorplan places
+cells by region only, and the lanes find these places by their connections.
+At the first placement of the derivative (run 10) the registers of lane 0
+have their centre at x = 94 um and those of lane 1 at x = 208 um, on a core
+305.8 um wide, with the window groups at x = 0 to 88 um and 218 to 306 um.
+
+14.3 Outline
+------------
+
+The outline is derived as in section 10.1, from the derivative's synthesis.
+The areas are given in the following table (run 10).
+
+==================================  ===========
+Item                                Area (um2)
+==================================  ===========
+Cells from synthesis                9,099.9
+Growth of flops into scan flops     1,085.9
+Taps, estimated                     310.0
+Macros, as placed                   18,162.5
+Total                               28,658.3
+==================================  ===========
+
+At 46% utilization the core needs 28,658.3 / 0.46 = 62,300 um2, which in a
+3:2 rectangle on the row and site grid is 305.8 um by 203.85 um (62,337
+um2). With the margin of 2.16 um on each side the die is 310.122 um by
+208.170 um, which is 64,558 um2. This die area is the derivative's outline
+goal. Release 1.0's die is 297.972 um by 200.070 um (59,615 um2).
+
+14.4 Regions and pins
+---------------------
+
+The regions are those of section 10.2 on the larger core, as given in the
+following table.
+
+================  ===================  ==========================================================
+Region            Place                Contents
+================  ===================  ==========================================================
+VDD strip         y 0 to 49.95         fill receiver at the west end, energy and seed macros
+                                       flush south, accumulator and decision output at the east
+                                       end, register port and ``ca_clamp`` at the centre pins
+Boundary channel  y 49.95 to 54        always-on routing and the domain clock gate
+VDD_CA fence      y 54 to 203.85       both lanes, the aligner, the twelve window and source
+                                       macros and every other cell of ``u_ca``
+================  ===================  ==========================================================
+
+The window groups stand in the north-west and north-east corners and the
+source block at the north centre, as in section 10.3. The channels are sized
+by the same rule and come out at 10.0 um (window), 10.9 um (source) and 10.0
+um (energy and seed). The north row of macros takes 253.3 um, which leaves
+26.2 um on each side of the source block. All 492 pins stay on the south
+edge in the order of section 10.4, placed again on the wider edge. No VDD
+cell, buffer included, is placed in the fence.
+
+14.5 Scan
+---------
+
+Two lanes bring the flops of the domain (7,228) close to those of the VDD
+strip (7,668), so the eight scan ports split four and four. Ports 0 to 3
+serve VDD and ports 4 to 7 VDD_CA, and ``scan_out[7:4]`` leave the domain
+through the clamps. The chains hold 1,917 flops each in VDD and 1,807 in
+VDD_CA (run 10). With the three domain chains of release 1.0 the domain
+chains would be 2,410 flops long, 26% longer than the VDD chains, and the
+shift would take that much longer. The port count of VDD_CA is the constant
+``CA_SCAN_CHAINS`` of ``trf_pkg``. No chain crosses the domain boundary.
+
+14.6 Clock tree
+---------------
+
+The tree is built as in section 10.5. The core is 12.1 um wider and 8.1 um
+taller than release 1.0's, so with the clock pin at the centre of the south
+edge the farthest sinks in the north corners are about 14 um farther away.
+That is estimated at about 12 ps at SS on the M6 and M7 trunk. Release 1.0
+reached 320.8 ps at SS on the routed database, with the macro clock pins
+and both branches counted and no derate, and 350 ps is the limit. The VDD_CA branch still starts at the domain clock gate in the
+boundary channel and uses VDD_CA buffers only. After the tree of the first
+pass (run 11), on wires estimated from placement, the largest insertion
+delay at SS is 311.0 ps to a register of lane 0 and 310.0 ps to a window
+macro. The own script measures it again on the routed database.
+
+14.7 Power grid and IR drop
+---------------------------
+
+The grid of section 10.6 is kept, with the same widths and pitches, over the
+larger regions. The bumps on the 50 um grid give 3 VDD, 9 VDD_CA and 12 VSS
+bumps over the derivative's outline, as in release 1.0.
+
+Release 1.0 took 106.2 mW at TT in the full-refine window (run 6), of which
+38.0 mW is the macro estimate (36 mW on VDD_CA, 2 mW on VDD) and 68.2 mW is
+logic. Its drops were 1.56% on VSS, 1.29% on VDD_CA and 0.96% on VDD at 0.70
+V, against 2.4%. Static drop scales with current on an unchanged grid, so
+the grid holds while the derivative's power stays below 2.4 / 1.56 = 1.54
+times release 1.0's, about 163 mW, with VSS the first rail to reach the
+limit. The second lane adds a lane's logic on VDD_CA, and the macro
+estimate does not change. The first full pass measures the power and the
+drop of every rail (run 11).
+
+Full-refine power is taken over the window of the workload run in which both
+lanes evaluate a CTU while the next CTU's header, coefficient and source
+records arrive at one beat per cycle. A check of the project shows that in
+every cycle of that window both lanes are busy and a fill beat is accepted.
+The drop must hold 2.4% at 1x on VDD, VDD_CA and VSS, which is 3% at 1.25
+times full-refine power.

@@ -143,7 +143,7 @@ $(CHECKS)/scan-shift-faults/swap/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CE
 	$(call fault_run,scan_shift_tb,$(SIM_GATES),SCAN)
 	touch $@
 
-# The scan clamp of chain 5 stays set, its enable tied to 0
+# The scan clamp of the first domain chain stays set, its enable tied to 0
 $(CHECKS)/scan-shift-faults/clamp/passed: $(CHECKS)/scan-shift/inputs.sha256 $(CELL_MODELS) tests/cases/xclamp_bypass.sh
 	rm -f $@
 	@mkdir -p $(@D)
@@ -151,7 +151,9 @@ $(CHECKS)/scan-shift-faults/clamp/passed: $(CHECKS)/scan-shift/inputs.sha256 $(C
 	python3 tests/scan_chains.py --report $(SCAN_REPORT) --netlist $(@D)/trf_clamp.v --output $(@D)/scan_chains.sv
 	printf '%s\n' $(@D)/trf_clamp.v $(RTL_MODELS) $(CELL_MODELS) $(@D)/scan_chains.sv tests/scan_shift_tb.sv > $(@D)/files.f
 	$(call fault_run,scan_shift_tb,$(SIM_GATES),SCAN)
-	grep -q '^SCAN FAIL.*scan_out\[5\]' $(@D)/run.log
+	chain=$$(grep -F 'u_clamp_scan.g_bit\[0\]' $(SCAN_REPORT) | awk '{print $$1}'); \
+	test -n "$$chain" || { echo "no chain ends at u_clamp_scan.g_bit[0]"; exit 1; }; \
+	grep -q "^SCAN FAIL.*scan_out\[$$chain\]" $(@D)/run.log
 	touch $@
 
 clean::

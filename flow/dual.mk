@@ -16,8 +16,9 @@ DUAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(DUAL) DERIVATIVE=dual LANE
                  LIMITS_FILE=signoff/trf_dual.limits.toml POWER_SOURCES=signoff/trf_dual.power.toml \
                  HANDOFF_RELEASE=2.0
 
-.PHONY: dual-copy dual-synth dual-lint dual-equiv-synth dual-place dual-early dual-check dual-final
-.PHONY: dual-final-checks dual-handoff dual-handoff-check dual-function dual-signoff dual-%
+# The pattern rule below makes the other dual- targets. Make searches no
+# pattern for a phony target, so those are left out of this list.
+.PHONY: dual-copy dual-synth dual-place dual-early dual-check dual-function dual-signoff dual-handoff dual-handoff-check
 
 dual-copy: $(DUAL_COPY)/design.json
 
@@ -56,12 +57,21 @@ dual-%: dual-copy
 # ----------------------------------------------------------------------------
 DUAL_SIGNOFF := $(SIGNOFF) run signoff/trf_dual.toml -D build=$(BUILD)
 
-# Lock, design and bench in every landing's checks
+# Lock, design and bench in every landing's checks, and the flow through
+# placement with the floorplan rules, the early sign-off and the proof of
+# the placed netlist
 dual-check: dual-copy
 	$(DUAL_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-check
+	$(DUAL_MAKE) place check-floorplan check-floorplan-faults equiv-place early check-power-sources
 
 dual-function: dual-copy
 	$(DUAL_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-function
+
+dual-handoff: dual-copy
+	$(DUAL_MAKE) handoff
+
+dual-handoff-check: dual-copy
+	$(DUAL_MAKE) handoff-check handoff-check-faults
 
 dual-signoff: dual-copy
 	$(DUAL_MAKE) final final-checks handoff handoff-check handoff-check-faults
@@ -69,3 +79,11 @@ dual-signoff: dual-copy
 
 clean::
 	rm -rf $(DUAL)
+
+# make handoff, handoff-check and signoff serve the derivative too, after
+# the releases.
+ifndef LAYOUT_FROZEN
+handoff: dual-handoff
+handoff-check: dual-handoff-check
+signoff: dual-signoff
+endif
