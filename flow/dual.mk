@@ -67,5 +67,36 @@ dual-signoff: dual-copy
 	$(DUAL_MAKE) final final-checks handoff handoff-check handoff-check-faults
 	$(DUAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-dual 2>&1 | tee $(BUILD)/signoff-dual.log
 
+# ----------------------------------------------------------------------------
+# Own checks of the derivative's bench
+# ----------------------------------------------------------------------------
+.PHONY: dual-decision-fault
+
+DUAL_DEFINES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); \
+               print(" ".join("%s=%s" % item for item in {**d["defines"], **d["bench"]["defines"]}.items()))' \
+               $(DUAL_COPY)/design.json)
+DUAL_BENCH   = $(DUAL_COPY)/tb/trf_tb.sv
+DUAL_PERIOD  := 1.111
+
+# Bench run: FILE_LIST DEFINES PLUSARGS LOG
+dual_bench_run = $(SIM_RUN) $(call SIM_ARGS,$(1),trf_tb) $(foreach define,$(2),$(call SIM_DEFINE,'$(define)')) \
+                 $(SIM_GATES) $(SIM_TIMESCALE) $(3) +period_ns=$(DUAL_PERIOD) > $(4) 2>&1
+
+# Decision latency on a one-lane build, which the bench must refuse
+DECISION_FAULT := $(DUAL)/decision_fault
+
+dual-decision-fault: $(DECISION_FAULT)/passed
+
+$(DECISION_FAULT)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/files.f
+	status=0; $(call dual_bench_run,$(@D)/files.f,$(filter-out TRF_LANES=%,$(DUAL_DEFINES)) TRF_LANES=1,+test=workload,$(@D)/run.log) \
+	    || status=$$?; \
+	grep -m 3 'BENCH FAIL.*first record 25724 cycles after its close.*expected 12925' $(@D)/run.log \
+	    || { tail -5 $(@D)/run.log; echo "the one-lane build gave no decision latency failure"; exit 1; }; \
+	if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $(@D)/run.log; then echo "the one-lane build passed"; exit 1; fi
+	touch $@
+
 clean::
 	rm -rf $(DUAL)
