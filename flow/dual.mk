@@ -70,7 +70,10 @@ dual-signoff: dual-copy
 # ----------------------------------------------------------------------------
 # Own checks of the derivative's bench
 # ----------------------------------------------------------------------------
-.PHONY: dual-decision-fault
+# The monitors bind into the bench and probe the design inside it, so they
+# stay outside the bench that sign-off runs. Each runs the workload and ends
+# on its own pass line.
+.PHONY: dual-decision-fault dual-cost-latency dual-cost-latency-faults
 
 DUAL_DEFINES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); \
                print(" ".join("%s=%s" % item for item in {**d["defines"], **d["bench"]["defines"]}.items()))' \
@@ -96,6 +99,45 @@ $(DECISION_FAULT)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
 	grep -m 3 'BENCH FAIL.*first record 25724 cycles after its close.*expected 12925' $(@D)/run.log \
 	    || { tail -5 $(@D)/run.log; echo "the one-lane build gave no decision latency failure"; exit 1; }; \
 	if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $(@D)/run.log; then echo "the one-lane build passed"; exit 1; fi
+	touch $@
+
+# Candidate-to-cost latency of both lanes
+COST_LATENCY := $(DUAL)/cost_latency
+
+dual-cost-latency: $(COST_LATENCY)/passed
+dual-cost-latency-faults: $(COST_LATENCY)/late_lane1/passed $(COST_LATENCY)/both_sides/passed \
+                          $(COST_LATENCY)/expected/passed
+
+$(COST_LATENCY)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) tests/cost_latency_monitor.sv > $(@D)/files.f
+	$(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || { tail -5 $(@D)/run.log; exit 1; }
+	grep '^COST LATENCY' $(@D)/run.log
+	grep -q '^BENCH PASS' $(@D)/run.log && grep -q '^COST LATENCY PASS' $(@D)/run.log
+	touch $@
+
+# Lane 1's cost a cycle late on the boundary, then both lanes and the tags a
+# cycle late, in copies of the RTL made by tests/cases/lane_stage.py
+$(COST_LATENCY)/%/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv \
+                          tests/cases/lane_stage.py
+	rm -f $@
+	mkdir -p $(@D)
+	python3 tests/cases/lane_stage.py $* $(DUAL_COPY)/rtl $(@D)/rtl
+	printf '%s\n' $(patsubst $(DUAL_COPY)/rtl/%,$(@D)/rtl/%,$(DUAL_RTL)) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) \
+	    tests/cost_latency_monitor.sv > $(@D)/files.f
+	status=0; $(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || status=$$?; \
+	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a faulty design"; exit 1; fi
+	touch $@
+
+# The design as it is, held to a lane 1 latency of 13
+$(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
+	rm -f $@
+	mkdir -p $(@D)
+	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),+test=workload +lane1_latency=13,$(@D)/run.log) || status=$$?; \
+	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a wrong latency"; exit 1; fi
 	touch $@
 
 clean::
