@@ -74,6 +74,7 @@ dual-signoff: dual-copy
 # stay outside the bench that sign-off runs. Each runs the workload and ends
 # on its own pass line.
 .PHONY: dual-decision-fault dual-cost-latency dual-cost-latency-faults
+.PHONY: dual-power-window dual-power-window-faults
 
 DUAL_DEFINES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); \
                print(" ".join("%s=%s" % item for item in {**d["defines"], **d["bench"]["defines"]}.items()))' \
@@ -138,6 +139,42 @@ $(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
 	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),+test=workload +lane1_latency=13,$(@D)/run.log) || status=$$?; \
 	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed a wrong latency"; exit 1; fi
+	touch $@
+
+# Both lanes evaluating and a fill beat taken in every cycle of the power
+# window that the workload prints
+POWER_WINDOW := $(DUAL)/power_window
+
+dual-power-window: $(POWER_WINDOW)/passed
+dual-power-window-faults: $(POWER_WINDOW)/shifted/passed $(POWER_WINDOW)/missing/passed
+
+$(POWER_WINDOW)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/power_window_monitor.sv
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) tests/power_window_monitor.sv > $(@D)/files.f
+	$(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || { tail -5 $(@D)/run.log; exit 1; }
+	grep -E '^(FIGURE power|POWER WINDOW)' $(@D)/run.log
+	from=$$(sed -n 's/^FIGURE power_from_ns \([0-9]*\)$$/\1/p' $(@D)/run.log); \
+	to=$$(sed -n 's/^FIGURE power_to_ns \([0-9]*\)$$/\1/p' $(@D)/run.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "the workload printed no power window"; exit 1; }; \
+	grep -q "^POWER WINDOW printed from $$from to $$to ns" $(@D)/run.log \
+	    || { echo "the monitor checked another window than the printed one"; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/run.log && grep -q '^POWER WINDOW PASS' $(@D)/run.log
+	touch $@
+
+# The window moved by 14.3 us, into the next reference load after the
+# evaluation has ended, and a run that prints no window
+$(POWER_WINDOW)/shifted/passed: PLUSARGS := +test=workload +power_window_shift_ns=14300
+$(POWER_WINDOW)/missing/passed: PLUSARGS := +test=range
+
+$(POWER_WINDOW)/%/passed: $(POWER_WINDOW)/passed
+	rm -f $@
+	mkdir -p $(@D)
+	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),$(PLUSARGS),$(@D)/run.log) || status=$$?; \
+	grep -m 5 -E '^POWER WINDOW (FAIL|[0-9]+ cycles)' $(@D)/run.log \
+	    || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	grep -q '^POWER WINDOW FAIL' $(@D)/run.log || { echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a faulty window"; exit 1; fi
 	touch $@
 
 clean::
