@@ -56,8 +56,10 @@ dual-%: dual-copy
 # ----------------------------------------------------------------------------
 DUAL_SIGNOFF := $(SIGNOFF) run signoff/trf_dual.toml -D build=$(BUILD)
 
-# Lock, design and bench in every landing's checks
-dual-check: dual-copy
+# Lock, design and bench in every landing's checks, with the own checks of
+# the bench
+dual-check: dual-copy dual-decision-fault dual-cost-latency dual-cost-latency-faults \
+            dual-power-window dual-power-window-faults
 	$(DUAL_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-check
 
 dual-function: dual-copy
