@@ -57,10 +57,11 @@ dual-%: dual-copy
 # ----------------------------------------------------------------------------
 DUAL_SIGNOFF := $(SIGNOFF) run signoff/trf_dual.toml -D build=$(BUILD)
 
-# Lock, design and bench in every landing's checks, and the flow through
-# placement with the floorplan rules, the early sign-off and the proof of
-# the placed netlist
-dual-check: dual-copy
+# Lock, design and bench in every landing's checks, with the own checks of
+# the bench, and the flow through placement with the floorplan rules, the
+# early sign-off and the proof of the placed netlist
+dual-check: dual-copy dual-decision-fault dual-cost-latency dual-cost-latency-faults \
+            dual-power-window dual-power-window-faults
 	$(DUAL_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-check
 	$(DUAL_MAKE) place check-floorplan check-floorplan-faults equiv-place early check-power-sources
 
@@ -76,6 +77,116 @@ dual-handoff-check: dual-copy
 dual-signoff: dual-copy
 	$(DUAL_MAKE) final final-checks handoff handoff-check handoff-check-faults
 	$(DUAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-dual 2>&1 | tee $(BUILD)/signoff-dual.log
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative's bench
+# ----------------------------------------------------------------------------
+# The monitors bind into the bench and probe the design inside it, so they
+# stay outside the bench that sign-off runs. Each runs the workload and ends
+# on its own pass line.
+.PHONY: dual-decision-fault dual-cost-latency dual-cost-latency-faults
+.PHONY: dual-power-window dual-power-window-faults
+
+DUAL_DEFINES = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); \
+               print(" ".join("%s=%s" % item for item in {**d["defines"], **d["bench"]["defines"]}.items()))' \
+               $(DUAL_COPY)/design.json)
+DUAL_BENCH   = $(DUAL_COPY)/tb/trf_tb.sv
+DUAL_PERIOD  := 1.111
+
+# Bench run: FILE_LIST DEFINES PLUSARGS LOG
+dual_bench_run = $(SIM_RUN) $(call SIM_ARGS,$(1),trf_tb) $(foreach define,$(2),$(call SIM_DEFINE,'$(define)')) \
+                 $(SIM_GATES) $(SIM_TIMESCALE) $(3) +period_ns=$(DUAL_PERIOD) > $(4) 2>&1
+
+# Decision latency on a one-lane build, which the bench must refuse
+DECISION_FAULT := $(DUAL)/decision_fault
+
+dual-decision-fault: $(DECISION_FAULT)/passed
+
+$(DECISION_FAULT)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/files.f
+	status=0; $(call dual_bench_run,$(@D)/files.f,$(filter-out TRF_LANES=%,$(DUAL_DEFINES)) TRF_LANES=1,+test=workload,$(@D)/run.log) \
+	    || status=$$?; \
+	grep -m 3 'BENCH FAIL.*first record 25724 cycles after its close.*expected 12925' $(@D)/run.log \
+	    || { tail -5 $(@D)/run.log; echo "the one-lane build gave no decision latency failure"; exit 1; }; \
+	if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $(@D)/run.log; then echo "the one-lane build passed"; exit 1; fi
+	touch $@
+
+# Candidate-to-cost latency of both lanes
+COST_LATENCY := $(DUAL)/cost_latency
+
+dual-cost-latency: $(COST_LATENCY)/passed
+dual-cost-latency-faults: $(COST_LATENCY)/late_lane1/passed $(COST_LATENCY)/both_sides/passed \
+                          $(COST_LATENCY)/expected/passed
+
+$(COST_LATENCY)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) tests/cost_latency_monitor.sv > $(@D)/files.f
+	$(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || { tail -5 $(@D)/run.log; exit 1; }
+	grep '^COST LATENCY' $(@D)/run.log
+	grep -q '^BENCH PASS' $(@D)/run.log && grep -q '^COST LATENCY PASS' $(@D)/run.log
+	touch $@
+
+# Lane 1's cost a cycle late on the boundary, then both lanes and the tags a
+# cycle late, in copies of the RTL made by tests/cases/lane_stage.py
+$(COST_LATENCY)/%/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv \
+                          tests/cases/lane_stage.py
+	rm -f $@
+	mkdir -p $(@D)
+	python3 tests/cases/lane_stage.py $* $(DUAL_COPY)/rtl $(@D)/rtl
+	printf '%s\n' $(patsubst $(DUAL_COPY)/rtl/%,$(@D)/rtl/%,$(DUAL_RTL)) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) \
+	    tests/cost_latency_monitor.sv > $(@D)/files.f
+	status=0; $(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || status=$$?; \
+	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a faulty design"; exit 1; fi
+	touch $@
+
+# The design as it is, held to a lane 1 latency of 13
+$(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
+	rm -f $@
+	mkdir -p $(@D)
+	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),+test=workload +lane1_latency=13,$(@D)/run.log) || status=$$?; \
+	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a wrong latency"; exit 1; fi
+	touch $@
+
+# Both lanes evaluating and a fill beat taken in every cycle of the power
+# window that the workload prints
+POWER_WINDOW := $(DUAL)/power_window
+
+dual-power-window: $(POWER_WINDOW)/passed
+dual-power-window-faults: $(POWER_WINDOW)/shifted/passed $(POWER_WINDOW)/missing/passed
+
+$(POWER_WINDOW)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/power_window_monitor.sv
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) tests/power_window_monitor.sv > $(@D)/files.f
+	$(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || { tail -5 $(@D)/run.log; exit 1; }
+	grep -E '^(FIGURE power|POWER WINDOW)' $(@D)/run.log
+	from=$$(sed -n 's/^FIGURE power_from_ns \([0-9]*\)$$/\1/p' $(@D)/run.log); \
+	to=$$(sed -n 's/^FIGURE power_to_ns \([0-9]*\)$$/\1/p' $(@D)/run.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "the workload printed no power window"; exit 1; }; \
+	grep -q "^POWER WINDOW printed from $$from to $$to ns" $(@D)/run.log \
+	    || { echo "the monitor checked another window than the printed one"; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/run.log && grep -q '^POWER WINDOW PASS' $(@D)/run.log
+	touch $@
+
+# The window moved by 14.3 us, into the next reference load after the
+# evaluation has ended, and a run that prints no window
+$(POWER_WINDOW)/shifted/passed: PLUSARGS := +test=workload +power_window_shift_ns=14300
+$(POWER_WINDOW)/missing/passed: PLUSARGS := +test=range
+
+$(POWER_WINDOW)/%/passed: $(POWER_WINDOW)/passed
+	rm -f $@
+	mkdir -p $(@D)
+	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),$(PLUSARGS),$(@D)/run.log) || status=$$?; \
+	grep -m 5 -E '^POWER WINDOW (FAIL|[0-9]+ cycles)' $(@D)/run.log \
+	    || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
+	grep -q '^POWER WINDOW FAIL' $(@D)/run.log || { echo "the check gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the check passed a faulty window"; exit 1; fi
+	touch $@
 
 clean::
 	rm -rf $(DUAL)
