@@ -1566,8 +1566,12 @@ estimate does not change. The first full pass measures the power and the
 drop of every rail (run 11).
 
 Full-refine power is taken over the window of the workload run in which both
-lanes evaluate a CTU while the next CTU's header, coefficient and source
-records arrive at one beat per cycle. A check of the project shows that in
-every cycle of that window both lanes are busy and a fill beat is accepted.
+lanes evaluate a CTU while the next CTU's coefficient and source records
+arrive at one beat per cycle, from the first coefficient beat of CTU 3 to
+the last beat of its source record. The header is left out, because its
+seed beats are taken one in eight cycles and the lanes are still idle in
+its first cycles. An own check of the project (``make dual-power-window``)
+shows that in every cycle of that window both lanes are busy and a fill
+beat is accepted.
 The drop must hold 2.4% at 1x on VDD, VDD_CA and VSS, which is 3% at 1.25
 times full-refine power.

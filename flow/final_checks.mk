@@ -10,10 +10,11 @@ FINAL_SPEF   := SPEF_SS=$(FINAL)/trf_ss.spef SPEF_FF=$(FINAL)/trf_ff.spef
 
 .PHONY: final-checks xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults
 .PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults placement-legal placement-legal-faults signoff
+.PHONY: floorplan-final floorplan-final-faults
 
 final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults \
               insertion-delay insertion-delay-faults slvt-share slvt-share-faults \
-              placement-legal placement-legal-faults
+              placement-legal placement-legal-faults floorplan-final floorplan-final-faults
 
 FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v \
              CHECK_DEF=$(FINAL)/trf.def SCAN_NETLIST=$(FINAL)/trf.v
@@ -106,6 +107,35 @@ $(FINAL_CHECKS)/placement_legal_faults.passed: $(FINAL)/trf.def scripts/check_le
 	grep '^FAIL placement' $(@D)/placement_overlap.txt || { echo "the check gave no failure line"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed overlapping cells"; exit 1; fi
 	rm -f $(@D)/trf_overlap.def
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan rules on the final layout
+# ----------------------------------------------------------------------------
+# The rules of the placed design, utilization at 46% among them, held again
+# after the tree, repair and routing. Each generated fault must fail.
+floorplan-final: $(FINAL_CHECKS)/floorplan.passed
+floorplan-final-faults: $(FINAL_CHECKS)/floorplan_faults.passed
+
+$(FINAL_CHECKS)/floorplan.passed: $(FINAL)/trf.def scripts/check_floorplan.tcl $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	rm -f $@
+	DEF=$< $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(@D)/floorplan.txt
+	touch $@
+
+$(FINAL_CHECKS)/floorplan_faults.passed: $(FINAL)/trf.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+	@mkdir -p $(@D)
+	rm -f $@
+	for fault in macro pin chain; do \
+	    DEF=$< FAULT=$$fault OUT=$(@D)/fault_$$fault.def \
+	        $(OPENROAD) -exit -no_splash tests/cases/floorplan_faults.tcl > $(@D)/fault_$$fault.log 2>&1; \
+	    status=0; \
+	    DEF=$(@D)/fault_$$fault.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
+	        >> $(@D)/fault_$$fault.log 2>&1 || status=$$?; \
+	    grep -E '^FAIL' $(@D)/fault_$$fault.log; \
+	    rm -f $(@D)/fault_$$fault.def; \
+	    if [ $$status -ne 1 ]; then echo "floorplan check gave status $$status on the $$fault fault"; exit 1; fi; \
+	done
 	touch $@
 
 # ----------------------------------------------------------------------------
