@@ -11,9 +11,10 @@ into *Squaresail-TRF specification* and *Squaresail-TRF interface*. Rows DR
 come from the first review of the plan, rows SR from the second, and rows SP
 were found while the specification was written. Rows AC are changes of the
 architecture made after the RTL was written, each with the case that forced
-it. Rows DV come from the review of the two-lane derivative's plan
+it. Rows DV-1 to DV-8 come from the review of the two-lane derivative's plan
 (*Squaresail-TRF specification*, section 14), made with only the
-requirements and that section. Runs are named by their ``+test`` names. The faults are listed in the
+requirements and that section, and row DV-9 from the first run of the
+derivative's power-window check. Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
 .. list-table::
@@ -342,3 +343,16 @@ following table.
      - minor
      - The strip is 185 rows, 49.95 um, and the boundary channel 4.05 um.
      - ``make dual-place`` with ``check-floorplan``
+   * - DV-9
+     - The full-refine window ran from CTU 3's header to its source record.
+       In the derivative's workload 65 of its 455 cycles failed the
+       full-refine condition: the lanes were idle in its first 18 cycles,
+       and the header's seed beats are taken one in eight cycles, so 64
+       cycles had no fill beat.
+     - minor
+     - The derivative's window runs from CTU 3's first coefficient beat to
+       the last beat of its source record. The one-lane releases keep their
+       window, which has the same header cycles, and this is listed as not
+       checked for them.
+     - ``make dual-power-window`` (382 cycles, both lanes busy and a fill
+       beat in each) and its two faults

@@ -24,6 +24,8 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 7    r07_release.rst            a2cbb65       sign-off   +115.3    0         +11.0  0     0    8,533 / 57,482
 8    r08_eco_split.rst          bcf599a       sign-off   +42.4     0         +11.0  0     0    8,573 / 57,482 (ECO)
 9    r09_release_1_1.rst        bcf599a       sign-off   +42.4     0         +11.0  0     0    8,573 / 57,482 (ECO)
+10   r10_dual_trial.rst         76c8cf9       placement  +82.6     0         .      .     .    9,100 / 62,337 (two lanes)
+11   r11_dual_first_pass.rst    d69662b       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (two lanes)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -32,3 +34,5 @@ cb8aedf and f895d7a, so they cannot be repeated exactly.
 ``signoff.csv`` is written by ``signoff run ... --record``. Its rows
 ``trf`` hold the figures of run 7, the release run of 1.0, and its rows
 ``trf-split`` those of run 8, the ECO of release 1.1, which run 9 gave again.
+Its rows ``trf-dual`` hold the figures of run 11, the first full pass of the
+two-lane derivative, from its second sign-off run.
