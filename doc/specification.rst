@@ -1564,8 +1564,8 @@ times release 1.0's, about 163 mW, with VSS the first rail to reach the
 limit. The second lane adds a lane's logic on VDD_CA, and the macro
 estimate does not change.
 
-The first full pass (run 11) measures 117.8 mW at TT over the window of the
-next paragraph, 1.11 times release 1.0's, of which 74.5 mW is in the
+The first full pass (run 11) measures 117.8 mW at TT over the full-refine
+window below, 1.11 times release 1.0's, of which 74.5 mW is in the
 macros (*estimate*). The drops are 1.79% on VDD_CA, 1.75% on VSS and 1.19%
 on VDD, against 2.4%.
 
