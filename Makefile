@@ -114,6 +114,7 @@ include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
 include flow/handoff.mk
+include flow/unset_sessions.mk
 ifndef DERIVATIVE
 include flow/eco_split.mk
 include flow/dual.mk
