@@ -11,6 +11,9 @@ SIGNOFF_CONFIG  ?= signoff/trf.toml
 LIMITS_FILE     ?= signoff/trf.limits.toml
 LAYOUT_SETTINGS ?=
 export LAYOUT_SETTINGS
+# Variables given to the sign-off configuration, such as the build folder
+# that a derivative's configuration names its files from
+SIGNOFF_DEFINES ?=
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

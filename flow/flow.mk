@@ -200,7 +200,7 @@ $(LAYOUT)/floorplan_faults.passed: $(LAYOUT)/place.def scripts/check_floorplan.t
 
 $(LAYOUT)/early.passed: $(LAYOUT)/place.def $(SIGNOFF_CONFIG) $(CONSTRAINTS)
 	rm -f $@
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/early 2>&1 | tee $(LAYOUT)/early.log
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --early $< --out $(BUILD)/early 2>&1 | tee $(LAYOUT)/early.log
 	touch $@
 
 clean::
