@@ -26,6 +26,8 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 9    r09_release_1_1.rst        bcf599a       sign-off   +42.4     0         +11.0  0     0    8,573 / 57,482 (ECO)
 10   r10_dual_trial.rst         76c8cf9       placement  +82.6     0         .      .     .    9,100 / 62,337 (two lanes)
 11   r11_dual_first_pass.rst    d69662b       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (two lanes)
+12   r12_port_delay_unsets.rst  cb2bd44       tree       +30.1     .         +9.2   .     .    . / 57,482 (release 1.0)  
+13   r13_all_levels.rst         cb2bd44       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (two lanes)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -35,4 +37,5 @@ cb8aedf and f895d7a, so they cannot be repeated exactly.
 ``trf`` hold the figures of run 7, the release run of 1.0, and its rows
 ``trf-split`` those of run 8, the ECO of release 1.1, which run 9 gave again.
 Its rows ``trf-dual`` hold the figures of run 11, the first full pass of the
-two-lane derivative, from its second sign-off run.
+two-lane derivative, from its second sign-off run. Run 13 wrote the
+``trf-split`` and ``trf-dual`` rows again, with the same figures.
