@@ -25,7 +25,8 @@ Derivative, synthesis to GDS       10:31 to 10:51
 Hand-off views, all three levels   11:53, 11:54, 13:38 (manifests)
 Release 1.1 sign-off               12:05 to 13:18
 Derivative sign-off                about 13:38 to 14:45
-Release 1.0 sign-off               from 14:45
+Release 1.0 sign-off               14:45 to 15:39
+End of make, exit status 0         15:39
 =================================  ======================================
 
 Release 1.0's final DEF and release 1.1's ECO DEF are equal, byte for byte,
@@ -54,11 +55,20 @@ The derivative (``signoff/trf_dual.toml``, 67 minutes)::
             core_area_um2=62338 cell_area_um2=10694 power_mw=117.76
    SIGNOFF OPEN trf-dual (not signed off): 27 passed; open: placement
 
-In both, the placement check's ``legal`` item stopped with no verdict, on
+Release 1.0 (``signoff/trf.toml``, 54 minutes)::
+
+   OPEN  placement    3 of 4 items passed, 424 s
+   PASS  slack        63 of 63 items passed, 1344 s
+   figures: bench_ctu_cycles=26628 ... synth_cells=48381 die_area_um2=59615
+            cell_area_um2=8532.9 power_mw=106.21
+   SIGNOFF OPEN trf (not signed off): 27 passed; open: placement
+
+In all three, the placement check's ``legal`` item stopped with no verdict, on
 the fault of the check that its ``tool:`` row names, so the rows stay. The
-figures that ``--record`` wrote for ``trf-split`` and ``trf-dual`` equal
-those already in ``runs/signoff.csv`` (runs 8 and 11), and the derivative's
-table in the README stands for this run too.
+figures that ``--record`` wrote for ``trf``, ``trf-split`` and
+``trf-dual`` equal those already in ``runs/signoff.csv`` (runs 7, 8 and
+11), so the tables in the README stand for this run too. ``make`` ended
+with exit status 0; its largest process held 15.1 GB.
 
 Hand-off views
 ==============
@@ -82,6 +92,5 @@ back:
 Not run
 =======
 
-Release 1.0's sign-off had not ended when this record was written, so the
-end of ``make signoff`` is not recorded here. The power and IR of reuse and
+The power and IR of reuse and
 shift, DRC outside the windows drawn, and ATPG were not checked.

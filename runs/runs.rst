@@ -38,4 +38,4 @@ cb8aedf and f895d7a, so they cannot be repeated exactly.
 ``trf-split`` those of run 8, the ECO of release 1.1, which run 9 gave again.
 Its rows ``trf-dual`` hold the figures of run 11, the first full pass of the
 two-lane derivative, from its second sign-off run. Run 13 wrote the
-``trf-split`` and ``trf-dual`` rows again, with the same figures.
+``trf``, ``trf-split`` and ``trf-dual`` rows again, with the same figures.
