@@ -35,10 +35,12 @@ KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # again only when they change, so a stage reruns on new content, not on new
 # dates. The build folder is named BUILD in it, so that the same folder
 # reached by another path keeps its stamps.
+# Makes of other levels may judge the same stamp at once, so each writes a
+# file of its own and renames it into place.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sed 's#$(BUILD)/#BUILD/#g' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$$$$$; { sha256sum $(1); echo '$(2)'; } | sed 's#$(BUILD)/#BUILD/#g' > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: synth equiv-synth lint clean FORCE
@@ -147,6 +149,11 @@ $(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
 
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
+
+# Whole sign-off runs of the levels take one lock, so that make -j runs one
+# at a time beside the other levels' layouts and checks.
+SIGNOFF_LOCK  ?= $(abspath $(BUILD))/signoff.lock
+SIGNOFF_WHOLE  = flock $(SIGNOFF_LOCK)
 
 # Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
 function:

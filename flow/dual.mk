@@ -14,7 +14,7 @@ DUAL_RTL       = $(shell python3 -c 'import json,sys; print(" ".join(json.load(o
 DUAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(DUAL) DERIVATIVE=dual LANES=2 RTL_FILES="$(DUAL_RTL)" \
                  LAYOUT_SETTINGS=$(DUAL_SETTINGS) SIGNOFF_CONFIG=signoff/trf_dual.toml \
                  LIMITS_FILE=signoff/trf_dual.limits.toml POWER_SOURCES=signoff/trf_dual.power.toml \
-                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.0-pre
+                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.0
 
 # The pattern rule below makes the other dual- targets. Make searches no
 # pattern for a phony target, so those are left out of this list.
@@ -71,12 +71,12 @@ dual-function: dual-copy
 dual-handoff: dual-copy
 	$(DUAL_MAKE) handoff
 
-dual-handoff-check: dual-copy
+dual-handoff-check: dual-handoff
 	$(DUAL_MAKE) handoff-check handoff-check-faults
 
-dual-signoff: dual-copy
+dual-signoff: dual-handoff-check
 	$(DUAL_MAKE) final final-checks handoff handoff-check handoff-check-faults
-	$(DUAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-dual 2>&1 | tee $(BUILD)/signoff-dual.log
+	$(SIGNOFF_WHOLE) $(DUAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-dual 2>&1 | tee $(BUILD)/signoff-dual.log
 
 # ----------------------------------------------------------------------------
 # Own checks of the derivative's bench

@@ -144,7 +144,7 @@ split-handoff-check: split-handoff
 # off, ahead of the sign-off's own proofs.
 split-equiv: $(SPLIT)/equiv/passed
 
-$(SPLIT)/equiv/passed: $(SPLIT)/final/trf.def
+$(SPLIT)/equiv/passed: $(SPLIT)/final/trf.def | split-final
 	$(SPLIT_MAKE) netlist
 	@mkdir -p $(@D)
 	rm -f $@
@@ -177,7 +177,7 @@ split-function: split-copy
 	$(SPLIT_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-split-function
 
 split-signoff: split-equiv split-final-checks split-handoff-check check-split-frozen
-	$(SPLIT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-split 2>&1 | tee $(BUILD)/signoff-split.log
+	$(SIGNOFF_WHOLE) $(SPLIT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-split 2>&1 | tee $(BUILD)/signoff-split.log
 
 clean::
 	rm -rf $(SPLIT)
@@ -185,6 +185,13 @@ clean::
 # make handoff, handoff-check and signoff serve both releases: the ECO's
 # views and sign-off come ahead of the release's. Makes of the ECO's own
 # folder leave these out.
+# Under make -j signoff the ECO's makes, which share its folder, run one
+# after another.
+ifneq ($(filter signoff split-signoff,$(MAKECMDGOALS)),)
+split-final-checks: | split-equiv
+split-handoff: | split-final-checks
+endif
+
 ifndef LAYOUT_FROZEN
 handoff: split-handoff
 handoff-check: split-handoff-check

@@ -145,7 +145,7 @@ $(FINAL_CHECKS)/floorplan_faults.passed: $(FINAL)/trf.def scripts/check_floorpla
 # come first. The run writes its report to $(BUILD)/signoff; its verdict is
 # the last line.
 signoff: final final-checks handoff handoff-check handoff-check-faults
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
+	$(SIGNOFF_WHOLE) $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff 2>&1 | tee $(BUILD)/signoff.log
 
 clean::
 	rm -rf $(FINAL_CHECKS)
