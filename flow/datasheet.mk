@@ -8,14 +8,17 @@
 RUN_LABEL   ?= the build in $(BUILD)
 IR_RUN      ?= $(BUILD)/signoff
 PLOT_PYTHON ?= python3
+DATASHEET_TABLES   ?= doc/tables
+DATASHEET_PICTURES ?= doc/pictures
 
 .PHONY: datasheet-tables ir-pictures
 
 # Pins of the final DEF, chains of the stitching report, insertion delay
 datasheet-tables: $(FINAL)/trf.def $(LAYOUT)/reports/scan_chains.txt $(FINAL_CHECKS)/insertion_delay.passed
-	python3 scripts/datasheet_tables.py --build $(BUILD) --output doc/tables --label "$(RUN_LABEL)"
+	python3 scripts/datasheet_tables.py --build $(BUILD) --output $(DATASHEET_TABLES) --label "$(RUN_LABEL)"
 
 # Drop maps, bump map and IR table, drawn with matplotlib
 ir-pictures: $(FINAL)/trf.def
 	$(PLOT_PYTHON) scripts/ir_pictures.py --run $(IR_RUN) --label "$(RUN_LABEL)" --def $(FINAL)/trf.def \
-	    --pictures doc/pictures --table doc/tables/ir.rst
+	    --limits $(LIMITS_FILE) --configuration $(SIGNOFF_CONFIG) \
+	    --pictures $(DATASHEET_PICTURES) --table $(DATASHEET_TABLES)/ir.rst
