@@ -10,7 +10,7 @@ FINAL_SPEF   := SPEF_SS=$(FINAL)/trf_ss.spef SPEF_FF=$(FINAL)/trf_ff.spef
 
 .PHONY: final-checks xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults
 .PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults placement-legal placement-legal-faults signoff
-.PHONY: floorplan-final floorplan-final-faults
+.PHONY: floorplan-final floorplan-final-faults clock-tree
 
 final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults \
               insertion-delay insertion-delay-faults slvt-share slvt-share-faults \
@@ -56,6 +56,18 @@ $(FINAL_CHECKS)/insertion_delay_faults.passed: $(FINAL_CHECKS)/insertion_delay.p
 	grep '^FAIL insertion delay' $(@D)/insertion_delay_fault.txt || { echo "the check gave no failure line"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed a delay above its limit"; exit 1; fi
 	touch $@
+
+# Clock buffers by cell and region, clock wire by layer, and the clock path
+# to the latest pin at SS and FF, for the release records
+clock-tree: $(FINAL_CHECKS)/clock_tree.txt
+
+$(FINAL_CHECKS)/clock_tree.txt: $(FINAL)/trf.def $(SPEF_FILES) scripts/clock_tree.py scripts/clock_path.tcl $(LAYOUT_TCL)
+	@mkdir -p $(@D)
+	python3 scripts/clock_tree.py $(FINAL)/trf.def > $@.new
+	$(LAYOUT_ENV) DEF=$(FINAL)/trf.def $(FINAL_SPEF) $(PNR_RUN) scripts/clock_path.tcl > $(@D)/clock_path.log 2>&1
+	sed -n '/^Latest clk pin/,$$p' $(@D)/clock_path.log >> $@.new
+	grep -q '^Latest clk pin at ff' $@.new
+	mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Share of SLVT cells in the final netlist
