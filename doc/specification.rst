@@ -1226,9 +1226,10 @@ collected in the following table.
      - 29,400 at two services
      - 2,716 cycles (9.2%), 2,772 measured
    * - Cycles per CTU, two lanes
-     - 12,800 + 1,024 + 60 = 13,884 with a full reload
+     - 12,800 + 1,024 + 60 = 13,884 with a full reload, 13,828 measured
+       (run 11)
      - 14,700 at four services
-     - 816 cycles (5.5%), not built
+     - 816 cycles (5.5%), 872 measured
    * - Fill records during evaluation
      - at least 449 cycles
      - 25,600 cycles with one lane, 12,800 with two
@@ -1287,15 +1288,73 @@ collected in the following table.
      - 25% of cells
      - .
    * - Cells, ``LANES`` = 1
-     - 47,496 at trial synthesis, about 48,000 planned
-     - 96,000
-     - .
+     - 48,381 in release 1.0 (run 7), 47,249 in release 1.1's copy (run 8)
+     - about 48,000 planned, 96,000 locked
+     - 0.8% over the plan in release 1.0, 1.6% under in release 1.1
    * - Cells, ``LANES`` = 2
-     - 59,658 at trial synthesis
-     - 96,000
-     - .
+     - 59,968 (run 11), which is release 1.1's 47,249 with a second lane
+       of 11,011, 1,086 more in the aligner and 622 elsewhere
+     - about 48,000 planned, 96,000 locked
+     - 25% over the plan, listed
 
-The cell counts are taken before scan insertion and repair (section 1.2).
+The cell counts are taken at synthesis, before scan insertion and repair,
+without the 14 memories and with buffers and ties (sign-off's
+``synth_cells``). The requirements plan about 48,000 cells for two lanes,
+about what the one-lane releases need. The locked limit of 96,000 is
+twice that.
+
+The cells of each unit are given in the following table for release 1.1's
+copy and for the derivative. Both were synthesized again from the inputs
+of runs 8 and 11, which no later commit changes, with ``make unit-cells
+THREADS=2`` at commit ``f687f59``, and gave the same totals as those runs.
+A synthesized netlist is flat, and only registers, memories and kit cells
+keep the name of their unit. Every other cell is counted with the unit
+that most of its loads belong to, or where no load is named, most of its
+drivers. Logic that feeds a unit's registers from a neighbour's outputs is
+therefore counted with the unit that registers it, and the address and
+data logic of the energy and seed memories with their wrappers. The
+memories themselves are left out and the buffers and ties are counted, so
+the columns add up to ``synth_cells``.
+
+==============================  ================================  ===========  ==========  =======
+Unit                            Instance                          Release 1.1  Derivative  Growth
+==============================  ================================  ===========  ==========  =======
+SATD lane 1                     ``u_ca.g_lane[1].u_lane``         .            11,011      +11,011
+Window aligner                  ``u_ca.u_aligner``                5,264        6,350       +1,086
+Register file                   ``u_regs``                        5,170        5,496       +326
+Quadtree accumulator            ``u_quadtree``                    12,402       12,518      +116
+Block top, own logic            ``trf``                           111          209         +98
+SATD lane 0                     ``u_ca.g_lane[0].u_lane``         11,001       11,062      +61
+CTU scheduler                   ``u_sched``                       1,147        1,184       +37
+Fill receiver                   ``u_fill_rx``                     2,994        3,018       +24
+Clamps                          ``u_clamp_cost0``,                23           40          +17
+                                ``g_lane1.u_clamp_cost1``,
+                                ``u_clamp_scan``
+Coefficient ingest              ``u_coef``                        2,067        2,079       +12
+Decision output                 ``u_dec_tx``                      1,341        1,352       +11
+Register port                   ``u_reg_port``                    307          317         +10
+Candidate sequencer             ``u_cand``                        448          455         +7
+Window memory                   ``u_ca.u_window``                 767          770         +3
+Domain control, synchronizers   ``u_ca_ctrl``, ``u_rst_sync``,    22           22          0
+                                ``u_reg_rst_sync``,
+                                ``u_core_rst_reg_sync``
+Source memory                   ``u_ca.u_source``                 1,636        1,635       -1
+Decision walk                   ``u_walk``                        1,751        1,723       -28
+Energy and seed memories        ``u_energy_mem``, ``u_seed_mem``  507          478         -29
+VDD_CA domain, own logic        ``u_ca``                          291          249         -42
+Total                                                             47,249       59,968      +12,719
+==============================  ================================  ===========  ==========  =======
+
+The second lane and the wider aligner, which forms 16 residuals a row for
+two lanes instead of 8 (section 14.2), account for 12,097 cells, 95% of
+the growth. Lane 1 is the size of lane 0 (11,011 against 11,001 cells,
+2,549 against 2,533 registers, the 16 more being its stagger register).
+The aligner gains 512 registers. The quadtree, the candidate sequencer,
+the clamps and the two tops change with ``LANES`` in the RTL. The register
+file, fill receiver, scheduler and the other units have the same RTL and
+the same registers in both builds. Their differences, up to 326 cells,
+come from mapping and from the counting by loads, and show how closely a
+unit's figure can be read.
 
 13 Release 1.1
 ==============
