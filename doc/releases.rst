@@ -1,0 +1,342 @@
+.. ===========================================================================
+.. releases.rst                   Datasheet of releases 1.0 and 1.1
+.. ===========================================================================
+
+=============================================
+Squaresail-TRF releases 1.0 and 1.1
+=============================================
+
+1 Releases
+==========
+
+Releases 1.0 and 1.1 of Squaresail-TRF are built with one SATD lane, so a
+refiner serves two services. The first synthesis gave 62,774 cells with two
+lanes against the planned 48,000, and 48,968 with one, so one lane was used
+(*Squaresail-TRF specification*, section 1.2). Both releases are given in
+the following table. Neither is signed off, because sign-off's placement
+check stops on a fault of its own in this layout (its ``tool:`` rows in
+``signoff/pending``).
+
+=======  ============================  =================================  ==============================
+Release  Commit                        Change                             Sign-off
+=======  ============================  =================================  ==============================
+1.0      ``a2cbb65`` (tag ``v1.0``)    first release                      SIGNOFF OPEN, runs 7 and 13
+1.1      ``fdff6ab`` (tag ``v1.1``)    split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9 and 13
+                                       on release 1.0's routed database
+=======  ============================  =================================  ==============================
+
+.. image:: pictures/routed_1_1.png
+   :width: 600
+
+The picture shows the routed block of release 1.1 (``make split-final``,
+``$(BUILD)/split_rate/final/trf.png``, reduced to 800 pixels). The VDD
+strip runs along the south edge with the ports, and the VDD_CA fence lies
+to the north with the window macro pairs in its corners and the source
+macros in the middle. The signal wiring is on M2 to M7.
+``pictures/routed.png`` is release 1.0's.
+
+2 Release 1.1
+=============
+
+2.1 Change
+----------
+
+Release 1.1 adds ``split_bits`` to CONTEXT[s] (bits 9:8, reset 0). A slot
+takes it with lambda, and an evaluated CTU splits a node larger than 8x8
+when its children's final costs plus ``split_bits`` x lambda are below its
+own best cost, so that services at a low rate keep larger coding units. With
+``split_bits`` at 0 every record equals release 1.0's (*Squaresail-TRF
+interface*, sections 4.3 and 6, and *Squaresail-TRF specification*, section
+13). It moves no cell of release 1.0 and changes no port, pin or outline,
+and it removes only the 269 cells whose logic the patch replaces. Release
+1.0's RTL, bench, model and cases stay in ``rtl/``, ``tb/``, ``model/`` and
+``tests/``, and ``make`` still builds release 1.0's database from them. The
+change is the pair of patches in ``eco/split_rate/``, which ``make`` applies
+to a copy in the build folder.
+
+The counts of cells differ by what they include. ``trf.counts.txt`` of
+synthesis counts every instance with the 14 memories: 48,395 for release 1.0
+and 47,263 for the copy of release 1.1. Sign-off's ``synth_cells`` leaves
+the memories out (48,381 and 47,249), and its ``logic_cells`` also leaves
+out buffers and ties (48,359 and 47,221), which is the figure that its size
+check holds to the planned cells. Release 1.1's own synthesis maps the
+whole netlist anew and comes out smaller, but the ECO keeps release 1.0's
+cells and adds 597 (run 8), so its layout holds more than release 1.0's.
+
+2.2 Build and sign-off
+----------------------
+
+Release 1.1 is the commit tagged ``v1.1``. Its ECO is run 8, built at
+commit ``bcf599a`` on the build folder of run 7 and signed off with
+``signoff run signoff/trf_split.toml -j 6 --record`` (``signoff`` 1.6d). It
+ended **SIGNOFF OPEN**, with 28 checks passing and only ``placement`` open.
+Run 9 built the same commit from a clean checkout into an empty build
+folder with ``make split-signoff`` and gave the same final DEF, byte for
+byte. The later commits change the hand-off check's timing script, make
+rules of the hand-off, documents and records, and no input of the layout.
+Run 13 built it again within ``make signoff`` from a clean checkout of
+``cb2bd44`` and gave the same final DEF and the same recorded figures.
+
+2.3 Targets and results
+-----------------------
+
+The targets of release 1.1 and the figures of run 8 are given in the
+following table.
+
+==============================  ====================  ============================  ==============================  ========
+Target                          Limit                 Measured                      Run                             Status
+==============================  ====================  ============================  ==============================  ========
+Bench runs of release 1.1       all pass              16 of 16 (12 runs)            sign-off ``bench``              met
+Release 1.0's runs on the new   all pass              10 of 10 runs, records equal  ``make split-release-bench``    met
+RTL (``split_bits`` at 0)                             to release 1.0's
+Gate-level bench                all pass              24 of 24 (12 runs on the      sign-off ``gatesim``            met
+                                                      synthesized and the final
+                                                      netlist)
+Coverage                        90%                   99.9% of lines, 99.8% of      sign-off ``coverage``           met
+                                                      branches
+Mutants caught                  85%, 70% (control)    28 of 30, 20 of 20            sign-off ``mutants``            met
+Cycles per CTU                  29,400 (one lane)     26,628                        sign-off ``goals``              met
+ECO patch                       proved                release 1.0's synthesis with  ``make split-patch``            met
+                                                      the patch equal to release
+                                                      1.1's, register by register
+Equivalence                     proved                final netlist to synthesis    sign-off ``equiv``, ``rtl``,    met
+                                                      6 of 6, to RTL 6 of 6         ``make split-equiv``
+Frozen                          ports, pins, pin      all kept, 0 cells moved,      sign-off ``frozen``             met
+                                order, outline,       269 removed, each listed
+                                placement
+Cells added                     at most 771           597                           sign-off ``goals``              met
+Nets routed again               at most 2,056         1,727                         sign-off ``goals``              met
+Setup, every mode and corner    0 ps                  +42.4 ps (refine, SS, on      sign-off ``slack``              met
+                                                      ``u_quadtree.sum8_low[9]``)
+Hold, every mode and corner     0 ps                  +11.0 ps (FF)                 sign-off ``slack``              met
+Clock insertion delay           350 ps                320.8 ps (clk, SS)            ``make split-final-checks``     met
+Slew, load and port buffers     Liberty and SDC       slew 270.4 of 320 ps, 0 pins  sign-off ``electrical``         met
+                                                      over
+Power, bench workload           .                     106.3 mW at TT, 74.5 mW of    sign-off ``power``              .
+                                                      it in the macros (estimate)
+Static IR drop per rail         2.4%                  VSS 1.56%, VDD_CA 1.30%,      sign-off ``ir``                 met
+                                                      VDD 0.96% (estimate)
+Routing and DRC                 clean                 0 opens, 0 shorts, 0          sign-off ``routing``, ``drc``   met
+                                                      markers (DRC on 126 of 630
+                                                      windows)
+LVS                             clean                 0 opens, 0 shorts             sign-off ``lvs``                met
+Placement legal                 no fault              no fault, 957,134 instances   ``make split-final-checks``     open
+                                                      (sign-off's check stops)
+Scan shift, every chain         no wrong bit          8 chains, VDD 1,533 and       ``make split-final-checks``     met
+                                                      and 4 x 1,532, 0 wrong bits
+Four-state reset and clamp      no unknown            pass on the final netlist     ``make split-final-checks``     met
+SLVT share                      25%                   0%                            ``make split-final-checks``     met
+Hand-off views                  read back             9 models within 0.6 ps of     ``make split-handoff-check``    met
+                                                      the block (5 ps allowed)
+==============================  ====================  ============================  ==============================  ========
+
+2.4 Closed and open
+-------------------
+
+The following items are closed in release 1.1:
+
+* Every sign-off check of ``signoff/trf_split.toml`` but ``placement``, in
+  refine, reuse and shift at SS, TT and FF, with the frozen table of the
+  ECO and its size goals.
+* The own scripts on the ECO's final netlist and database (scan shift, the
+  four-state reset and clamp simulations, insertion delay, SLVT share,
+  legal placement), each seen to fail on its faulty input, and the proof of
+  the patch, seen to fail on a patched netlist with one inverter made a
+  buffer.
+* Release 1.0's bench, unchanged, on the new RTL in all its runs but
+  ``context`` and ``reuse``, which write ones into CONTEXT bits 9:8 and
+  expect to read them back as 0. The check requires ``context`` to fail.
+* The hand-off views of release 1.1, each read back (*Squaresail-TRF
+  integration datasheet*, section 13). Their LEF abstract is the same file
+  as release 1.0's.
+* The 48 new registers are scan flops in the five VDD chains, which now hold
+  1,533, 1,532, 1,532, 1,532 and 1,532 flops. No chain crosses the domain
+  boundary.
+
+The following items are open in release 1.1, each with its row in
+``signoff/pending``:
+
+* ``placement``: the same fault of the check as in release 1.0 stops it on
+  the ECO's layout (row ``trf-split:placement:legal``). ``make
+  split-final-checks`` runs the router's own ``check_placement`` on the
+  ECO's final DEF in its stead and finds no fault.
+* ``limit-cells``: as for release 1.0 (section 3.4).
+
+3 Release 1.0
+=============
+
+3.1 Build and sign-off
+----------------------
+
+Release 1.0 is commit ``a2cbb65`` (tag ``v1.0``). Its release run was built
+from a clean checkout of ``a2cbb65`` into an empty build folder with ``make
+signoff`` (run 7). Its sign-off ends **SIGNOFF OPEN** with 27 checks passing
+and only ``placement`` open. ``signoff run signoff/trf.toml --release`` on
+the same checkout ended **SIGNOFF FAIL** with ``placement`` its only failed
+check, since the release bars take no pending row. The layout of release
+1.0 is that of run 6, and the figures below come from run 6 and equal run
+7's. The build of release 1.0 beneath run 8 is run 7's, and the clean
+builds of runs 9 and 13 gave the same final DEF, byte for byte.
+
+On commit ``3b88674``, ``signoff run signoff/trf.toml --only
+lock,design,bench,size,structure,placement,goals`` passes every check that
+it ran but ``placement``, which stays open with its row, so the files of
+release 1.0 that the later commits touch leave its verdict as it was. Its
+other checks were not run again on that commit.
+
+The RTL was frozen at commit ``5cdf75d`` and changed once after the freeze,
+at commit ``6d7f23c``, to split the scan ports five and three between the
+domains. It lies in a core of 293.7 x 195.8 um and a die of 297.97 x 200.07
+um, a 3:2 outline at 46% utilization (*Squaresail-TRF specification*,
+section 1.3).
+
+3.2 Targets and results
+-----------------------
+
+The targets of the specification and the figures of run 6 are given in the
+following table.
+
+==============================  ====================  ============================  ==============================  ========
+Target                          Limit                 Measured                      Run                             Status
+==============================  ====================  ============================  ==============================  ========
+Cycles per CTU                  29,400 (one lane,     26,628                        bench run ``workload``          met
+                                two services)
+Candidate-to-cost latency       15 cycles             13 cycles                     RTL assertion, all bench runs   met
+Bench runs                      all pass              16 of 16                      sign-off ``bench``              met
+Gate-level bench                all pass              24 of 24 (12 runs on the      sign-off ``gatesim``            met
+                                                      synthesized and the final
+                                                      netlist)
+Coverage                        90%                   99.9% of lines, 99.8% of      sign-off ``coverage``           met
+                                                      branches
+Mutants caught                  85%, 70% (control)    28 of 30, 20 of 20            sign-off ``mutants``            met
+Cells (planned 48,000)          about 48,000          48,395 at synthesis           synthesis, ``trf.counts.txt``   met
+Die area (goal)                 59,000 to 60,200 um2  59,615.3 um2                  sign-off ``goals``              met
+SLVT share                      25%                   0%                            ``make slvt-share``             met
+Equivalence                     proved                final netlist to synthesis    sign-off ``equiv``, ``rtl``     met
+                                                      6 of 6, synthesis to RTL
+                                                      6 of 6
+Setup, every mode and corner    0 ps                  +115.3 ps (refine, SS)        sign-off ``slack``              met
+Hold, every mode and corner     0 ps                  +11.0 ps (FF)                 sign-off ``slack``              met
+Clock insertion delay           350 ps                320.8 ps (clk, SS)            ``make insertion-delay``        met
+Slew, load and port buffers     Liberty and SDC       slew 270.4 of 320 ps, 0 pins  sign-off ``electrical``         met
+                                                      over
+Power, bench workload           .                     106.2 mW at TT, 74.5 mW of    sign-off ``power``              .
+                                                      it in the macros (estimate)
+Static IR drop per rail         2.4%                  VSS 1.56%, VDD_CA 1.29%,      sign-off ``ir``                 met
+                                                      VDD 0.96% (estimate)
+Routing and DRC                 clean                 0 opens, 0 shorts, 0          sign-off ``routing``, ``drc``   met
+                                                      markers (DRC on 126 of 630
+                                                      windows)
+LVS                             clean                 0 opens, 0 shorts             sign-off ``lvs``                met
+Placement legal                 no fault              no fault, 958,162 instances   ``make placement-legal``        open
+                                                      (sign-off's check stops)
+Utilization, 3:2 outline        46%                   46.7% after placement         ``make check-floorplan``        met
+Floorplan and scan rules        all                   26 rules pass                 ``make check-floorplan``        met
+Scan shift, every chain         no wrong bit          8 chains of at most 1,523     ``make scan-shift-final``       met
+                                                      flops, 0 wrong bits
+Four-state reset and clamp      no unknown            pass on the final netlist     ``make xreset-final``,          met
+                                                                                    ``xclamp-final``
+Hand-off views                  read back             9 models within 0.6 ps of     ``make handoff-check``          met
+                                                      the block (5 ps allowed)
+==============================  ====================  ============================  ==============================  ========
+
+3.3 Closed
+----------
+
+The following items are closed in release 1.0:
+
+* Every sign-off check but ``placement``, in refine, reuse and shift at SS,
+  TT and FF, and every own script on the final netlist and database, each
+  seen to fail on its faulty input.
+* The cycle goal of one lane and the outline goal.
+* The hand-off views of ``make handoff``, each read back by ``make
+  handoff-check`` (*Squaresail-TRF integration datasheet*, section 11).
+
+3.4 Open
+--------
+
+The following items are open in release 1.0, each with its row in
+``signoff/pending``:
+
+* ``placement``: the sign-off's ``check_placement`` stops with a range
+  error on a fenced block whose rows leave a gap of three row heights or
+  more below the fence. The block has such a gap, the 4.05 um channel
+  between the VDD strip and the VDD_CA fence, and
+  ``tests/cases/placement_gap.def`` is the smallest case found that stops
+  it. ``make placement-legal`` runs the router's own ``check_placement`` on
+  the final DEF in its stead and finds no fault.
+* ``limit-cells``: the locked planned size of 96,000 cells is twice the
+  requirements' estimate of about 48,000. The block is held to the estimate
+  by its lane count.
+
+4 Estimates, weaknesses and what was not checked
+================================================
+
+4.1 Estimates
+-------------
+
+The following figures are estimates in both releases:
+
+* Power and IR drop, because the memories' power is the sign-off's estimate
+  of 3 mW for each window and source macro and 1 mW for the others.
+* Timing through the memories, which have one typical timing view, used at
+  every corner with a derate.
+
+4.2 Weaknesses
+--------------
+
+The following weaknesses are known:
+
+* Two mutants survive the bench in both releases: 21 holds the energy
+  memory's write enable at 1, and 28 removes the core reset of one quadtree
+  valid register. The specification gives the behaviour that makes each
+  invisible at the ports (*Squaresail-TRF specification*, section 11).
+* The sign-off's draw of mutants put none in the logic that release 1.1
+  changes. Twenty mutants of that logic, written by hand, were run against
+  the bench of release 1.1 in a scratch copy outside the repository, and 19
+  were caught. The one left takes ``split_bits`` a cycle later, which the
+  interface leaves free against a header (*Squaresail-TRF interface*,
+  section 8).
+* Release 1.1 keeps 42.4 ps of setup slack at SS, on the decision sums that
+  the ECO added beside cells that it may not move. Release 1.0 kept
+  115.3 ps.
+* In OpenSTA, which is reported and not judged, release 1.1's timing models
+  differ from the block by up to 7.2 ps at 11 of the 270 arcs (release 1.0:
+  8), each time on the side that is pessimistic for a top. The router's
+  timer, which wrote them, judges them within 0.6 ps.
+* Hold at FF has 11.0 ps of slack in both releases, on short paths between
+  registers. The memory pins keep at least 14.6 ps in release 1.0.
+* Software written for release 1.0 that writes ones into CONTEXT bits 9:8
+  sets a split rate on release 1.1.
+* The decision latency that the bench requires (25,724 cycles) must change
+  with the specification whenever the decision timing changes. Release 1.1
+  keeps it.
+* OpenSTA aborted three times in release 1.0's run while it timed the block
+  for the model comparison. The cause is a read of freed memory in OpenSTA.
+  It keeps a pointer to a port delay that ``unset_input_delay`` deletes and
+  reads it in the next full search, so the session stops or crashes when
+  that memory has been taken again, which the process environment decides.
+  In 107 sessions at FF with the length of the environment varied, the
+  released script stopped or crashed in 42. Since commit ``6dd816b`` the
+  script reads a copy of the SDC without the sample ports' delays and
+  unsets none, and 90 such sessions all wrote their tables, equal to the
+  release's. Each session now runs once, because a second run in the same
+  environment repeated the fault. The fault stays in OpenSTA for any other
+  script that unsets a port delay. ``flow/corners.tcl`` also unsets port
+  delays, in the layout tool's timer, each time the stages read the modes'
+  constraints. ``make unset-sessions`` ran it in 100 sessions on release
+  1.0's clock-tree database with the environment varied, and every session
+  ended normally with the same 297 figures (run 12). The fault was not seen
+  there, which does not prove that it cannot occur, so the release's stages
+  and the derivative's keep the unsets and they stay listed here.
+
+4.3 Not checked
+---------------
+
+ATPG was not run, because no pattern generator is part of the flow. The
+DRC deck was not run on the windows outside each run's draw of 126 of 630.
+Power and IR drop were not taken in reuse and shift, and the block was not
+timed in a top's flat timing. The power window of releases 1.0 and 1.1
+starts at CTU 3's header, in which the seed beats come one in eight cycles,
+and was not checked for the full-refine condition that the derivative's
+window is held to (*Squaresail-TRF design review*, row DV-9).
