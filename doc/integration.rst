@@ -568,7 +568,8 @@ the following points alone:
 * The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
   seven or eight more each. The domain's chains are unchanged.
 * The timing models and the parasitics are those of the ECO's layout,
-  given with their figures in the README and in run 8.
+  given with their figures in *Squaresail-TRF releases 1.0 and 1.1*,
+  section 2.3, and in run 8.
 
 The clamp, reset, scan, insertion delay, SLVT and placement checks of
 sections 7 to 9 were run again on the ECO's final netlist and database

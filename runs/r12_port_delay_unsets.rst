@@ -11,7 +11,8 @@ when they open a database, after the clock tree and after each repair. In
 the model comparison of release 1.0, OpenSTA stopped or crashed in 42 of
 107 sessions on a script that unset port delays, because it reads a port
 delay after the unset has freed it, and whether that memory has been taken
-again depends on the process environment (README, weaknesses). This run
+again depends on the process environment (*Squaresail-TRF releases 1.0
+and 1.1*, section 4.2). This run
 looks for the same fault in the layout tool's timer, which runs
 ``flow/corners.tcl``.
 
@@ -66,8 +67,8 @@ The fault was not seen in the layout tool's timer in 100 sessions. That
 does not prove that it cannot occur, since a read of freed memory shows
 only when the memory has been taken again. The release's stages are left as
 they are, so release 1.0's DEF stays byte for byte (run 13), and the
-derivative runs the same stages. The unsets stay listed as a weakness in the
-README.
+derivative runs the same stages. The unsets stay listed as a weakness in
+*Squaresail-TRF releases 1.0 and 1.1*, section 4.2, and in the README.
 
 Not run: sessions on the routed and ECO databases in this build, and
 sessions of the derivative's databases.

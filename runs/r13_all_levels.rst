@@ -67,7 +67,8 @@ In all three, the placement check's ``legal`` item stopped with no verdict, on
 the fault of the check that its ``tool:`` row names, so the rows stay. The
 figures that ``--record`` wrote for ``trf``, ``trf-split`` and
 ``trf-dual`` equal those already in ``runs/signoff.csv`` (runs 7, 8 and
-11), so the tables in the README stand for this run too. ``make`` ended
+11), so the tables of the README and of *Squaresail-TRF releases 1.0 and
+1.1* stand for this run too. ``make`` ended
 with exit status 0; its largest process held 15.1 GB.
 
 Hand-off views
