@@ -993,10 +993,11 @@ regions are given in the following table.
      - Fill receiver at the west end, ingest, energy and seed macros flush
        south, sequencer and scheduler in the middle, register port and domain
        control beside their pins at the centre, accumulator, clamps and
-       decision output at the east end
+       decision output at the east end. The domain clock gate stands in the
+       top row, straight north of the ``clk`` pin.
    * - Boundary channel
      - y 50 to 54, full width
-     - Always-on routing and the domain clock gate. No cell of ``u_ca``.
+     - Always-on routing only. The channel has no rows, so it holds no cell.
    * - VDD_CA fence
      - y 54 to 195.8, full width
      - Exclusive region for every cell of ``u_ca``, its clock and repair
@@ -1069,8 +1070,14 @@ Total                                             492
 ---------------
 
 ``clk`` enters at the centre of the south edge. The VDD_CA branch starts at the
-domain clock gate in the boundary channel and uses VDD_CA buffers only. The
-macro clock pins join the register tree after it is built. Insertion delay is
+domain clock gate, which the tree step places in the top row of the VDD strip
+straight north of the ``clk`` pin, on VDD. Its output crosses the boundary
+channel to the branch's first buffer in the bottom row of the fence, and the
+branch uses VDD_CA buffers only. In release 1.0's final layout (run 7) the
+gate ``u_ca_ctrl.u_icg.u_cell`` (ICGx3) is placed at x 148.446, y 51.840 um
+of the die, in region VDD_STRIP, and the first buffer ``clkbuf_0__07684_``
+(BUFx12f) at x 149.256, y 56.160 um, in region VDD_CA. The macro clock pins
+join the register tree after it is built. Insertion delay is
 at most 350 ps to every register and macro clock pin at every corner, so that
 the DMA and the back end can balance against the block.
 
@@ -1567,8 +1574,9 @@ Region            Place                Contents
 ================  ===================  ==========================================================
 VDD strip         y 0 to 49.95         fill receiver at the west end, energy and seed macros
                                        flush south, accumulator and decision output at the east
-                                       end, register port and ``ca_clamp`` at the centre pins
-Boundary channel  y 49.95 to 54        always-on routing and the domain clock gate
+                                       end, register port and ``ca_clamp`` at the centre pins,
+                                       the domain clock gate in the top row
+Boundary channel  y 49.95 to 54        always-on routing only, with no rows
 VDD_CA fence      y 54 to 203.85       both lanes, the aligner, the twelve window and source
                                        macros and every other cell of ``u_ca``
 ================  ===================  ==========================================================
@@ -1601,8 +1609,12 @@ taller than release 1.0's, so with the clock pin at the centre of the south
 edge the farthest sinks in the north corners are about 14 um farther away.
 That is estimated at about 12 ps at SS on the M6 and M7 trunk. Release 1.0
 reached 320.8 ps at SS on the routed database, with the macro clock pins
-and both branches counted and no derate, and 350 ps is the limit. The VDD_CA branch still starts at the domain clock gate in the
-boundary channel and uses VDD_CA buffers only. After the tree of the first
+and both branches counted and no derate, and 350 ps is the limit. The VDD_CA
+branch still starts at the domain clock gate in the top row of the VDD strip
+and uses VDD_CA buffers only. In the derivative's final layout (run 11) the
+gate ``u_ca_ctrl.u_icg.u_cell`` (ICGx3) is placed at x 154.494, y 51.840 um
+of the die, in region VDD_STRIP, and the branch's first buffer
+``clkbuf_0__07739_`` (BUFx12f) at x 160.110, y 56.430 um, in region VDD_CA. After the tree of the first
 pass (run 11), on wires estimated from placement, the largest insertion
 delay at SS is 311.0 ps to a register of lane 0 and 310.0 ps to a window
 macro. The own script measures it again on the routed database.
