@@ -77,6 +77,64 @@ $(RELEASE_BENCH)/fault.passed: $(RELEASE_BENCH)/files.f $(SPLIT_COPY)/design.jso
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Mutants of the split-rate logic
+# ----------------------------------------------------------------------------
+# Each mutant of tests/cases/split_mutants.py is the patched RTL with one
+# edit, run through every run that sign-off's bench item gives release 1.1:
+# the patched bench's own runs and release 1.0's runs of the extra bench. A
+# mutant is caught when one of its runs fails. The count must not fall below
+# the recorded one. A run keeps about one and a half cores busy even with
+# one thread, so two copies run side by side unless MUTANT_JOBS says more.
+SPLIT_MUTANTS        := $(SPLIT)/mutants
+SPLIT_MUTANTS_CAUGHT := 19
+MUTANT_SCRIPT        := tests/cases/split_mutants.py
+MUTANT_JOBS          ?= 2
+MUTANT_TIMEOUT       := 120
+MUTANT_NAMES          = $(shell python3 $(MUTANT_SCRIPT) names)
+MUTANT_FOLDERS        = $(addprefix $(SPLIT_MUTANTS)/,$(MUTANT_NAMES))
+
+MUTANT_BENCH_RUNS = $(shell python3 -c 'import json,sys; \
+                    print(" ".join(run.replace("+test=", "").replace(" +", "/") \
+                    for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SPLIT_COPY)/design.json)
+MUTANT_DEFINES    = $(shell python3 -c 'import json,sys; \
+                    print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1]))["bench"]["defines"].items()))' \
+                    $(SPLIT_COPY)/design.json)
+
+# Bench run: FILE_LIST DEFINES RUN LOG, its exit code appended to runs.new
+mutant_run = status=0; \
+             timeout $(MUTANT_TIMEOUT) $(SIM_RUN) $(call SIM_ARGS,$(1),trf_tb) \
+                 $(foreach define,$(2),$(call SIM_DEFINE,'$(define)')) $(SIM_GATES) $(SIM_TIMESCALE) \
+                 $(call SIM_THREADS,1) +test=$$(echo $(3) | sed 's|/| +|g') +period_ns=1.111 > $(4) 2>&1 \
+                 || status=$$?; \
+             echo "$(4) $$status" >> $(@D)/runs.new
+
+.PHONY: split-mutants
+
+split-mutants: $(SPLIT_MUTANTS)/inputs.sha256
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(addsuffix /runs.txt,$(MUTANT_FOLDERS))
+	python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded $(SPLIT_MUTANTS_CAUGHT) \
+	    $(MUTANT_FOLDERS) | tee $(SPLIT_MUTANTS)/count.txt
+
+$(SPLIT_MUTANTS)/inputs.sha256: $(SPLIT_COPY)/design.json FORCE
+	$(call stamp,$(SPLIT_COPY)/inputs.sha256 $(MUTANT_SCRIPT) $(RTL_MODELS),$(SIM_RUN) $(MUTANT_TIMEOUT))
+
+# Mutant copy and its runs
+$(SPLIT_MUTANTS)/%/runs.txt: $(SPLIT_MUTANTS)/inputs.sha256 $(CELL_MODELS)
+	rm -rf $(@D)
+	python3 $(MUTANT_SCRIPT) make $* $(SPLIT_COPY)/rtl $(@D)/rtl
+	printf '%s\n' $(patsubst $(SPLIT_COPY)/rtl/%,$(@D)/rtl/%,$(SPLIT_RTL)) $(RTL_MODELS) $(CELL_MODELS) \
+	    $(SPLIT_COPY)/tb/trf_tb.sv > $(@D)/bench.f
+	printf '%s\n' $(patsubst $(SPLIT_COPY)/rtl/%,$(@D)/rtl/%,$(SPLIT_RTL)) $(RTL_MODELS) $(CELL_MODELS) \
+	    tb/trf_tb.sv > $(@D)/release.f
+	for run in $(MUTANT_BENCH_RUNS); do \
+	    $(call mutant_run,$(@D)/bench.f,$(MUTANT_DEFINES),$$run,$(@D)/$$(echo $$run | tr / _).log); \
+	done
+	for run in $(RELEASE_RUNS); do \
+	    $(call mutant_run,$(@D)/release.f,,$$run,$(@D)/release_$$(echo $$run | tr / _).log); \
+	done
+	mv $(@D)/runs.new $@
+
+# ----------------------------------------------------------------------------
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 SPLIT_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SPLIT_COPY)/design.json)
