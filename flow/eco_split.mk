@@ -108,7 +108,7 @@ mutant_run = status=0; \
                  || status=$$?; \
              echo "$(4) $$status" >> $(@D)/runs.new
 
-.PHONY: split-mutants
+.PHONY: split-mutants split-mutants-faults
 
 split-mutants: $(SPLIT_MUTANTS)/inputs.sha256
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(addsuffix /runs.txt,$(MUTANT_FOLDERS))
@@ -133,6 +133,68 @@ $(SPLIT_MUTANTS)/%/runs.txt: $(SPLIT_MUTANTS)/inputs.sha256 $(CELL_MODELS)
 	    $(call mutant_run,$(@D)/release.f,,$$run,$(@D)/release_$$(echo $$run | tr / _).log); \
 	done
 	mv $(@D)/runs.new $@
+
+# Faults of the counter: the twenty held to one more than recorded, a null
+# mutant recorded as caught, a copy that fails taken as the unmutated one, a
+# mutant that does not build, and edits that match no text or four times.
+MUTANT_FAULTS := $(addprefix $(SPLIT_MUTANTS)/faults/,raised null reference broken absent twice)
+
+split-mutants-faults: $(addsuffix .passed,$(MUTANT_FAULTS))
+
+$(SPLIT_MUTANTS)/faults/raised.passed: split-mutants
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated \
+	    --recorded $$(( $(SPLIT_MUTANTS_CAUGHT) + 1 )) $(MUTANT_FOLDERS) > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL .* below the recorded' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a raised count"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/null.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/null/runs.txt
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded 1 \
+	    $(SPLIT_MUTANTS)/null > $(basename $@).log || status=$$?; \
+	grep '^survived  null ' $(basename $@).log || { echo "the null mutant was not run as a survivor"; exit 1; }; \
+	grep -m 3 '^SPLIT MUTANTS FAIL .* below the recorded 1' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter took the null mutant as caught"; exit 1; fi
+	touch $@
+
+# A mutant that does not build is an error of the count and never a catch.
+$(SPLIT_MUTANTS)/faults/broken.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/broken/runs.txt
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded 0 \
+	    $(SPLIT_MUTANTS)/broken > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL mutant broken, .* the bench did not start' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if grep -q '^caught    broken ' $(basename $@).log; then echo "the counter took a broken build as caught"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a mutant that does not build"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/reference.passed: split-mutants
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/readback_missing \
+	    --recorded $(SPLIT_MUTANTS_CAUGHT) $(MUTANT_FOLDERS) > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL the unmutated copy fails' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a failing unmutated copy"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/absent.passed $(SPLIT_MUTANTS)/faults/twice.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; $(MAKE) --no-print-directory $(SPLIT_MUTANTS)/$(notdir $(basename $@))/runs.txt \
+	    > $(basename $@).log 2>&1 || status=$$?; \
+	grep -m 3 '^mutant .* matches [0-9]* times' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the edit gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "an edit that does not match once was applied"; exit 1; fi
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Synthesis of the copy
