@@ -77,6 +77,126 @@ $(RELEASE_BENCH)/fault.passed: $(RELEASE_BENCH)/files.f $(SPLIT_COPY)/design.jso
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Mutants of the split-rate logic
+# ----------------------------------------------------------------------------
+# Each mutant of tests/cases/split_mutants.py is the patched RTL with one
+# edit, run through every run that sign-off's bench item gives release 1.1:
+# the patched bench's own runs and release 1.0's runs of the extra bench. A
+# mutant is caught when one of its runs fails. The count must not fall below
+# the recorded one. A run keeps about one and a half cores busy even with
+# one thread, so two copies run side by side unless MUTANT_JOBS says more.
+SPLIT_MUTANTS        := $(SPLIT)/mutants
+SPLIT_MUTANTS_CAUGHT := 19
+MUTANT_SCRIPT        := tests/cases/split_mutants.py
+MUTANT_JOBS          ?= 2
+MUTANT_TIMEOUT       := 120
+MUTANT_NAMES          = $(shell python3 $(MUTANT_SCRIPT) names)
+MUTANT_FOLDERS        = $(addprefix $(SPLIT_MUTANTS)/,$(MUTANT_NAMES))
+
+MUTANT_BENCH_RUNS = $(shell python3 -c 'import json,sys; \
+                    print(" ".join(run.replace("+test=", "").replace(" +", "/") \
+                    for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SPLIT_COPY)/design.json)
+MUTANT_DEFINES    = $(shell python3 -c 'import json,sys; \
+                    print(" ".join("%s=%s" % item for item in json.load(open(sys.argv[1]))["bench"]["defines"].items()))' \
+                    $(SPLIT_COPY)/design.json)
+
+# Bench run: FILE_LIST DEFINES RUN LOG, its exit code appended to runs.new
+mutant_run = status=0; \
+             timeout $(MUTANT_TIMEOUT) $(SIM_RUN) $(call SIM_ARGS,$(1),trf_tb) \
+                 $(foreach define,$(2),$(call SIM_DEFINE,'$(define)')) $(SIM_GATES) $(SIM_TIMESCALE) \
+                 $(call SIM_THREADS,1) +test=$$(echo $(3) | sed 's|/| +|g') +period_ns=1.111 > $(4) 2>&1 \
+                 || status=$$?; \
+             echo "$(4) $$status" >> $(@D)/runs.new
+
+.PHONY: split-mutants split-mutants-faults
+
+split-mutants: $(SPLIT_MUTANTS)/inputs.sha256
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(addsuffix /runs.txt,$(MUTANT_FOLDERS))
+	python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded $(SPLIT_MUTANTS_CAUGHT) \
+	    $(MUTANT_FOLDERS) | tee $(SPLIT_MUTANTS)/count.txt
+
+$(SPLIT_MUTANTS)/inputs.sha256: $(SPLIT_COPY)/design.json FORCE
+	$(call stamp,$(SPLIT_COPY)/inputs.sha256 $(MUTANT_SCRIPT) $(RTL_MODELS),$(SIM_RUN) $(MUTANT_TIMEOUT))
+
+# Mutant copy and its runs
+$(SPLIT_MUTANTS)/%/runs.txt: $(SPLIT_MUTANTS)/inputs.sha256 $(CELL_MODELS)
+	rm -rf $(@D)
+	python3 $(MUTANT_SCRIPT) make $* $(SPLIT_COPY)/rtl $(@D)/rtl
+	printf '%s\n' $(patsubst $(SPLIT_COPY)/rtl/%,$(@D)/rtl/%,$(SPLIT_RTL)) $(RTL_MODELS) $(CELL_MODELS) \
+	    $(SPLIT_COPY)/tb/trf_tb.sv > $(@D)/bench.f
+	printf '%s\n' $(patsubst $(SPLIT_COPY)/rtl/%,$(@D)/rtl/%,$(SPLIT_RTL)) $(RTL_MODELS) $(CELL_MODELS) \
+	    tb/trf_tb.sv > $(@D)/release.f
+	for run in $(MUTANT_BENCH_RUNS); do \
+	    $(call mutant_run,$(@D)/bench.f,$(MUTANT_DEFINES),$$run,$(@D)/$$(echo $$run | tr / _).log); \
+	done
+	for run in $(RELEASE_RUNS); do \
+	    $(call mutant_run,$(@D)/release.f,,$$run,$(@D)/release_$$(echo $$run | tr / _).log); \
+	done
+	mv $(@D)/runs.new $@
+
+# Faults of the counter: the twenty held to one more than recorded, a null
+# mutant recorded as caught, a copy that fails taken as the unmutated one, a
+# mutant that does not build, and edits that match no text or four times.
+MUTANT_FAULTS := $(addprefix $(SPLIT_MUTANTS)/faults/,raised null reference broken absent twice)
+
+split-mutants-faults: $(addsuffix .passed,$(MUTANT_FAULTS))
+
+$(SPLIT_MUTANTS)/faults/raised.passed: split-mutants
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated \
+	    --recorded $$(( $(SPLIT_MUTANTS_CAUGHT) + 1 )) $(MUTANT_FOLDERS) > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL .* below the recorded' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a raised count"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/null.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/null/runs.txt
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded 1 \
+	    $(SPLIT_MUTANTS)/null > $(basename $@).log || status=$$?; \
+	grep '^survived  null ' $(basename $@).log || { echo "the null mutant was not run as a survivor"; exit 1; }; \
+	grep -m 3 '^SPLIT MUTANTS FAIL .* below the recorded 1' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter took the null mutant as caught"; exit 1; fi
+	touch $@
+
+# A mutant that does not build is an error of the count and never a catch.
+$(SPLIT_MUTANTS)/faults/broken.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/broken/runs.txt
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/unmutated --recorded 0 \
+	    $(SPLIT_MUTANTS)/broken > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL mutant broken, .* the bench did not start' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if grep -q '^caught    broken ' $(basename $@).log; then echo "the counter took a broken build as caught"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a mutant that does not build"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/reference.passed: split-mutants
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; python3 $(MUTANT_SCRIPT) count --reference $(SPLIT_MUTANTS)/readback_missing \
+	    --recorded $(SPLIT_MUTANTS_CAUGHT) $(MUTANT_FOLDERS) > $(basename $@).log || status=$$?; \
+	grep -m 3 '^SPLIT MUTANTS FAIL the unmutated copy fails' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the counter gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the counter passed a failing unmutated copy"; exit 1; fi
+	touch $@
+
+$(SPLIT_MUTANTS)/faults/absent.passed $(SPLIT_MUTANTS)/faults/twice.passed: $(SPLIT_MUTANTS)/inputs.sha256
+	@mkdir -p $(@D)
+	rm -f $@
+	status=0; $(MAKE) --no-print-directory $(SPLIT_MUTANTS)/$(notdir $(basename $@))/runs.txt \
+	    > $(basename $@).log 2>&1 || status=$$?; \
+	grep -m 3 '^mutant .* matches [0-9]* times' $(basename $@).log \
+	    || { tail -3 $(basename $@).log; echo "the edit gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "an edit that does not match once was applied"; exit 1; fi
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Synthesis of the copy
 # ----------------------------------------------------------------------------
 SPLIT_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SPLIT_COPY)/design.json)
