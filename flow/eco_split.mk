@@ -137,6 +137,8 @@ $(SPLIT_MUTANTS)/%/runs.txt: $(SPLIT_MUTANTS)/inputs.sha256 $(CELL_MODELS)
 # Faults of the counter: the twenty held to one more than recorded, a null
 # mutant recorded as caught, a copy that fails taken as the unmutated one, a
 # mutant that does not build, and edits that match no text or four times.
+# Each comes after the twenty, whose unmutated copy the makes of the faults
+# would otherwise build side by side under make -j.
 MUTANT_FAULTS := $(addprefix $(SPLIT_MUTANTS)/faults/,raised null reference broken absent twice)
 
 split-mutants-faults: $(addsuffix .passed,$(MUTANT_FAULTS))
@@ -151,7 +153,7 @@ $(SPLIT_MUTANTS)/faults/raised.passed: split-mutants
 	if [ $$status -eq 0 ]; then echo "the counter passed a raised count"; exit 1; fi
 	touch $@
 
-$(SPLIT_MUTANTS)/faults/null.passed: $(SPLIT_MUTANTS)/inputs.sha256
+$(SPLIT_MUTANTS)/faults/null.passed: $(SPLIT_MUTANTS)/inputs.sha256 | split-mutants
 	@mkdir -p $(@D)
 	rm -f $@
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/null/runs.txt
@@ -164,7 +166,7 @@ $(SPLIT_MUTANTS)/faults/null.passed: $(SPLIT_MUTANTS)/inputs.sha256
 	touch $@
 
 # A mutant that does not build is an error of the count and never a catch.
-$(SPLIT_MUTANTS)/faults/broken.passed: $(SPLIT_MUTANTS)/inputs.sha256
+$(SPLIT_MUTANTS)/faults/broken.passed: $(SPLIT_MUTANTS)/inputs.sha256 | split-mutants
 	@mkdir -p $(@D)
 	rm -f $@
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(SPLIT_MUTANTS)/unmutated/runs.txt $(SPLIT_MUTANTS)/broken/runs.txt
@@ -186,7 +188,7 @@ $(SPLIT_MUTANTS)/faults/reference.passed: split-mutants
 	if [ $$status -eq 0 ]; then echo "the counter passed a failing unmutated copy"; exit 1; fi
 	touch $@
 
-$(SPLIT_MUTANTS)/faults/absent.passed $(SPLIT_MUTANTS)/faults/twice.passed: $(SPLIT_MUTANTS)/inputs.sha256
+$(SPLIT_MUTANTS)/faults/absent.passed $(SPLIT_MUTANTS)/faults/twice.passed: $(SPLIT_MUTANTS)/inputs.sha256 | split-mutants
 	@mkdir -p $(@D)
 	rm -f $@
 	status=0; $(MAKE) --no-print-directory $(SPLIT_MUTANTS)/$(notdir $(basename $@))/runs.txt \
@@ -296,7 +298,7 @@ split-check: split-copy split-release-bench split-release-bench-faults
 split-function: split-copy
 	$(SPLIT_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-split-function
 
-split-signoff: split-equiv split-final-checks split-handoff-check check-split-frozen
+split-signoff: split-equiv split-final-checks split-handoff-check check-split-frozen split-mutants split-mutants-faults
 	$(SIGNOFF_WHOLE) $(SPLIT_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-split 2>&1 | tee $(BUILD)/signoff-split.log
 
 clean::
