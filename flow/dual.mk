@@ -117,39 +117,67 @@ $(DECISION_FAULT)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
 COST_LATENCY := $(DUAL)/cost_latency
 
 dual-cost-latency: $(COST_LATENCY)/passed
-dual-cost-latency-faults: $(COST_LATENCY)/late_lane1/passed $(COST_LATENCY)/both_sides/passed \
-                          $(COST_LATENCY)/expected/passed
+dual-cost-latency-faults: $(COST_LATENCY)/late_lane1/passed $(COST_LATENCY)/lane1_add/passed \
+                          $(COST_LATENCY)/both_sides/passed $(COST_LATENCY)/expected/passed
+
+# The bench holds lane 1's latency to the add at its ports, through the
+# decision latency of each CTU evaluated alone, so the check runs wherever
+# the bench runs, netlists included. The monitor probes the lane outputs
+# and the accumulator, which sign-off does not let the bench reach, and is
+# the only check of each lane's two-cycle hold on the domain boundary.
+BENCH_LATENCY_FAIL := ^BENCH FAIL at .* first record [0-9]* cycles after its close.*lane 1's last cost added
 
 $(COST_LATENCY)/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv
 	rm -f $@
 	mkdir -p $(@D)
 	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) tests/cost_latency_monitor.sv > $(@D)/files.f
 	$(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || { tail -5 $(@D)/run.log; exit 1; }
-	grep '^COST LATENCY' $(@D)/run.log
+	grep -E '^(LATENCY|COST LATENCY)' $(@D)/run.log
 	grep -q '^BENCH PASS' $(@D)/run.log && grep -q '^COST LATENCY PASS' $(@D)/run.log
 	touch $@
 
-# Lane 1's cost a cycle late on the boundary, then both lanes and the tags a
-# cycle late, in copies of the RTL made by tests/cases/lane_stage.py
+# Bench alone, then bench and monitor: FOLDER PLUSARGS. The bench must
+# fail with its own latency line unless BENCH_BLIND is set.
+define cost_latency_fault
+	status=0; $(call dual_bench_run,$(1)/bench.f,$(DUAL_DEFINES),$(2),$(1)/bench.log) || status=$$?; \
+	if [ -n "$(BENCH_BLIND)" ]; then \
+	    grep '^BENCH' $(1)/bench.log | tail -1; \
+	else \
+	    grep -m 3 "$(BENCH_LATENCY_FAIL)" $(1)/bench.log \
+	        || { tail -5 $(1)/bench.log; echo "the bench gave no latency failure line"; exit 1; }; \
+	    grep '^BENCH FAIL [0-9]* errors' $(1)/bench.log \
+	        && ! grep -q '^BENCH PASS' $(1)/bench.log && [ $$status -ne 0 ] \
+	        || { echo "the bench passed a faulty latency"; exit 1; }; \
+	fi
+	status=0; $(call dual_bench_run,$(1)/files.f,$(DUAL_DEFINES),$(2),$(1)/run.log) || status=$$?; \
+	grep -m 3 '^COST LATENCY FAIL' $(1)/run.log || { tail -5 $(1)/run.log; echo "the monitor gave no failure line"; exit 1; }; \
+	if [ $$status -eq 0 ]; then echo "the monitor passed a faulty latency"; exit 1; fi
+endef
+
+# Lane 1's cost a cycle late on the boundary, lane 1 a cycle late to its
+# add, and both lanes with the tags a cycle late, in copies of the RTL made
+# by tests/cases/lane_stage.py. A late boundary that stays inside lane 1's
+# hold changes no port, so only the monitor fails on late_lane1.
+$(COST_LATENCY)/late_lane1/passed: BENCH_BLIND := yes
+
 $(COST_LATENCY)/%/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS) tests/cost_latency_monitor.sv \
                           tests/cases/lane_stage.py
 	rm -f $@
 	mkdir -p $(@D)
 	python3 tests/cases/lane_stage.py $* $(DUAL_COPY)/rtl $(@D)/rtl
 	printf '%s\n' $(patsubst $(DUAL_COPY)/rtl/%,$(@D)/rtl/%,$(DUAL_RTL)) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) \
-	    tests/cost_latency_monitor.sv > $(@D)/files.f
-	status=0; $(call dual_bench_run,$(@D)/files.f,$(DUAL_DEFINES),+test=workload,$(@D)/run.log) || status=$$?; \
-	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
-	if [ $$status -eq 0 ]; then echo "the check passed a faulty design"; exit 1; fi
+	    > $(@D)/bench.f
+	{ cat $(@D)/bench.f; echo tests/cost_latency_monitor.sv; } > $(@D)/files.f
+	$(call cost_latency_fault,$(@D),+test=workload)
 	touch $@
 
 # The design as it is, held to a lane 1 latency of 13
 $(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
 	rm -f $@
 	mkdir -p $(@D)
-	status=0; $(call dual_bench_run,$(<D)/files.f,$(DUAL_DEFINES),+test=workload +lane1_latency=13,$(@D)/run.log) || status=$$?; \
-	grep -m 3 '^COST LATENCY FAIL' $(@D)/run.log || { tail -5 $(@D)/run.log; echo "the check gave no failure line"; exit 1; }; \
-	if [ $$status -eq 0 ]; then echo "the check passed a wrong latency"; exit 1; fi
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/bench.f
+	cp $(<D)/files.f $(@D)/files.f
+	$(call cost_latency_fault,$(@D),+test=workload +lane1_latency=13)
 	touch $@
 
 # Both lanes evaluating and a fill beat taken in every cycle of the power
