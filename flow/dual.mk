@@ -180,6 +180,36 @@ $(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
 	$(call cost_latency_fault,$(@D),+test=workload +lane1_latency=13)
 	touch $@
 
+# The bench on the derivative's synthesized netlist, then on a synthesized
+# copy of the lane1_add case, on which it must fail with its latency line
+.PHONY: dual-cost-latency-netlist dual-cost-latency-netlist-fault
+
+COST_LATENCY_NETLIST := $(COST_LATENCY)/netlist
+
+dual-cost-latency-netlist: dual-synth
+	mkdir -p $(COST_LATENCY_NETLIST)
+	printf '%s\n' $(DUAL)/synth/trf.v $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(COST_LATENCY_NETLIST)/bench.f
+	$(call dual_bench_run,$(COST_LATENCY_NETLIST)/bench.f,$(DUAL_DEFINES),+test=workload,$(COST_LATENCY_NETLIST)/bench.log) \
+	    || { tail -5 $(COST_LATENCY_NETLIST)/bench.log; exit 1; }
+	grep -E '^(LATENCY|BENCH)' $(COST_LATENCY_NETLIST)/bench.log
+	grep -q '^BENCH PASS' $(COST_LATENCY_NETLIST)/bench.log
+
+dual-cost-latency-netlist-fault: $(COST_LATENCY)/lane1_add_netlist/passed
+
+$(COST_LATENCY)/lane1_add_netlist/passed: $(COST_LATENCY)/lane1_add/passed tools/synth.tcl $(SDC_FILES)
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(patsubst $(DUAL_COPY)/rtl/%,$(<D)/rtl/%,$(DUAL_RTL)) > $(@D)/files.f
+	$(SYNTH_RUN) files $(@D)/files.f sdc constraints/trf_refine.sdc out $(@D) lanes 2 threads $(THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	printf '%s\n' $(@D)/trf.v $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/bench.f
+	status=0; $(call dual_bench_run,$(@D)/bench.f,$(DUAL_DEFINES),+test=workload,$(@D)/bench.log) || status=$$?; \
+	grep -m 3 "$(BENCH_LATENCY_FAIL)" $(@D)/bench.log \
+	    || { tail -5 $(@D)/bench.log; echo "the bench gave no latency failure line"; exit 1; }; \
+	grep '^BENCH FAIL [0-9]* errors' $(@D)/bench.log && [ $$status -ne 0 ] \
+	    || { echo "the bench passed a faulty netlist"; exit 1; }
+	touch $@
+
 # Both lanes evaluating and a fill beat taken in every cycle of the power
 # window that the workload prints
 POWER_WINDOW := $(DUAL)/power_window
