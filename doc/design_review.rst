@@ -280,8 +280,14 @@ following table.
        lane reads its tag from its own tap of the delay line, at depths 10
        and 11. A stage added to a lane must be taken out elsewhere in the
        same path.
-     - the latency assertion in every bench run, and every bench run's
-       decision records, which a cost matched to a wrong tag changes
+     - the bench's exact decision latency, which holds lane 1's cost to its
+       add at 14 cycles in 10 of the 12 runs (``reuse`` and ``clamp_drain``
+       evaluate no CTU alone, and the workload must check it),
+       on the RTL in sign-off's ``bench`` and on the synthesized and final
+       netlists in its ``gatesim``, and every run's decision records, which
+       a cost matched to a wrong tag changes. Each lane's two-cycle hold on
+       the domain boundary changes no port and is checked only by ``make
+       dual-cost-latency``, on the RTL.
    * - DV-2
      - The plan kept the grid and bumps on a larger die with a second lane on
        VDD_CA, and gave no power or drop, so the IR limit could not be judged
