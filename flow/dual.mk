@@ -118,7 +118,8 @@ COST_LATENCY := $(DUAL)/cost_latency
 
 dual-cost-latency: $(COST_LATENCY)/passed
 dual-cost-latency-faults: $(COST_LATENCY)/late_lane1/passed $(COST_LATENCY)/lane1_add/passed \
-                          $(COST_LATENCY)/both_sides/passed $(COST_LATENCY)/expected/passed
+                          $(COST_LATENCY)/both_sides/passed $(COST_LATENCY)/expected/passed \
+                          $(COST_LATENCY)/unchecked/passed
 
 # The bench holds lane 1's latency to the add at its ports, through the
 # decision latency of each CTU evaluated alone, so the check runs wherever
@@ -178,6 +179,22 @@ $(COST_LATENCY)/expected/passed: $(COST_LATENCY)/passed
 	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/bench.f
 	cp $(<D)/files.f $(@D)/files.f
 	$(call cost_latency_fault,$(@D),+test=workload +lane1_latency=13)
+	touch $@
+
+# The reuse case run as the workload, which evaluates no CTU alone, so the
+# bench must fail for having checked no latency
+$(COST_LATENCY)/unchecked/passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)/cases
+	cp -r $(DUAL_COPY)/tests/cases/common $(@D)/cases/
+	cp -r $(DUAL_COPY)/tests/cases/reuse $(@D)/cases/workload
+	printf '%s\n' $(DUAL_RTL) $(RTL_MODELS) $(CELL_MODELS) $(DUAL_BENCH) > $(@D)/bench.f
+	status=0; $(call dual_bench_run,$(@D)/bench.f,$(filter-out TRF_CASES=%,$(DUAL_DEFINES)) TRF_CASES="$(@D)/cases/",+test=workload,$(@D)/bench.log) \
+	    || status=$$?; \
+	grep '^BENCH FAIL no CTU of the workload was evaluated alone' $(@D)/bench.log \
+	    || { tail -5 $(@D)/bench.log; echo "the bench gave no failure line for an unchecked latency"; exit 1; }; \
+	if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $(@D)/bench.log; then echo "the bench passed an unchecked latency"; exit 1; fi; \
+	if grep -q '^BENCH FAIL at' $(@D)/bench.log; then echo "the reuse case failed on its own"; exit 1; fi
 	touch $@
 
 # The bench on the derivative's synthesized netlist, then on a synthesized
