@@ -129,7 +129,7 @@ endif
 
 EQUIVALENCE_PLACE := $(BUILD)/equiv-place
 
-.PHONY: equiv-place function check
+.PHONY: equiv-place function place-check check
 
 equiv-place: $(EQUIVALENCE_PLACE)/passed
 
@@ -152,6 +152,10 @@ SIGNOFF_FLAGS ?=
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
-check: function split-check dual-check place check-floorplan check-floorplan-faults equiv-place early \
-       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
-       check-power-sources
+# Placed design of one level: floorplan rules, proof, early sign-off, bumps
+place-check: place check-floorplan check-floorplan-faults equiv-place early check-power-sources
+
+# The three levels work in folders of their own, so make -j runs them side
+# by side. The derivative's function checks are the longest and come first.
+check: dual-check function split-check place-check \
+       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults

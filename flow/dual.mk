@@ -57,13 +57,12 @@ dual-%: dual-copy
 # ----------------------------------------------------------------------------
 DUAL_SIGNOFF := $(SIGNOFF) run signoff/trf_dual.toml -D build=$(BUILD)
 
-# Lock, design and bench in every landing's checks, with the own checks of
-# the bench, and the flow through placement with the floorplan rules, the
-# early sign-off and the proof of the placed netlist
-dual-check: dual-copy dual-decision-fault dual-cost-latency dual-cost-latency-faults \
+# Every landing's checks of the derivative. Its placed design is made by
+# dual-place-check in the derivative's own make, which must stay the only
+# make of build/dual in make check, because two makes there collide on the
+# stages' stamps.
+dual-check: dual-function dual-place-check dual-decision-fault dual-cost-latency dual-cost-latency-faults \
             dual-power-window dual-power-window-faults
-	$(DUAL_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-check
-	$(DUAL_MAKE) place check-floorplan check-floorplan-faults equiv-place early check-power-sources
 
 dual-function: dual-copy
 	$(DUAL_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-function
