@@ -145,8 +145,9 @@ $(EQUIVALENCE_PLACE)/passed: $(EQUIVALENCE_PLACE)/inputs.sha256
 # Checks of every landing
 # ----------------------------------------------------------------------------
 
-SIGNOFF_JOBS  ?= 6
-SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS       ?= 6
+SIGNOFF_FLAGS      ?=
+DUAL_FUNCTION_JOBS ?= $(SIGNOFF_JOBS)
 
 # Sign-off's function checks on the sources: lock, design, bench, coverage, mutants
 function:

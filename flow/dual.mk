@@ -65,7 +65,7 @@ dual-check: dual-function dual-place-check dual-decision-fault dual-cost-latency
             dual-power-window dual-power-window-faults
 
 dual-function: dual-copy
-	$(DUAL_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-dual-function
+	$(DUAL_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(DUAL_FUNCTION_JOBS) --out $(BUILD)/signoff-dual-function
 
 dual-handoff: dual-copy
 	$(DUAL_MAKE) handoff
