@@ -292,11 +292,22 @@ The following weaknesses are known:
   valid register. The specification gives the behaviour that makes each
   invisible at the ports (*Squaresail-TRF specification*, section 11).
 * The sign-off's draw of mutants put none in the logic that release 1.1
-  changes. Twenty mutants of that logic, written by hand, were run against
-  the bench of release 1.1 in a scratch copy outside the repository, and 19
-  were caught. The one left takes ``split_bits`` a cycle later, which the
-  interface leaves free against a header (*Squaresail-TRF interface*,
-  section 8).
+  changes. ``make split-mutants`` runs twenty mutants of that logic, written
+  by hand in ``tests/cases/split_mutants.py``, through the 22 runs of
+  release 1.1's bench item (the patched bench's 12 and release 1.0's 10),
+  and fails when fewer than the recorded 19 are caught. It caught 19 at
+  commit ``4624583`` from an empty ``split_rate`` folder, 17 of them in the
+  ``split`` run alone, and ``make split-mutants-faults`` failed on each of
+  its six faulty inputs. The twenty are a new list, because the hand-written
+  mutants of the earlier claim were run in a scratch copy that was not kept.
+  The survivor ``pending_late`` takes ``split_bits`` a cycle after lambda's
+  registers. It differs only for a CONTEXT write performed in the cycle after
+  a header's field beat, whose order the interface leaves free. A write
+  there that also changes qp would give the CTU the old lambda with the new
+  ``split_bits``, which the interface rules out (*Squaresail-TRF
+  interface*, sections 6.3 and 8). No run of the bench places a write in
+  that cycle, and the bench holds each CTU to one set of records, so that
+  rule is not tested. The mutants run on RTL only.
 * Release 1.1 keeps 42.4 ps of setup slack at SS, on the decision sums that
   the ECO added beside cells that it may not move. Release 1.0 kept
   115.3 ps.
