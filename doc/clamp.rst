@@ -215,7 +215,65 @@ clamp enables come from another source``, with no leak seen at any flop.
 The layout's group is the supply that each cell has, so the final netlist is
 now judged by it, and the results above are those of the changed analysis.
 
-7 Not covered
+7 Result on the derivative's final netlist
+==========================================
+
+The same simulation ran on the final netlist and DEF of release 2.0, the
+two-lane derivative, in the release run (run 14, ``make dual-final-checks``
+inside ``make signoff``). The netlist analysis found 33,936 domain cells,
+2,884 of them without the prefix, 36 clamp gates and 36 nets that leave the
+domain, none of them past the clamps. The second lane brings its own cost
+clamp (``g_lane1.u_clamp_cost1``), and the domain has four scan chains and
+their clamps. The run printed the lines in the following table and ended
+with ``XCLAMP PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Line printed
+   * - Domain off
+     - ``XCLAMP 7228 of 7228 domain flops unknown with the domain off from
+       power-up``
+   * - Traffic with the domain off
+     - ``XCLAMP 2709 cycles with the domain off, 40 register reads, 1152
+       beats dropped``
+
+       ``XCLAMP 16 of 16 flop bits behind the clamps held, 0 of 7740 VDD
+       state bits held``
+   * - Restart
+     - ``XCLAMP ca_ready read at 3384.106 ns, 6223 of 7228 domain flops
+       unknown after the domain reset``
+   * - Evaluated CTU
+     - ``XCLAMP 0 domain flops unknown after the evaluated CTU``
+   * - Clamp in mid-evaluation
+     - ``XCLAMP 2066 cycles with the domain off, 30 register reads, 2304
+       beats dropped``
+
+       ``XCLAMP 16 of 16 flop bits behind the clamps held, 7740 of 7740 VDD
+       state bits held``
+   * - Second restart
+     - ``XCLAMP ca_ready read at 24214.245 ns, 0 of 7228 domain flops
+       unknown after the domain reset``
+   * - End
+     - ``XCLAMP 512 records, 8 CTUs``
+
+       ``XCLAMP PASS``
+
+The steps after the first evaluated CTU come earlier than in release 1.0
+(the second restart at 24,214 ns against 38,434 ns), because the derivative
+evaluates that CTU in about half the cycles. On the faulty netlist of section 5, made from
+the derivative's final netlist, the run failed with 20 errors, as it must,
+first on the traced enable and then on the leak at the same VDD flop:
+
+.. code-block:: text
+
+   XCLAMP FAIL at 102.212 ns: 1 domain nets pass the clamps or clamp enables come from another source
+   XCLAMP FAIL at 21851.148 ns: VDD flop behind a clamp u_quadtree.cost_q[0]$_DFF_P_.QN is x with the domain off
+   XCLAMP FAIL at 21851.148 ns: VDD state u_quadtree.cost_q[0]$_DFF_P_.QN is x with the domain off
+
+8 Not covered
 =============
 
 The simulation has no delays (``-nospecify``), so it shows the logic of the

@@ -574,3 +574,112 @@ the following points alone:
 The clamp, reset, scan, insertion delay, SLVT and placement checks of
 sections 7 to 9 were run again on the ECO's final netlist and database
 (``make split-final-checks``) and pass, each failing on its faulty input.
+
+14 Release 2.0
+==============
+
+14.1 Block
+----------
+
+Release 2.0 is the two-lane derivative of release 1.1. It gives one 8x8
+cost per cycle, so one refiner serves four services (*Squaresail-TRF
+specification*, section 14). Its ports, modes, corners, resets, register
+port and clamp sequence are those of sections 2, 4, 6, 7 and 8, and
+CONTEXT[s] holds ``split_bits`` as in release 1.1 (section 13). It has a
+larger outline, a layout of its own and new views. The figures of this
+section come from the release run, run 14, on the layout of its commit,
+unless another run is named beside them. Like the releases before it, the
+block is **not signed off**, because sign-off's placement check gives no
+verdict on it (section 12).
+
+The outline and regions of release 2.0 are given in the following table, in
+die coordinates.
+
+=================  ====================================================
+Item               Value
+=================  ====================================================
+Die                310.122 x 208.170 um, 64,558.1 um2
+Core               305.802 x 203.850 um, 2.16 um inside the die
+VDD strip          y 2.16 to 52.11 um, full core width
+Boundary channel   y 52.11 to 56.16 um, no rows
+VDD_CA fence       y 56.16 to 206.01 um, full core width
+Cells, memories    59,968 cells at synthesis (sign-off ``synth_cells``),
+                   14 SRAM macros
+=================  ====================================================
+
+14.2 Pin plan and bumps
+-----------------------
+
+All 492 signal pins stay on the south edge on M5, in the order of section 3,
+spread over the wider edge. The supply pins are M9 straps over each rail's
+region.
+
+.. include:: tables/dual/pins.rst
+
+.. include:: tables/dual/supply_pins.rst
+
+The tables are written by ``scripts/datasheet_tables.py`` from the final
+DEF (``make dual-datasheet-tables``). The bumps on the 50 um grid over the
+derivative's outline, with their feed points, are drawn in *Squaresail-TRF
+static IR drop*, section 4.
+
+14.3 Clocks and scan
+--------------------
+
+The insertion delay is measured as in section 5.
+
+.. include:: tables/dual/insertion_delay.rst
+
+The greatest delay at SS is to a register of the VDD strip, and no longer to
+a source macro as in release 1.0. The macro clock pins hang on buffers that
+copy the cell of the nearest leaf of the tree, and the leaves of the fence
+are BUFx8 here where most were BUFx6f in release 1.0. The record of run 14
+gives the comparison.
+
+The block has eight scan chains, four of VDD flops (ports 0 to 3) and four
+of VDD_CA flops (ports 4 to 7), and no chain crosses the domain boundary
+(*Squaresail-TRF specification*, section 14.5). Shift is set up as in
+section 9.
+
+.. include:: tables/dual/chains.rst
+
+14.4 Power and IR drop
+----------------------
+
+Power is taken by the sign-off ``power`` check in refine at TT, over the
+derivative's full-refine window, in which both lanes evaluate and a fill
+beat is taken in every cycle (*Squaresail-TRF specification*, section
+14.7). The power of each rail and the static drop are given in
+*Squaresail-TRF static IR drop*, section 4. Reuse and shift were not
+measured, and the macro power is the sign-off's *estimate*, as in section
+10.
+
+14.5 Hand-off views
+-------------------
+
+``make dual-handoff`` writes the views of section 11.1 for release 2.0 into
+``build/dual/handoff``, with the manifest naming release 2.0, and ``make
+dual-handoff-check`` reads them back with the checks and faults of section
+11.1. The LEF gives the outline of section 14.1 and the 492 pins on the
+south edge. The timing models against the block, in the router's timer,
+are given in the following table.
+
+======  ======  ====  =======================  ===================================
+Mode    Corner  Arcs  Largest difference (ps)  Where
+======  ======  ====  =======================  ===================================
+refine  SS      30    +0.5                     ``fill_ready`` latest clock-to-output
+refine  TT      30    +0.6                     ``fill_ready`` latest clock-to-output
+refine  FF      30    +0.5                     ``fill_ready`` latest clock-to-output
+reuse   SS      30    +0.5                     ``fill_ready`` latest clock-to-output
+reuse   TT      30    +0.5                     ``fill_ready`` latest clock-to-output
+reuse   FF      30    +0.5                     ``fill_ready`` latest clock-to-output
+shift   SS      30    +0.5                     ``fill_ready`` latest clock-to-output
+shift   TT      30    +0.6                     ``fill_ready`` latest clock-to-output
+shift   FF      30    +0.5                     ``fill_ready`` latest clock-to-output
+======  ======  ====  =======================  ===================================
+
+A positive difference means that the model is the more pessimistic, and
+the tolerance is 5 ps. Read in OpenSTA, which is reported and not judged,
+10 of the 270 arcs differ from the block by more than 5 ps, up to 13.1 ps
+(``fill_ready`` earliest clock-to-output in shift at SS, where the model is
+the earlier), each on the side that is pessimistic for a top.
