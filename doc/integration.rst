@@ -621,7 +621,7 @@ region.
 The tables are written by ``scripts/datasheet_tables.py`` from the final
 DEF (``make dual-datasheet-tables``). The bumps on the 50 um grid over the
 derivative's outline, with their feed points, are drawn in *Squaresail-TRF
-static IR drop*, section 4.
+static IR drop*, section 3.
 
 14.3 Clocks and scan
 --------------------
@@ -649,10 +649,21 @@ section 9.
 Power is taken by the sign-off ``power`` check in refine at TT, over the
 derivative's full-refine window, in which both lanes evaluate and a fill
 beat is taken in every cycle (*Squaresail-TRF specification*, section
-14.7). The power of each rail and the static drop are given in
-*Squaresail-TRF static IR drop*, section 4. Reuse and shift were not
-measured, and the macro power is the sign-off's *estimate*, as in section
-10.
+14.7). The macro power is the sign-off's *estimate*, as in section 10.
+The power of each rail and mode is given in the following table.
+
+======  ===========================  ==============  ==============  =========================
+Mode    Block                        VDD             VDD_CA          Run
+======  ===========================  ==============  ==============  =========================
+refine  117.8 mW at TT (*estimate*)  20.7 mW         97 mW           run 14, sign-off ``power``
+                                                                     and ``ir``
+reuse   not measured                 .               .               .
+shift   not measured                 .               .               .
+======  ===========================  ==============  ==============  =========================
+
+The static drop in refine was 1.19% on VDD, 1.79% on VDD_CA and 1.75% on
+VSS, against 2.4% (*estimates*), with the maps and places in
+*Squaresail-TRF static IR drop*, section 3.
 
 14.5 Hand-off views
 -------------------

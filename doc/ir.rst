@@ -62,7 +62,49 @@ sources as white dots and the worst place as a red cross. They are drawn by
 
    VSS, run 6.
 
-3 Not covered
+3 Release 2.0
+=============
+
+Release 2.0, the two-lane derivative, keeps the grid of section 1 with the
+same widths and pitches over its larger regions. The bumps on the 50 um grid
+over its outline are 3 on VDD, 9 on VDD_CA and 12 on VSS, each fed at
+points on the M9 straps under its pad, as drawn below. ``make dual-power-sources``
+writes them into ``signoff/trf_dual.power.toml``.
+
+.. figure:: pictures/dual/bumps.png
+
+   Bumps and feed points over the routed block of release 2.0, run 14.
+   Drawn by ``scripts/ir_pictures.py`` (``make dual-ir-pictures``).
+
+The drop is taken as in section 2, in the derivative's own full-refine
+window, in which both lanes evaluate and a fill beat is taken in every cycle
+(*Squaresail-TRF specification*, section 14.7). The power of the rails and
+every drop are *estimates*, as in section 2.
+
+.. include:: tables/dual/ir.rst
+
+The run was the derivative's sign-off in the release run, run 14
+(``signoff run signoff/trf_dual.toml``, ``signoff`` 1.6d), and the table is
+written from its output folder by ``make dual-ir-pictures``. VDD_CA carries
+97 mW, against release 1.0's 85.8 mW with one lane, and its worst drop is
+in the north-west corner of the fence, above the window macros and far from
+the feed points of its bumps.
+The pictures show the largest drop within each 2 um square, in mV, as in
+section 2.
+
+.. figure:: pictures/dual/ir_vdd.png
+
+   VDD, release 2.0, run 14.
+
+.. figure:: pictures/dual/ir_vdd_ca.png
+
+   VDD_CA, release 2.0, run 14.
+
+.. figure:: pictures/dual/ir_vss.png
+
+   VSS, release 2.0, run 14.
+
+4 Not covered
 =============
 
 The check is static. Dynamic drop, current density on the straps and the
