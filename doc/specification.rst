@@ -1614,10 +1614,21 @@ branch still starts at the domain clock gate in the top row of the VDD strip
 and uses VDD_CA buffers only. In the derivative's final layout (run 11) the
 gate ``u_ca_ctrl.u_icg.u_cell`` (ICGx3) is placed at x 154.494, y 51.840 um
 of the die, in region VDD_STRIP, and the branch's first buffer
-``clkbuf_0__07739_`` (BUFx12f) at x 160.110, y 56.430 um, in region VDD_CA. After the tree of the first
-pass (run 11), on wires estimated from placement, the largest insertion
-delay at SS is 311.0 ps to a register of lane 0 and 310.0 ps to a window
-macro. The own script measures it again on the routed database.
+``clkbuf_0__07739_`` (BUFx12f) at x 160.110, y 56.430 um, in region
+VDD_CA. After the tree of the first pass (run 11), on wires estimated from
+placement, the largest insertion delay at SS is 311.0 ps to a register of
+lane 0 and 310.0 ps to a window macro. The own script measures it again on
+the routed database.
+
+On the routed database the largest delay at SS is 310.3 ps, 10.5 ps below
+release 1.0's, although the sinks are farther away. The farthest sinks do
+not set it in either layout. In release 1.0 the latest pin is a source
+macro, whose clock buffer copies the cell of its nearest leaf, a BUFx4, and
+takes 87 ps to drive the macro pin. The tree builder gives the larger
+fence of the derivative BUFx8 leaves, so every macro buffer is a BUFx8 or
+BUFx12f, and the latest pin is a register of the strip behind eight
+buffers. At FF the derivative is 4.5 ps later than release 1.0 (195.3
+against 190.8 ps). The record of the release run gives the comparison.
 
 14.7 Power grid and IR drop
 ---------------------------
