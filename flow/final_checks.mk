@@ -57,8 +57,8 @@ $(FINAL_CHECKS)/insertion_delay_faults.passed: $(FINAL_CHECKS)/insertion_delay.p
 	if [ $$status -eq 0 ]; then echo "the check passed a delay above its limit"; exit 1; fi
 	touch $@
 
-# Clock buffers by cell and region, clock wire by layer, and the clock path
-# to the latest pin at SS and FF, for the release records
+# Clock buffers by cell and region, clock wire by layer, and the clock paths
+# to the latest and the farthest pin at SS and FF, for the release records
 clock-tree: $(FINAL_CHECKS)/clock_tree.txt
 
 $(FINAL_CHECKS)/clock_tree.txt: $(FINAL)/trf.def $(SPEF_FILES) scripts/clock_tree.py scripts/clock_path.tcl $(LAYOUT_TCL)
@@ -66,7 +66,7 @@ $(FINAL_CHECKS)/clock_tree.txt: $(FINAL)/trf.def $(SPEF_FILES) scripts/clock_tre
 	python3 scripts/clock_tree.py $(FINAL)/trf.def > $@.new
 	$(LAYOUT_ENV) DEF=$(FINAL)/trf.def $(FINAL_SPEF) $(PNR_RUN) scripts/clock_path.tcl > $(@D)/clock_path.log 2>&1
 	sed -n '/^Latest clk pin/,$$p' $(@D)/clock_path.log >> $@.new
-	grep -q '^Latest clk pin at ff' $@.new
+	grep -q '^Latest clk pin at ff' $@.new && grep -q '^Farthest clk pin at ff' $@.new
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------

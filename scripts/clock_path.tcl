@@ -56,3 +56,31 @@ foreach corner {ss ff} {
     }
     if {!$checked} { error "no path launched at $latest at $corner" }
 }
+
+# ----------------------------------------------------------------------------
+# Farthest clk sink from the clock pin
+# ----------------------------------------------------------------------------
+set port_box [[[ord::get_db_block] findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set farthest ""
+set distance 0
+foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock == 1"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    set length [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) + abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+    if {$length > $distance} { set distance $length; set farthest $pin }
+}
+if {$farthest eq ""} { error "no clk sink found" }
+set cell [get_cells -of_objects $farthest]
+foreach corner {ss ff} {
+    sta::redirect_string_begin
+    report_checks -from $cell -path_delay max -scenes $corner -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1
+    set report [sta::redirect_string_end]
+    if {![regexp {data arrival time} $report]} { error "no path launched at [get_full_name $farthest] at $corner" }
+    puts "Farthest clk pin at $corner: [get_full_name $farthest] ([get_property $cell ref_name]),\
+        [format %.1f [expr {$distance / 1000.0}]] um from the clock pin"
+    puts [string range $report 0 [string first "data arrival time" $report]]
+}
