@@ -20,8 +20,8 @@ check stops on a fault of its own in this layout (its ``tool:`` rows in
 =======  ============================  =================================  ==============================
 Release  Commit                        Change                             Sign-off
 =======  ============================  =================================  ==============================
-1.0      ``a2cbb65`` (tag ``v1.0``)    first release                      SIGNOFF OPEN, runs 7 and 13
-1.1      ``fdff6ab`` (tag ``v1.1``)    split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9 and 13
+1.0      ``a2cbb65`` (tag ``v1.0``)    first release                      SIGNOFF OPEN, runs 7, 13, 14
+1.1      ``fdff6ab`` (tag ``v1.1``)    split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9, 13, 14
                                        on release 1.0's routed database
 =======  ============================  =================================  ==============================
 

@@ -28,6 +28,7 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 11   r11_dual_first_pass.rst    d69662b       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (two lanes)
 12   r12_port_delay_unsets.rst  cb2bd44       tree       +30.1     .         +9.2   .     .    . / 57,482 (release 1.0)  
 13   r13_all_levels.rst         cb2bd44       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (two lanes)
+14   r14_release_2_0.rst        553cd8a       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.0)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -38,4 +39,6 @@ cb8aedf and f895d7a, so they cannot be repeated exactly.
 ``trf-split`` those of run 8, the ECO of release 1.1, which run 9 gave again.
 Its rows ``trf-dual`` hold the figures of run 11, the first full pass of the
 two-lane derivative, from its second sign-off run. Run 13 wrote the
-``trf``, ``trf-split`` and ``trf-dual`` rows again, with the same figures.
+``trf``, ``trf-split`` and ``trf-dual`` rows again, with the same figures,
+and so did run 14, the release run of 2.0, whose ``trf-dual`` rows are
+release 2.0's figures.
