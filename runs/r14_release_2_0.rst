@@ -138,9 +138,11 @@ Insertion delay of the derivative
 =================================
 
 The derivative's largest insertion delay at SS is 310.3 ps, 10.5 ps below
-release 1.0's 320.8 ps, on a die 12.2 um wider and 8.1 um taller. ``make
-clock-tree`` (added at commit ``d347dbc``, after this run, and run on this
-run's final databases) gives the cause. The farthest sinks do not set the
+release 1.0's 320.8 ps, on a die 12.2 um wider and 8.1 um taller. The scripts of
+``make clock-tree``, ``scripts/clock_tree.py`` and ``scripts/clock_path.tcl``
+(whose farthest-sink report was added at commit ``d347dbc``, after this
+run), were run by hand on this run's final DEFs and SPEF files, and give
+the cause. The farthest sinks do not set the
 delay in either layout, and the latest pin is a different kind of sink.
 
 ===========================  =============================  ==============================
