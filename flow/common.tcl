@@ -100,6 +100,47 @@ proc domain_box {} {
     return [lindex $boxes 0]
 }
 
+# Boundary channel: from the top of the strip's region to the fence, across
+# the core. In a derivative whose channel has rows, a hard placement blockage
+# covers it.
+proc channel_box {} {
+    set strips [[[strip_group] getRegion] getBoundaries]
+    if {[llength $strips] != 1} { error "the strip region must be one box" }
+    set strip [lindex $strips 0]
+    set fence [domain_box]
+    set core [[block] getCoreArea]
+    if {[$strip yMax] > [$fence yMin]} { error "the strip region reaches into the fence" }
+    list [$core xMin] [$strip yMax] [$core xMax] [$fence yMin]
+}
+
+# No cell may stand in the channel. Taps and fill that a step put there are
+# removed and counted; any other cell stops the step with its name, since
+# removing it would change the design.
+proc clear_channel {step} {
+    lassign [channel_box] x0 y0 x1 y1
+    set removable {}
+    set others {}
+    foreach inst [[block] getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend removable $inst
+        } else {
+            lappend others "[$inst getName] ([[$inst getMaster] getName])"
+        }
+    }
+    if {[llength $others] > 0} {
+        error "$step left [llength $others] cells other than taps and fill in the boundary channel: [join $others {, }]"
+    }
+    set counts [dict create CORE_WELLTAP 0 CORE_SPACER 0]
+    foreach inst $removable {
+        dict incr counts [[$inst getMaster] getType]
+        odb::dbInst_destroy $inst
+    }
+    puts "Boundary channel after $step: [dict get $counts CORE_WELLTAP] taps and [dict get $counts CORE_SPACER] fillers removed"
+    return $counts
+}
+
 proc in_domain {inst} {
     set group [$inst getGroup]
     expr {$group ne "NULL" && [$group getName] eq $::domain_name}

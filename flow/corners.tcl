@@ -342,11 +342,13 @@ proc report_slack_by_scene {file} {
 # Fill carries no metal above the rails, so it goes in after routing. Each
 # threshold flavour has its own fill, which the placer matches to the
 # implant of the neighbours. Each filler joins the region it stands in, so
-# that its supply pins follow that region's rails.
+# that its supply pins follow that region's rails. The placer fills the
+# boundary channel's rows too, and those fillers are taken out again.
 proc place_fill {} {
     global fill_cells
     set known [instance_names]
     filler_placement -prefix FILLER_ $fill_cells
+    if {$::channel_has_rows} { clear_channel fill }
     set fence [domain_box]
     set counts [dict create inside 0 outside 0]
     foreach inst [[block] getInsts] {

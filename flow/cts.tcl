@@ -20,10 +20,13 @@ set gate [domain_clock_gate]
 set gate_net [output_net $gate]
 set clock_port [[block] findBTerm clk]
 set pin_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
+# The top row is the highest one below the strip region's top edge, never a
+# row of the boundary channel.
+set strip_limit [lindex [channel_box] 1]
 set strip_top 0
 foreach row [[block] getRows] {
     set y [[$row getBBox] yMin]
-    if {$y < [[domain_box] yMin] && $y > $strip_top} { set strip_top $y; set top_row $row }
+    if {$y < $strip_limit && $y > $strip_top} { set strip_top $y; set top_row $row }
 }
 $gate swapMaster [find_master $gate_master]
 $gate setOrient [$top_row getOrient]

@@ -49,6 +49,9 @@ set core_aspect       1.5
 set core_margin       2.16
 set strip_height      50.0
 set channel_height    4.0
+# Release 1.0 leaves the boundary channel without rows. A derivative may
+# give it core rows under a hard placement blockage (settings_dual.tcl).
+set channel_has_rows  0
 set domain_name       VDD_CA
 set domain_prefix     u_ca
 set strip_name        VDD_STRIP
