@@ -162,7 +162,7 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function
 
 # Placed design of one level: floorplan rules, proof, early sign-off, bumps
-place-check: place check-floorplan check-floorplan-faults equiv-place early check-power-sources
+place-check: place check-floorplan check-floorplan-faults check-channel-clear equiv-place early check-power-sources
 
 # The three levels work in folders of their own, so make -j runs them side
 # by side. The derivative's function checks are the longest and come first.

@@ -12,9 +12,14 @@ FINAL_SPEF   := SPEF_SS=$(FINAL)/trf_ss.spef SPEF_FF=$(FINAL)/trf_ff.spef
 .PHONY: insertion-delay insertion-delay-faults slvt-share slvt-share-faults placement-legal placement-legal-faults signoff
 .PHONY: floorplan-final floorplan-final-faults clock-tree
 
+# The router's placement check stands in for sign-off's where sign-off's
+# stops on the row gap (signoff/pending). A level whose channel has rows is
+# judged by sign-off's own check and sets PLACEMENT_STAND_IN empty.
+PLACEMENT_STAND_IN ?= placement-legal placement-legal-faults
+
 final-checks: xreset-final xclamp-final xclamp-final-faults scan-shift-final scan-shift-final-faults \
               insertion-delay insertion-delay-faults slvt-share slvt-share-faults \
-              placement-legal placement-legal-faults floorplan-final floorplan-final-faults
+              $(PLACEMENT_STAND_IN) floorplan-final floorplan-final-faults
 
 FINAL_SIMS = $(MAKE) --no-print-directory CHECKS=$(FINAL_CHECKS) CHECK_NETLIST=$(FINAL)/trf.v \
              CHECK_DEF=$(FINAL)/trf.def SCAN_NETLIST=$(FINAL)/trf.v
@@ -97,7 +102,8 @@ $(FINAL_CHECKS)/slvt_share_faults.passed: $(FINAL)/trf.v scripts/slvt_share.tcl 
 # Legal placement of the final layout
 # ----------------------------------------------------------------------------
 # Sign-off's own placement check stops on the row gap between the VDD strip
-# and the fence (signoff/pending), so this one stands in for it.
+# and the fence of releases 1.0 and 1.1 (signoff/pending), so this one
+# stands in for it there.
 placement-legal: $(FINAL_CHECKS)/placement_legal.passed
 placement-legal-faults: $(FINAL_CHECKS)/placement_legal_faults.passed
 
@@ -135,16 +141,18 @@ $(FINAL_CHECKS)/floorplan.passed: $(FINAL)/trf.def scripts/check_floorplan.tcl $
 	DEF=$< $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(@D)/floorplan.txt
 	touch $@
 
-$(FINAL_CHECKS)/floorplan_faults.passed: $(FINAL)/trf.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+$(FINAL_CHECKS)/floorplan_faults.passed: $(FINAL)/trf.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl $(LAYOUT_TCL)
 	@mkdir -p $(@D)
 	rm -f $@
-	for fault in macro pin chain; do \
+	for fault in macro pin chain channel; do \
 	    DEF=$< FAULT=$$fault OUT=$(@D)/fault_$$fault.def \
 	        $(OPENROAD) -exit -no_splash tests/cases/floorplan_faults.tcl > $(@D)/fault_$$fault.log 2>&1; \
 	    status=0; \
 	    DEF=$(@D)/fault_$$fault.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
 	        >> $(@D)/fault_$$fault.log 2>&1 || status=$$?; \
 	    grep -E '^FAIL' $(@D)/fault_$$fault.log; \
+	    if [ $$fault = channel ] && ! grep -q '^FAIL *no instance in the channel' $(@D)/fault_$$fault.log; then \
+	        echo "the channel fault did not fail the channel rule"; exit 1; fi; \
 	    rm -f $(@D)/fault_$$fault.def; \
 	    if [ $$status -ne 1 ]; then echo "floorplan check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done

@@ -14,7 +14,7 @@ LAYOUT_ENV  := BUILD=$(BUILD) NETLIST=$(NETLIST) SDC_REFINE=$(SDC_REFINE) LAYOUT
 LAYOUT_TCL  := flow/settings.tcl flow/common.tcl $(LAYOUT_SETTINGS)
 CONSTRAINTS := $(SDC_REFINE) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan scan pdn place place-picture check-floorplan check-floorplan-faults early
+.PHONY: floorplan scan pdn place place-picture check-floorplan check-floorplan-faults check-channel-clear early
 .PHONY: cts route final eco netlist spef gds route-picture
 
 floorplan: $(LAYOUT)/floorplan.odb
@@ -24,6 +24,7 @@ place: $(LAYOUT)/place.def $(LAYOUT)/place.png
 place-picture: $(LAYOUT)/place.png
 check-floorplan: $(LAYOUT)/check_floorplan.passed
 check-floorplan-faults: $(LAYOUT)/floorplan_faults.passed
+check-channel-clear: $(LAYOUT)/channel_clear.passed
 early: $(LAYOUT)/early.passed
 cts: $(LAYOUT)/cts.odb
 route: $(LAYOUT)/route.odb $(ROUTED)/trf.def
@@ -185,17 +186,27 @@ $(LAYOUT)/check_floorplan.passed: $(LAYOUT)/place.def scripts/check_floorplan.tc
 	touch $@
 
 # The check must fail, with status 1, on each fault that the generator makes.
-$(LAYOUT)/floorplan_faults.passed: $(LAYOUT)/place.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+$(LAYOUT)/floorplan_faults.passed: $(LAYOUT)/place.def scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl $(LAYOUT_TCL)
 	rm -f $@
-	for fault in macro pin chain; do \
+	for fault in macro pin chain channel; do \
 	    DEF=$< FAULT=$$fault OUT=$(LAYOUT)/fault_$$fault.def \
 	        $(OPENROAD) -exit -no_splash tests/cases/floorplan_faults.tcl > $(LAYOUT)/fault_$$fault.log 2>&1; \
 	    status=0; \
 	    DEF=$(LAYOUT)/fault_$$fault.def $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl \
 	        >> $(LAYOUT)/fault_$$fault.log 2>&1 || status=$$?; \
 	    grep -E '^FAIL' $(LAYOUT)/fault_$$fault.log; \
+	    if [ $$fault = channel ] && ! grep -q '^FAIL *no instance in the channel' $(LAYOUT)/fault_$$fault.log; then \
+	        echo "the channel fault did not fail the channel rule"; exit 1; fi; \
 	    if [ $$status -ne 1 ]; then echo "floorplan check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done
+	touch $@
+
+# The boundary channel's clearing step removes a tap and a filler put into
+# the channel and counts them, and stops on a logic cell there with its name.
+$(LAYOUT)/channel_clear.passed: $(LAYOUT)/place.def tests/cases/channel_clear.tcl $(LAYOUT_TCL)
+	rm -f $@
+	DEF=$< $(OPENROAD) -exit -no_splash tests/cases/channel_clear.tcl 2>&1 | tee $(LAYOUT)/channel_clear.log
+	grep -q '^pass removal' $(LAYOUT)/channel_clear.log && grep -q '^pass stop' $(LAYOUT)/channel_clear.log
 	touch $@
 
 $(LAYOUT)/early.passed: $(LAYOUT)/place.def $(SIGNOFF_CONFIG) $(CONSTRAINTS)

@@ -39,7 +39,7 @@ proc check_all {} {
     global target_utilization target_aspect target_strip target_channel top_signal_layer target_chains
     global macro_count utilization_below utilization_above aspect_tolerance clock_pin_reach
     global core_utilization core_aspect strip_height channel_height signal_layers vdd_chains domain_chains
-    global domain_name domain_prefix macro_halo channel_min channel_max window_master source_master record_master
+    global domain_name domain_prefix strip_name channel_has_rows macro_halo channel_min channel_max window_master source_master record_master
     global scan_enable register_prefix clamp_pattern
 
     if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} { error "no readable DEF given in DEF" }
@@ -95,15 +95,34 @@ proc check_all {} {
     result "fence over the north" [expr {$fence_full && $region_type eq "EXCLUSIVE"}] \
         [format "%s, y %.2f to %.2f um" $region_type [um [expr {[$fence yMin] - [$core yMin]}]] [um [$core dy]]]
 
-    set strip_top [$core yMin]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] <= [$fence yMin]} { set strip_top [expr {max($strip_top, [$box yMax])}] }
+    # The strip ends at the top of its own region. The channel from there to
+    # the fence has no rows, or, where the settings give it rows, rows under
+    # a hard placement blockage that covers it whole.
+    set strip_group [$block findGroup $strip_name]
+    if {$strip_group eq "NULL" || [$strip_group getRegion] eq "NULL" || [llength [[$strip_group getRegion] getBoundaries]] != 1} {
+        result "strip region" 0 "no group or region $strip_name of one box"
+        return
     }
+    set strip_top [[lindex [[$strip_group getRegion] getBoundaries] 0] yMax]
     set strip [um [expr {$strip_top - [$core yMin]}]]
     set channel [um [expr {[$fence yMin] - $strip_top}]]
     result "VDD strip" [expr {abs($strip - $target_strip) <= 0.5}] [format "%.2f um" $strip]
     result "boundary channel" [expr {abs($channel - $target_channel) <= 0.5}] [format "%.2f um" $channel]
+
+    set channel_row_count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < [$fence yMin] && [$box yMax] > $strip_top} { incr channel_row_count }
+    }
+    set expected_rows [expr {$channel_has_rows ? int(round($channel / [um [[[lindex [$block getRows] 0] getBBox] dy]])) : 0}]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax] && \
+            [$box yMin] <= $strip_top && [$box yMax] >= [$fence yMin]} { set covered 1 }
+    }
+    result "boundary channel rows" [expr {$channel_row_count == $expected_rows && ($expected_rows == 0 || $covered)}] \
+        "$channel_row_count rows, $expected_rows expected, [expr {$covered ? {under a hard blockage} : {no hard blockage over the channel}}]"
 
     set members 0
     set stray {}
@@ -120,13 +139,11 @@ proc check_all {} {
         if {$named && !$member} { lappend stray $name }
         if {$member && !$inside} { lappend outside $name }
         if {!$member && $overlaps} { lappend outside $name }
-        if {[$box yMax] > $strip_top && [$box yMin] < [$fence yMin] && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
-            lappend in_channel $name
-        }
+        if {[$box yMax] > $strip_top && [$box yMin] < [$fence yMin]} { lappend in_channel $name }
     }
     result "fence holds all of $domain_prefix" [expr {[llength $stray] == 0}] "$members members, [llength $stray] cells of $domain_prefix outside the group [lrange $stray 0 3]"
     result "fence holds nothing else" [expr {[llength $outside] == 0}] "[llength $outside] misplaced [lrange $outside 0 3]"
-    result "boundary channel empty" [expr {[llength $in_channel] == 0}] "[llength $in_channel] cells [lrange $in_channel 0 3]"
+    result "no instance in the channel" [expr {[llength $in_channel] == 0}] "[llength $in_channel] instances [lrange $in_channel 0 3]"
 
     # Nets that leave the domain end on clamps only.
     set leaks {}

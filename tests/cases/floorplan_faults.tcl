@@ -51,8 +51,18 @@ switch $::env(FAULT) {
         $always_on connect $switched_net
         $switched connect $always_on_net
     }
+    channel {
+        # One logic cell of the strip moved into the boundary channel's
+        # lowest row, which the channel rule must find
+        foreach inst [[block] getInsts] {
+            if {[[$inst getMaster] getType] eq "CORE" && ![in_domain $inst] && ![$inst isFixed]} break
+        }
+        lassign [channel_box] x0 y0 x1 y1
+        $inst setLocation [lindex [$inst getLocation] 0] $y0
+        puts "moved [$inst getName] into the boundary channel"
+    }
     default {
-        error "FAULT must be macro, pin or chain"
+        error "FAULT must be macro, pin, chain or channel"
     }
 }
 write_def $::env(OUT)
