@@ -141,6 +141,43 @@ proc clear_channel {step} {
     return $counts
 }
 
+# Core rows across the channel, made once the grid is drawn, so that the
+# grid and the taps stay as they are without them: rows 184 and 200 keep an
+# edge row's tap pattern, the channel gets no tap, and its rows get no rails,
+# since no cell stands there. Rows alternate in orientation, and the fence's
+# first row must continue the pattern. A hard placement blockage keeps every
+# cell out of the channel.
+proc add_channel_rows {} {
+    lassign [channel_box] x0 y0 x1 y1
+    set row_height [[[lindex [[block] getRows] 0] getBBox] dy]
+    set below NULL
+    set above NULL
+    foreach row [[block] getRows] {
+        set y [[$row getBBox] yMin]
+        if {$y == $y0 - $row_height} { set below $row }
+        if {$y == $y1} { set above $row }
+        if {$y >= $y0 && $y < $y1} { error "row [$row getName] already lies in the boundary channel" }
+    }
+    if {$below eq "NULL" || $above eq "NULL"} { error "no row below or above the boundary channel" }
+    if {($y1 - $y0) % $row_height != 0} { error "the boundary channel is not a whole number of rows" }
+    set count [expr {($y1 - $y0) / $row_height}]
+    set flip [dict create R0 MX MX R0]
+    set orient [$below getOrient]
+    set box [$below getBBox]
+    for {set k 0} {$k < $count} {incr k} {
+        set orient [dict get $flip $orient]
+        odb::dbRow_create [block] ROW_CHANNEL_$k [$below getSite] [$box xMin] [expr {$y0 + $k * $row_height}] \
+            $orient HORIZONTAL [$below getSiteCount] [$below getSpacing]
+    }
+    if {[dict get $flip $orient] ne [$above getOrient]} {
+        error "the channel's top row ($orient) and the fence's bottom row ([$above getOrient]) do not alternate"
+    }
+    set blockage [odb::dbBlockage_create [block] $x0 $y0 $x1 $y1]
+    if {[$blockage isSoft]} { error "the boundary channel's blockage is not hard" }
+    puts "Boundary channel: $count rows from [format %.3f [um [expr {$y0 - [[[block] getCoreArea] yMin]}]]] um, under a hard placement blockage"
+    clear_channel rows
+}
+
 proc in_domain {inst} {
     set group [$inst getGroup]
     expr {$group ne "NULL" && [$group getName] eq $::domain_name}

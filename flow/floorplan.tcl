@@ -346,43 +346,6 @@ foreach inst [[block] getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Rows across the boundary channel
-# ----------------------------------------------------------------------------
-# Where the settings ask for it, the channel gets core rows, so that the rows
-# run without a gap up to the fence. They are made after the taps, so that
-# the strip's top row and the fence's bottom row keep an edge row's tap
-# pattern and every cell beside the channel has a tap within reach along
-# both of its wells. Rows alternate in orientation, and the fence's first
-# row must continue the pattern. A hard placement blockage keeps every cell
-# out of the channel.
-if {$channel_has_rows} {
-    set below NULL
-    set above NULL
-    foreach row [[block] getRows] {
-        set y [[$row getBBox] yMin]
-        if {$y == [dbu [expr {$strip_top - $row_height}]]} { set below $row }
-        if {$y == [dbu $fence_y0]} { set above $row }
-        if {$y >= [dbu $strip_top] && $y < [dbu $fence_y0]} { error "row [$row getName] already lies in the boundary channel" }
-    }
-    if {$below eq "NULL" || $above eq "NULL"} { error "no row below or above the boundary channel" }
-    set flip [dict create R0 MX MX R0]
-    set orient [$below getOrient]
-    set box [$below getBBox]
-    for {set k 0} {$k < $channel_rows} {incr k} {
-        set orient [dict get $flip $orient]
-        set y [dbu [expr {$strip_top + $k * $row_height}]]
-        odb::dbRow_create [block] ROW_CHANNEL_$k $site [$box xMin] $y $orient HORIZONTAL [$below getSiteCount] [$below getSpacing]
-    }
-    if {[dict get $flip $orient] ne [$above getOrient]} {
-        error "the channel's top row ($orient) and the fence's bottom row ([$above getOrient]) do not alternate"
-    }
-    set blockage [odb::dbBlockage_create [block] [dbu $core_x0] [dbu $strip_top] [dbu $core_x1] [dbu $fence_y0]]
-    if {[$blockage isSoft]} { error "the boundary channel's blockage is not hard" }
-    puts "Boundary channel: $channel_rows rows from [format %.3f [expr {$strip_top - $core_y0}]] um, under a hard placement blockage"
-    clear_channel floorplan
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # All ports sit on the south edge: the fill stream at the west end, decisions
@@ -442,9 +405,6 @@ lappend lines [format "%-28s %10.1f x %.1f um" "core" $core_width $core_height]
 lappend lines [format "%-28s %10.3f" "aspect" [expr {$core_width / $core_height}]]
 lappend lines [format "%-28s %10.1f to %.1f um" "VDD strip" 0 [expr {$strip_rows * $row_height}]]
 lappend lines [format "%-28s %10.1f to %.1f um" "VDD_CA fence" [expr {$fence_y0 - $core_y0}] $core_height]
-if {$channel_has_rows} {
-    lappend lines [format "%-28s %10d rows, blocked" "boundary channel" $channel_rows]
-}
 lappend lines [format "%-28s %10d cells" "members of $domain_name" $members]
 lappend lines ""
 lappend lines [format "%-10s %6s %7s %8s %9s %9s %9s" channel pins inputs runners route cells width]

@@ -13,23 +13,10 @@ connect_supplies
 # A grid whose region ends exactly on a rail makes no vias to that rail
 # (PDN-0195), so the fence's grid is drawn from a copy of its region that
 # starts a row pair lower, in the boundary channel.
-#
-# Where the channel has rows, those are core rows, and the strip's grid draws
-# their rails up to the VSS rail that it shares with the fence. Each grid
-# ends its straps short of the other's region, so the region's copy then
-# starts half a row inside the fence: the shared rail stays in the strip's
-# grid, which reaches it, and the fence's first VDD_CA rail, at the top of
-# its bottom row, in the fence's. The fence's horizontal straps count their
-# offsets from the copy's edge, so their offsets are taken down by as much as
-# the copy moved, which keeps them where release 2.0 has them.
 set fence [domain_box]
 set fence_box [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
-set row_height [[[lindex [[block] getRows] 0] getBBox] dy]
-set grid_bottom [expr {[$fence yMin] - [dbu $rail_pitch]}]
-if {$channel_has_rows} { set grid_bottom [expr {[$fence yMin] + $row_height / 2}] }
-set grid_shift [um [expr {$grid_bottom - ([$fence yMin] - [dbu $rail_pitch])}]]
 set grid_region [odb::dbRegion_create [block] ${domain_name}_GRID]
-odb::dbBox_create $grid_region [$fence xMin] $grid_bottom [$fence xMax] [$fence yMax]
+odb::dbBox_create $grid_region [$fence xMin] [expr {[$fence yMin] - [dbu $rail_pitch]}] [$fence xMax] [$fence yMax]
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name $domain_name -region ${domain_name}_GRID -power $domain_name -ground VSS
@@ -37,7 +24,7 @@ set_voltage_domain -name $domain_name -region ${domain_name}_GRID -power $domain
 # ----------------------------------------------------------------------------
 # Grids, one for each rail over its own region
 # ----------------------------------------------------------------------------
-proc rail_grid {grid domain {shift 0.0}} {
+proc rail_grid {grid domain} {
     global rail_width m5_width m5_spacing m5_pitch m5_offset m6_width m6_spacing m6_pitch m6_offset
     global m7_width m7_pitch m7_offset mesh_width mesh_pitch mesh_offset
     global v6_cut_pitch v7_cut_pitch v8_cut_pitch
@@ -45,9 +32,9 @@ proc rail_grid {grid domain {shift 0.0}} {
     add_pdn_stripe -grid $grid -layer M1 -width $rail_width -followpins
     add_pdn_stripe -grid $grid -layer M2 -width $rail_width -followpins
     add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
-    add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_offset - $shift}]
+    add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
     add_pdn_stripe -grid $grid -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
-    add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_offset - $shift}]
+    add_pdn_stripe -grid $grid -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
     add_pdn_stripe -grid $grid -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
@@ -60,7 +47,7 @@ proc rail_grid {grid domain {shift 0.0}} {
 }
 
 rail_grid strip_grid CORE
-rail_grid fence_grid $domain_name $grid_shift
+rail_grid fence_grid $domain_name
 
 # Macro supply pins are M4 bars, reached from the M5 straps over them.
 define_pdn_grid -name strip_macros -voltage_domains CORE -macro -cells $record_master -halo $macro_halo
@@ -114,5 +101,13 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 foreach net [list VDD $domain_name VSS] {
     check_power_grid -net $net -floorplanning -error_file $report_dir/grid_$net.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Rows across the boundary channel
+# ----------------------------------------------------------------------------
+# Where the settings ask for them, the channel's rows are made once the grid
+# is drawn, so that the grid is the same with them and without them. They
+# hold no cell and get no rails.
+if {$channel_has_rows} { add_channel_rows }
 
 save_stage pdn
