@@ -14,7 +14,11 @@ architecture made after the RTL was written, each with the case that forced
 it. Rows DV-1 to DV-8 come from the review of the two-lane derivative's plan
 (*Squaresail-TRF specification*, section 14), made with only the
 requirements and that section, and row DV-9 from the first run of the
-derivative's power-window check. Runs are named by their ``+test`` names. The faults are listed in the
+derivative's power-window check. Rows DR-16 to DR-19 come from the review
+of release 2.1's plan, rows across the boundary channel (*Squaresail-TRF
+specification*, section 14.8), made with the requirements and that plan,
+and row DR-20 from the first build of release 2.1.
+Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
 .. list-table::
@@ -362,3 +366,61 @@ following table.
        checked for them.
      - ``make dual-power-window`` (382 cycles, both lanes busy and a fill
        beat in each) and its two faults
+   * - DR-16
+     - The plan still put the domain clock gate in the boundary channel. With
+       rows there, a script could place the gate in the channel, where the
+       empty-channel rule fails, or the removal step deletes the gate and
+       the VDD_CA registers are never clocked while the clamps release.
+     - serious
+     - The gate stands in the strip's top row (row 184), inside the strip's
+       exclusive region. The clock stage takes the highest row below the
+       strip region's top edge, never a channel row.
+     - the floorplan rule ``no instance in the channel`` on the placed and
+       final databases (``make dual-check-floorplan``, ``make
+       dual-floorplan-final``) with its fault ``channel``; the clamp and
+       restart simulation on the final netlist (``make dual-xclamp-final``)
+   * - DR-17
+     - Removal by query could delete a logic cell left in the channel; the
+       netlist written from the same database would still pass LVS, and
+       only equivalence and the clamp simulation would show it.
+     - serious
+     - Only taps and fillers are removed from the channel, with their counts
+       in the log; any other cell there stops the step with its name, before
+       anything is removed.
+     - ``make dual-check-channel-clear`` (a tap and a filler removed and
+       counted, a logic cell moved into the channel stops the step with its
+       name); sign-off ``equiv``
+   * - DR-18
+     - With rows 185 to 199 present, the tap step treats rows 184 and 200 as
+       inner rows and taps them at twice the pitch, relying on taps in the
+       channel; removing those leaves cells beside the channel farther from
+       a tap along the shared well.
+     - minor
+     - The channel's rows are made after the taps and the grid, so rows 184
+       and 200 keep an edge row's tap pattern, as in release 2.0, and the
+       channel gets no tap.
+     - sign-off ``placement`` of the derivative (tap distance along both
+       wells)
+   * - DR-19
+     - Releases 1.0 and 1.1 keep the row gap, so a rebuild of every level
+       still has two levels whose placement check stops.
+     - serious
+     - None in this release. Releases 1.0 and 1.1 are frozen, released
+       layouts, and 1.1 is an ECO on 1.0's routed database. Their ``tool:``
+       rows stay and are listed, and the two-lane block is the one taken to
+       sign-off.
+     - the ``tool:`` rows of ``trf`` and ``trf-split`` in
+       ``signoff/pending``; the README's release table
+   * - DR-20
+     - The plan gave the channel's rows M1 and M2 rails of VDD and VSS. To
+       feed them the grid tool carried the strip's M5 VDD straps across the
+       channel and moved other straps' ends near it, which changed the grid
+       above M2. The global placer then placed every cell anew, and the
+       first build (commit ``30ea6a2``, run 15) lost 14.5 ps of setup at SS and
+       reached 343.1 ps of insertion delay against 350 ps.
+     - serious
+     - The channel's rows are made after the grid and get no rails, since no
+       cell stands in them. The grid, the taps and the placement stay those
+       of release 2.0.
+     - the release run's final DEF against release 2.0's (run 16); sign-off
+       ``slack`` and ``make dual-final-checks`` (insertion delay)

@@ -997,7 +997,9 @@ regions are given in the following table.
        top row, straight north of the ``clk`` pin.
    * - Boundary channel
      - y 50 to 54, full width
-     - Always-on routing only. The channel has no rows, so it holds no cell.
+     - Always-on routing only, and no cell. In releases 1.0, 1.1 and 2.0 the
+       channel has no rows. In release 2.1 it has core rows under a hard
+       placement blockage (section 14.8).
    * - VDD_CA fence
      - y 54 to 195.8, full width
      - Exclusive region for every cell of ``u_ca``, its clock and repair
@@ -1462,7 +1464,8 @@ The derivative is release 1.1 with the two lanes that the requirements
 plan: one 8x8 candidate cost per cycle, so that a refiner serves four
 services. Its function is that of release 1.1, split rate included, and with
 the same inputs its decision records equal those of the one-lane block. It
-has its own outline and layout, and it will be release 2.0.
+has its own outline and layout. It is release 2.0, and, with rows across
+the boundary channel, release 2.1 (section 14.8).
 
 14.1 Lanes and throughput
 -------------------------
@@ -1576,7 +1579,9 @@ VDD strip         y 0 to 49.95         fill receiver at the west end, energy and
                                        flush south, accumulator and decision output at the east
                                        end, register port and ``ca_clamp`` at the centre pins,
                                        the domain clock gate in the top row
-Boundary channel  y 49.95 to 54        always-on routing only, with no rows
+Boundary channel  y 49.95 to 54        always-on routing only and no cell; no rows in release 2.0,
+                                       15 core rows under a hard placement blockage in release
+                                       2.1 (section 14.8)
 VDD_CA fence      y 54 to 203.85       both lanes, the aligner, the twelve window and source
                                        macros and every other cell of ``u_ca``
 ================  ===================  ==========================================================
@@ -1661,3 +1666,71 @@ shows that in every cycle of that window both lanes are busy and a fill
 beat is accepted.
 The drop must hold 2.4% at 1x on VDD, VDD_CA and VSS, which is 3% at 1.25
 times full-refine power.
+
+14.8 Release 2.1: rows across the boundary channel
+--------------------------------------------------
+
+Release 2.0 is not signed off only because sign-off's placement check stops
+with a range error on a core whose rows leave a gap below a fence, and the
+boundary channel made by the floorplan's gap is such a gap. Release 2.1 is
+the derivative with rows across the channel. Its RTL, bench, netlist,
+outline, regions, macro places, pins, scan chains, taps, power grid and
+every limit are those of release 2.0. Only the channel changes, and only for
+the derivative (``channel_has_rows`` in ``flow/settings_dual.tcl``).
+Releases 1.0 and 1.1 keep their layouts byte for byte.
+
+The changes are given in the following table.
+
+=====================  ===============================  =================================================
+Item                   Release 2.0                      Release 2.1
+=====================  ===============================  =================================================
+Strip rows             rows 0 to 184, VDD               unchanged
+Channel                no rows                          rows 185 to 199, core rows, under a hard placement
+                                                        blockage over the whole channel
+Fence rows             from row 200, VDD_CA             unchanged
+Row boundary at y 54   the fence's VSS rail             the same VSS rail, shared by rows 199 and 200
+Cells in the channel   none (no rows)                   none: no tap, filler, clock or repair buffer
+Rails in the channel   none                             none
+Grid above M1          release 2.0's                    unchanged
+=====================  ===============================  =================================================
+
+Rows alternate in orientation, so VSS lies on even row boundaries and VDD on
+odd ones. The fence starts at row 200, an even boundary, so the rail at the
+fence's bottom edge is VSS, and any rail of row 199 there would be VSS too.
+With no cell in the channel, the wells of VDD and VDD_CA cells stay 4.05 um
+apart.
+
+The channel's rows are made once the grid is drawn (``add_channel_rows`` in
+``flow/common.tcl``, called by the grid stage). The floorplan, its taps and
+the grid are therefore those of release 2.0: rows 184 and 200 keep an edge
+row's tap pattern, so every cell beside the channel has a tap within the
+kit's distance along both of its wells, and the channel gets no tap. The
+step checks that the channel's top row and the fence's bottom row
+alternate, and that the blockage is hard. The domain clock gate stands in
+row 184, the highest row below the strip region's top edge, and never in a
+channel row. The filler step places no filler in the channel, because of
+the blockage. Taps and fillers alone may be removed from the channel, with
+their counts in the log; any other cell there stops the step with its name.
+
+The plan gave the channel's rows M1 and M2 rails of VDD and VSS. A first
+build of release 2.1 drew them (commit ``30ea6a2``, run 15). The rails need the
+strip's straps to reach them, so the grid tool carried the strip's M5 VDD
+straps 3.8 um across the channel and moved the ends of other straps near
+it, and it stops on a rail left without a via (PDN-0179) unless the fence's
+grid starts half a row inside the fence, whose horizontal straps must then
+be moved back by hand. With that grid the global placer placed every cell
+anew, and the clock tree followed. That build signed off, but with setup at
+SS down from +91.5 to +77.0 ps and the insertion delay at SS up from 310.3
+to 343.1 ps, 6.9 ps below the limit. A probe on release 2.0's databases
+showed that the rows and the blockage alone move no cell in global
+placement and leave the tree as it is (311.0 ps at the tree step), so the
+rails and the straps that reach them moved the layout. Rails in rows that
+hold no cell feed nothing, so release 2.1 makes the rows after the grid and
+leaves them without rails, which keeps release 2.0's grid above M2 and its
+margins (*Squaresail-TRF design review*, row DR-20).
+
+The project's floorplan rules check, on the placed and the final layout,
+that the channel's 15 rows lie under a hard blockage and that no instance
+stands in the channel. The clearing step's own case (``make
+check-channel-clear``) removes a tap and a filler put into the channel and
+stops on a logic cell moved there.
