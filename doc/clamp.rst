@@ -273,7 +273,16 @@ first on the traced enable and then on the leak at the same VDD flop:
    XCLAMP FAIL at 21851.148 ns: VDD flop behind a clamp u_quadtree.cost_q[0]$_DFF_P_.QN is x with the domain off
    XCLAMP FAIL at 21851.148 ns: VDD state u_quadtree.cost_q[0]$_DFF_P_.QN is x with the domain off
 
-8 Not covered
+8 Result on release 2.1's final netlist
+=======================================
+
+Release 2.1 changes only the rows of the boundary channel, which hold no
+cell, so its final netlist is release 2.0's. The simulation ran again on
+it in the release run of 2.1 (run 16, ``make dual-final-checks`` inside
+``make signoff``), printed the lines of section 7 and ended with ``XCLAMP
+PASS``, and the faulty netlist failed it again.
+
+9 Not covered
 =============
 
 The simulation has no delays (``-nospecify``), so it shows the logic of the

@@ -568,7 +568,7 @@ the following points alone:
 * The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
   seven or eight more each. The domain's chains are unchanged.
 * The timing models and the parasitics are those of the ECO's layout,
-  given with their figures in *Squaresail-TRF releases 1.0 and 1.1*,
+  given with their figures in *Squaresail-TRF releases 1.0, 1.1 and 2.0*,
   section 2.3, and in run 8.
 
 The clamp, reset, scan, insertion delay, SLVT and placement checks of
@@ -614,12 +614,13 @@ All 492 signal pins stay on the south edge on M5, in the order of section 3,
 spread over the wider edge. The supply pins are M9 straps over each rail's
 region.
 
-.. include:: tables/dual/pins.rst
+.. include:: tables/dual_2_0/pins.rst
 
-.. include:: tables/dual/supply_pins.rst
+.. include:: tables/dual_2_0/supply_pins.rst
 
-The tables are written by ``scripts/datasheet_tables.py`` from the final
-DEF (``make dual-datasheet-tables``). The bumps on the 50 um grid over the
+The tables were written by ``scripts/datasheet_tables.py`` from the final
+DEF of run 14 (``make dual-datasheet-tables``), and ``doc/tables/dual_2_0``
+keeps release 2.0's copy. The bumps on the 50 um grid over the
 derivative's outline, with their feed points, are drawn in *Squaresail-TRF
 static IR drop*, section 3.
 
@@ -628,7 +629,7 @@ static IR drop*, section 3.
 
 The insertion delay is measured as in section 5.
 
-.. include:: tables/dual/insertion_delay.rst
+.. include:: tables/dual_2_0/insertion_delay.rst
 
 The greatest delay at SS is to a register of the VDD strip, and no longer to
 a source macro as in release 1.0. The macro clock pins hang on buffers that
@@ -641,7 +642,7 @@ of VDD_CA flops (ports 4 to 7), and no chain crosses the domain boundary
 (*Squaresail-TRF specification*, section 14.5). Shift is set up as in
 section 9.
 
-.. include:: tables/dual/chains.rst
+.. include:: tables/dual_2_0/chains.rst
 
 14.4 Power and IR drop
 ----------------------
@@ -694,3 +695,52 @@ the tolerance is 5 ps. Read in OpenSTA, which is reported and not judged,
 10 of the 270 arcs differ from the block by more than 5 ps, up to 13.1 ps
 (``fill_ready`` earliest clock-to-output in shift at SS, where the model is
 the earlier), each on the side that is pessimistic for a top.
+
+15 Release 2.1
+==============
+
+15.1 What changed
+-----------------
+
+Release 2.1 is release 2.0 with core rows across the boundary channel, so
+that sign-off's placement check gives its verdict, and it is the first
+release that sign-off passes. The channel's 15 rows stand under a hard
+placement blockage and hold no cell and no rail (*Squaresail-TRF
+specification*, section 14.8). Every cell, wire, pin and strap of the
+block stands where release 2.0 has it: the final DEF of the release run
+(run 16) equals run 14's but for the rows, the blockage and the names of the
+fillers, which stand at the same places. The netlist, the LEF and the
+parasitics are therefore those of release 2.0, and section 14 holds for
+release 2.1 with the following changes.
+
+=================  ====================================================
+Item               Release 2.1
+=================  ====================================================
+Boundary channel   y 52.11 to 56.16 um, 15 core rows under a hard
+                   placement blockage, no cell and no rail
+Sign-off           **SIGNOFF PASS** (run 16), where release 2.0 was OPEN
+                   on the placement check
+Hand-off views     written in run 16 with the manifest naming release
+                   2.1
+=================  ====================================================
+
+A top that places the block needs nothing new: the rows are inside the
+block's outline, which the LEF closes on M1 to M7 as in section 11.1.
+
+15.2 Figures of the release run
+-------------------------------
+
+The figures of run 16 equal those of release 2.0 in section 14. The tables
+below are written from run 16 (``make dual-datasheet-tables``).
+
+.. include:: tables/dual/insertion_delay.rst
+
+.. include:: tables/dual/chains.rst
+
+Power is 117.8 mW in refine at TT (*estimate*), 20.7 mW on VDD and 97 mW on
+VDD_CA, and the drops are given in *Squaresail-TRF static IR drop*, section
+4. The hand-off views read back with the 270 arcs within 0.6 ps of the
+block in the router's timer; in OpenSTA, which is reported and not judged,
+10 arcs differ by more than 5 ps, up to 13.1 ps, each on the side that is
+pessimistic for a top.
+

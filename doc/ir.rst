@@ -71,7 +71,7 @@ over its outline are 3 on VDD, 9 on VDD_CA and 12 on VSS, each fed at
 points on the M9 straps under its pad, as drawn below. ``make dual-power-sources``
 writes them into ``signoff/trf_dual.power.toml``.
 
-.. figure:: pictures/dual/bumps.png
+.. figure:: pictures/dual_2_0/bumps.png
 
    Bumps and feed points over the routed block of release 2.0, run 14.
    Drawn by ``scripts/ir_pictures.py`` (``make dual-ir-pictures``).
@@ -81,30 +81,44 @@ window, in which both lanes evaluate and a fill beat is taken in every cycle
 (*Squaresail-TRF specification*, section 14.7). The power of the rails and
 every drop are *estimates*, as in section 2.
 
-.. include:: tables/dual/ir.rst
+.. include:: tables/dual_2_0/ir.rst
 
 The run was the derivative's sign-off in the release run, run 14
-(``signoff run signoff/trf_dual.toml``, ``signoff`` 1.6d), and the table is
-written from its output folder by ``make dual-ir-pictures``. VDD_CA carries
+(``signoff run signoff/trf_dual.toml``, ``signoff`` 1.6d), and the table and
+pictures were written from its output folder by ``make dual-ir-pictures``;
+``tables/dual_2_0`` and ``pictures/dual_2_0`` keep release 2.0's copies. VDD_CA carries
 97 mW, against release 1.0's 85.8 mW with one lane, and its worst drop is
 in the north-west corner of the fence, above the window macros and far from
 the feed points of its bumps.
 The pictures show the largest drop within each 2 um square, in mV, as in
 section 2.
 
-.. figure:: pictures/dual/ir_vdd.png
+.. figure:: pictures/dual_2_0/ir_vdd.png
 
    VDD, release 2.0, run 14.
 
-.. figure:: pictures/dual/ir_vdd_ca.png
+.. figure:: pictures/dual_2_0/ir_vdd_ca.png
 
    VDD_CA, release 2.0, run 14.
 
-.. figure:: pictures/dual/ir_vss.png
+.. figure:: pictures/dual_2_0/ir_vss.png
 
    VSS, release 2.0, run 14.
 
-4 Not covered
+4 Release 2.1
+=============
+
+Release 2.1 keeps release 2.0's grid, bumps, cells and places, and adds
+only the boundary channel's rows, which hold no cell and no rail
+(*Squaresail-TRF specification*, section 14.8). The drop was taken again in
+the derivative's sign-off of its release run (run 16), in the same window,
+and is given in the following table, written from that run's output folder
+by ``make dual-ir-pictures``. The maps that the same command draws into
+``pictures/dual`` show the drops of section 3 again.
+
+.. include:: tables/dual/ir.rst
+
+5 Not covered
 =============
 
 The check is static. Dynamic drop, current density on the straps and the
