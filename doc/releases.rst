@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. releases.rst                   Datasheet of releases 1.0 and 1.1
+.. releases.rst                   Datasheet of releases 1.0, 1.1 and 2.0
 .. ===========================================================================
 
-=============================================
-Squaresail-TRF releases 1.0 and 1.1
-=============================================
+==========================================
+Squaresail-TRF releases 1.0, 1.1 and 2.0
+==========================================
 
 1 Releases
 ==========
@@ -12,18 +12,25 @@ Squaresail-TRF releases 1.0 and 1.1
 Releases 1.0 and 1.1 of Squaresail-TRF are built with one SATD lane, so a
 refiner serves two services. The first synthesis gave 62,774 cells with two
 lanes against the planned 48,000, and 48,968 with one, so one lane was used
-(*Squaresail-TRF specification*, section 1.2). Both releases are given in
-the following table. Neither is signed off, because sign-off's placement
-check stops on a fault of its own in this layout (its ``tool:`` rows in
-``signoff/pending``).
+(*Squaresail-TRF specification*, section 1.2). Release 2.0 has two lanes
+and serves four services, in an outline and layout of its own
+(*Squaresail-TRF specification*, section 14). The releases of this
+datasheet are given in the following table, each by its commit, with the
+tag that stands beside it. None is signed off, because sign-off's placement
+check stops on a fault of its own on the channel without rows between the
+VDD strip and the fence (their ``tool:`` rows in ``signoff/pending``).
+Release 2.1, which gives the derivative's channel rows, is described in the
+README.
 
-=======  ============================  =================================  ==============================
-Release  Commit                        Change                             Sign-off
-=======  ============================  =================================  ==============================
-1.0      ``a2cbb65`` (tag ``v1.0``)    first release                      SIGNOFF OPEN, runs 7, 13, 14
-1.1      ``fdff6ab`` (tag ``v1.1``)    split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9, 13, 14
-                                       on release 1.0's routed database
-=======  ============================  =================================  ==============================
+=======  ====================================  =================================  ==============================
+Release  Commit                                Change                             Sign-off
+=======  ====================================  =================================  ==============================
+1.0      ``a2cbb65`` (tag ``v1.0``)            first release                      SIGNOFF OPEN, runs 7, 13, 14
+1.1      ``fdff6ab`` (tag ``v1.1``)            split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9, 13, 14
+                                               on release 1.0's routed database
+2.0      layout ``553cd8a``, record            two lanes, four services, with     SIGNOFF OPEN, release run 14
+         ``6263fb2`` (tag ``v2.0``)            its own outline and layout         (section 5)
+=======  ====================================  =================================  ==============================
 
 .. image:: pictures/routed_1_1.png
    :width: 600
@@ -351,3 +358,120 @@ timed in a top's flat timing. The power window of releases 1.0 and 1.1
 starts at CTU 3's header, in which the seed beats come one in eight cycles,
 and was not checked for the full-refine condition that the derivative's
 window is held to (*Squaresail-TRF design review*, row DV-9).
+
+5 Release 2.0
+=============
+
+5.1 Build and sign-off
+----------------------
+
+Release 2.0 is the two-lane derivative with the channel between the VDD
+strip and the VDD_CA fence left without rows. Its layout is that of commit
+``553cd8a``, and commit ``6263fb2`` records its release run (run 14,
+``runs/r14_release_2_0.rst``), with tag ``v2.0`` on it. The commits between
+them change only records, documents and a report script. Run 14 was ``make
+-j4 -k signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+``553cd8a`` into an empty build folder. Release 2.0 is built again by
+``make dual-signoff`` in a checkout of either commit. From release 2.1 on,
+the derivative's targets build release 2.1, which changes only the channel
+(*Squaresail-TRF specification*, section 14.8).
+
+This section was the README's while release 2.0 led it, and is kept here
+with nothing dropped.
+
+5.2 Targets and results
+-----------------------
+
+The figures of release 2.0 are those of run 14, on the layout of commit
+``553cd8a``, and equal those of runs 11 and 13 on the same layout. The
+sign-off figures are the ``trf-dual`` rows of ``runs/signoff.csv``. The
+targets of the locked limits (``signoff/trf_dual.limits.toml``) and of the
+specification are given against them in the following table.
+
+==========================  ====================  ============================  =============================  ========
+Target                      Limit                 Measured (run 14)             Check                          Status
+==========================  ====================  ============================  =============================  ========
+Cycles per CTU              14,700 (two lanes)    13,828                        sign-off ``goals``             met
+Die area (goal)             63,900 to 65,200 um2  64,558 um2 (310.122 x         sign-off ``goals``             met
+                                                  208.170 um)
+Bench, RTL and gates        all pass              16 of 16 RTL, 24 of 24 gates  sign-off ``bench``,            met
+                                                                                ``gatesim``
+Candidate-to-cost latency   15 cycles             13 (lane 0), 14 (lane 1)      bench (lane 1, RTL and both    met
+                                                                                netlists), ``make
+                                                                                dual-cost-latency``
+Coverage, mutants           90%; 85%, 70%         100%, 100%; 28/30, 20/20      sign-off ``coverage``,         met
+                                                                                ``mutants``
+Equivalence                 proved                6 of 6 to synthesis and RTL   sign-off ``equiv``, ``rtl``    met
+Cells at synthesis          about 48,000          59,968 (+25%)                 sign-off ``synth_cells``       listed
+Setup, every mode, corner   0 ps                  +91.5 ps (refine, SS)         sign-off ``slack``             met
+Hold, every mode, corner    0 ps                  +9.6 ps (FF)                  sign-off ``slack``             met
+Clock insertion delay       350 ps                310.3 ps at SS, 195.3 at FF   ``make dual-final-checks``     met
+Slew                        320 ps                290.4 ps                      sign-off ``electrical``        met
+Power, full-refine window   .                     117.8 mW at TT (estimate)     sign-off ``power``             .
+Static IR drop per rail     2.4%                  VDD_CA 1.79%, VSS 1.75%,      sign-off ``ir``                met
+                                                  VDD 1.19% (estimate)
+Routing, DRC, LVS           clean                 0 opens, 0 shorts, 0 markers  sign-off ``routing``,          met
+                                                                                ``drc``, ``lvs``
+Utilization, 3:2 outline    46%                   46.7% final                   ``make dual-final-checks``     met
+Scan shift, every chain     no wrong bit          4 x 1,917 and 4 x 1,807       ``make dual-final-checks``     met
+Four-state reset and clamp  no unknown            pass on the final netlist     ``make dual-final-checks``     met
+SLVT share                  25%                   0%                            ``make dual-final-checks``     met
+Hand-off views              read back             270 arcs within 0.6 ps        ``make dual-handoff-check``    met
+                                                  of the block (5 ps allowed)
+Placement legal             no fault              no fault (sign-off's check    ``make dual-final-checks``     open
+                                                  stops)
+==========================  ====================  ============================  =============================  ========
+
+The datasheet of release 2.0 is *Squaresail-TRF integration datasheet*,
+section 14, with its drop maps in *Squaresail-TRF static IR drop*, section
+3, and its clamp simulation in *Squaresail-TRF clamp simulation*, section 7.
+
+5.3 Closed and open
+-------------------
+
+Closed in run 14 are every sign-off check but ``placement``, in refine,
+reuse and shift at SS, TT and FF, the die area goal, and the own scripts on
+the final netlist and database, each seen to fail on its faulty input. Run
+14 wrote the hand-off views with a manifest naming release 2.0 and read them
+back.
+
+Open, with rows in ``signoff/pending`` where one applies:
+
+* ``placement``: the fault of the check that stops it in both releases stops
+  it here too, in run 14 as before (row ``trf-dual:placement:legal``).
+  ``make dual-final-checks`` runs the router's own ``check_placement`` in
+  its stead and finds no fault.
+* ``limit-cells``: 59,968 cells at synthesis, 25% above the requirements'
+  estimate of about 48,000. The growth is traced unit by unit in
+  *Squaresail-TRF specification*, section 12.
+
+Known weaknesses and estimates:
+
+* Hold at FF keeps 9.6 ps of slack (run 14), the least of the levels.
+* Lane 1 meets the 15-cycle latency limit with no cycle to spare, counted
+  from the strip's first row half (*Squaresail-TRF specification*, section
+  14.1).
+* Two of the 30 mutants drawn survive the bench (run 14).
+* The bench checks lane 1's candidate-to-cost latency at the ports, through
+  the first record's latency, in the 10 of its 12 runs that evaluate a CTU
+  alone, on RTL and on both netlists. A lane 1 cost held a cycle later on
+  the domain boundary changes no port, because the accumulator reads the
+  second cycle of the lane's two-cycle hold, so only the monitor of ``make
+  dual-cost-latency`` sees it, on RTL. Lane 0's latency is checked as a
+  latency only by that monitor.
+* Read in OpenSTA, which gives no verdict, 10 of the 270 timing model arcs
+  differ from the block by more than 5 ps, up to 13.1 ps (``fill_ready``
+  earliest clock-to-output in shift at SS), each pessimistic for a top (run
+  14).
+* The stages keep their port-delay unsets, whose fault in OpenSTA is
+  described in section 4.2.
+* The clamp runs hold a CTU to be in flight for at most 8 + 12,800 + 12
+  cycles after its close (``IN_FLIGHT_CYCLES`` of the derivative's bench),
+  which leaves 7 cycles of slack against the design, so a drain up to 7
+  cycles longer would pass them (first full pass, run 11).
+* Power, IR drop and timing through the memories are estimates, as in the
+  releases 1.0 and 1.1 (section 4.1).
+
+Not checked: ATPG, the DRC deck outside each run's draw of 126 of 630
+windows, power and IR drop in reuse and shift, and the block in a top's
+flat timing.
