@@ -20,7 +20,8 @@ tag that stands beside it. None is signed off, because sign-off's placement
 check stops on a fault of its own on the channel without rows between the
 VDD strip and the fence (their ``tool:`` rows in ``signoff/pending``).
 Release 2.1, which gives the derivative's channel rows, is described in the
-README.
+README: its layout is commit ``46c1a57`` and its release run (run 16) is
+recorded at commit ``765421c``.
 
 =======  ====================================  =================================  ==============================
 Release  Commit                                Change                             Sign-off
