@@ -12,25 +12,25 @@ Squaresail-TRF releases 1.0, 1.1 and 2.0
 Releases 1.0 and 1.1 of Squaresail-TRF are built with one SATD lane, so a
 refiner serves two services. The first synthesis gave 62,774 cells with two
 lanes against the planned 48,000, and 48,968 with one, so one lane was used
-(*Squaresail-TRF specification*, section 1.2). Release 2.0 has two lanes
-and serves four services, in an outline and layout of its own
-(*Squaresail-TRF specification*, section 14). The releases of this
-datasheet are given in the following table, each by its commit, with the
-tag that stands beside it. None is signed off, because sign-off's placement
-check stops on a fault of its own on the channel without rows between the
-VDD strip and the fence (their ``tool:`` rows in ``signoff/pending``).
-Release 2.1, which gives the derivative's channel rows, is described in the
-README: its layout is commit ``46c1a57`` and its release run (run 16) is
-recorded at commit ``765421c``.
+(*Squaresail-TRF specification*, section 1.2). Release 2.0 has two lanes and
+serves four services, in an outline and layout of its own (*Squaresail-TRF
+specification*, section 14). The releases of this datasheet are given in the
+following table, each by its commit. The repository carries no tags, so a
+commit alone names a release. None is signed off, because sign-off's
+placement check stops on a fault of its own on the channel without rows
+between the VDD strip and the fence (their ``tool:`` rows in
+``signoff/pending``). Release 2.1, which gives the derivative's channel
+rows, is described in the README: its layout is commit ``46c1a57`` and its
+release run (run 16) is recorded at commit ``765421c``.
 
 =======  ====================================  =================================  ==============================
 Release  Commit                                Change                             Sign-off
 =======  ====================================  =================================  ==============================
-1.0      ``a2cbb65`` (tag ``v1.0``)            first release                      SIGNOFF OPEN, runs 7, 13, 14
-1.1      ``fdff6ab`` (tag ``v1.1``)            split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9, 13, 14
+1.0      ``a2cbb65``                           first release                      SIGNOFF OPEN, runs 7, 13, 14
+1.1      ``fdff6ab``                           split rate per service, as an ECO  SIGNOFF OPEN, runs 8, 9, 13, 14
                                                on release 1.0's routed database
 2.0      layout ``553cd8a``, record            two lanes, four services, with     SIGNOFF OPEN, release run 14
-         ``6263fb2`` (tag ``v2.0``)            its own outline and layout         (section 5)
+         ``6263fb2``                           its own outline and layout         (section 5)
 =======  ====================================  =================================  ==============================
 
 .. image:: pictures/routed_1_1.png
@@ -74,7 +74,7 @@ cells and adds 597 (run 8), so its layout holds more than release 1.0's.
 2.2 Build and sign-off
 ----------------------
 
-Release 1.1 is the commit tagged ``v1.1``. Its ECO is run 8, built at
+Release 1.1 is commit ``fdff6ab``. Its ECO is run 8, built at
 commit ``bcf599a`` on the build folder of run 7 and signed off with
 ``signoff run signoff/trf_split.toml -j 6 --record`` (``signoff`` 1.6d). It
 ended **SIGNOFF OPEN**, with 28 checks passing and only ``placement`` open.
@@ -176,7 +176,7 @@ The following items are open in release 1.1, each with its row in
 3.1 Build and sign-off
 ----------------------
 
-Release 1.0 is commit ``a2cbb65`` (tag ``v1.0``). Its release run was built
+Release 1.0 is commit ``a2cbb65``. Its release run was built
 from a clean checkout of ``a2cbb65`` into an empty build folder with ``make
 signoff`` (run 7). Its sign-off ends **SIGNOFF OPEN** with 27 checks passing
 and only ``placement`` open. ``signoff run signoff/trf.toml --release`` on
@@ -369,7 +369,7 @@ window is held to (*Squaresail-TRF design review*, row DV-9).
 Release 2.0 is the two-lane derivative with the channel between the VDD
 strip and the VDD_CA fence left without rows. Its layout is that of commit
 ``553cd8a``, and commit ``6263fb2`` records its release run (run 14,
-``runs/r14_release_2_0.rst``), with tag ``v2.0`` on it. The commits between
+``runs/r14_release_2_0.rst``). The commits between
 them change only records, documents and a report script. Run 14 was ``make
 -j4 -k signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
 ``553cd8a`` into an empty build folder. Release 2.0 is built again by

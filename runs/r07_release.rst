@@ -6,7 +6,7 @@
 Run 7: release 1.0 from a clean checkout
 ==========================================
 
-Release 1.0 is commit ``a2cbb65`` (tag ``v1.0``). It was cloned into an
+Release 1.0 is commit ``a2cbb65``. It was cloned into an
 empty checkout beside the project, with an empty build folder, and built
 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Synthesis, layout,
 the final views and the own checks took about 25 minutes. The final DEF and
