@@ -123,6 +123,7 @@ include flow/unset_sessions.mk
 ifndef DERIVATIVE
 include flow/eco_split.mk
 include flow/dual.mk
+include flow/mode_power.mk
 include flow/unit_cells.mk
 endif
 

@@ -18,7 +18,7 @@ module reuse_window_monitor;
   // The window is the longest unbroken series of FILL steps at a fill rate
   // of 100% whose records all belong to reuse CTUs. It runs from the first
   // beat of its first record to the last beat of its last record.
-  // +reuse_window_from=N moves its start to record N, for the fault case.
+  // +reuse_window_shift=N moves its start by N records, for the fault case.
   // +reuse_window_test names the run that it judges, reuse by default.
   string test_filter = "reuse";
   int    first_record = -1;
@@ -43,7 +43,7 @@ module reuse_window_monitor;
     int start;
     int length;
     int best;
-    int from_record;
+    int shift;
 
     mode   = 100;
     start  = -1;
@@ -70,9 +70,9 @@ module reuse_window_monitor;
         mode = trf_tb.op_a[p];
     end
 
-    if ($value$plusargs("reuse_window_from=%d", from_record)) begin
-      $display("REUSE WINDOW start moved from record %0d to record %0d", first_record, from_record);
-      first_record = from_record;
+    if (best > 0 && $value$plusargs("reuse_window_shift=%d", shift)) begin
+      $display("REUSE WINDOW start moved by %0d records from record %0d", shift, first_record);
+      first_record += shift;
     end
     if (best > 0)
       $display("REUSE WINDOW records %0d to %0d, CTUs %0d to %0d", first_record, last_record,
