@@ -31,10 +31,12 @@ $(SHIFT_DESIGN): $(DUAL_COPY)/design.json tests/shift_power_tb.sv scripts/mode_d
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-# Power and ir of one configuration: CONFIG FOLDER. Runs take the lock of
-# the whole sign-off runs, and the log must show both checks passed.
+# Power and ir of one configuration: CONFIG FOLDER. The log must show both
+# checks passed. These runs take about 4 GB and a quarter of an hour each,
+# so they do not take the lock of the whole sign-off runs and go beside the
+# other levels' runs.
 define mode_signoff
-	$(SIGNOFF_WHOLE) $(SIGNOFF) run $(1) -D build=$(MODE_POWER_LAYOUT) -D generated=$(BUILD) \
+	$(SIGNOFF) run $(1) -D build=$(MODE_POWER_LAYOUT) -D generated=$(BUILD) \
 	    --only power,ir -j $(MODE_POWER_JOBS) --out $(2) 2>&1 | tee $(2).log
 	grep -q '^PASS  power' $(2).log && grep -q '^PASS  ir' $(2).log \
 	    || { echo "$(1): power or ir did not pass"; exit 1; }

@@ -2,7 +2,7 @@
 # ============================================================================
 # handoff_manifest.py              List of the hand-off views
 # ============================================================================
-# Usage: handoff_manifest.py FOLDER DATABASE COMMIT MODES CORNERS RELEASE
+# Usage: handoff_manifest.py FOLDER DATABASE COMMIT MODES CORNERS RELEASE [LAYOUT_RELEASE [FILE=VIEW ...]]
 import hashlib
 import sys
 from pathlib import Path
@@ -11,6 +11,10 @@ folder, database = Path(sys.argv[1]), Path(sys.argv[2])
 commit = sys.argv[3]
 modes, corners = sys.argv[4].split(), sys.argv[5].split()
 release = sys.argv[6]
+layout_release = sys.argv[7] if len(sys.argv) > 7 and sys.argv[7] else release
+extra_views = [argument.split('=', 1) for argument in sys.argv[8:]]
+if any(len(pair) != 2 or not pair[0] or not pair[1] for pair in extra_views):
+    sys.exit('FAIL extra views must be given as FILE=VIEW: %s' % ' '.join(sys.argv[8:]))
 
 
 def digest(path):
@@ -30,6 +34,7 @@ views += [('trf_%s.spef' % corner, 'parasitics', '.', corner.upper()) for corner
 views += [('trf_%s.sdc' % mode, 'constraints, no driving cells', mode, '.') for mode in modes]
 views += [('trf_%s_%s.lib' % (mode, corner), 'timing model', mode, corner.upper())
           for mode in modes for corner in corners]
+views += [(name, view, '.', '.') for name, view in extra_views]
 
 missing = [name for name, *_ in views if not (folder / name).is_file()]
 if missing:
@@ -39,6 +44,7 @@ lines = [
     'Hand-off views of trf',
     '',
     'Release      %s' % release,
+    'Layout       release %s' % layout_release,
     'Checkout     %s' % commit,
     'Database     %s, sha256 %s' % (database.name, digest(database)),
     '',
