@@ -1734,3 +1734,78 @@ that the channel's 15 rows lie under a hard blockage and that no instance
 stands in the channel. The clearing step's own case (``make
 check-channel-clear``) removes a tap and a filler put into the channel and
 stops on a logic cell moved there.
+
+14.9 Release 2.2: manufacturing test
+------------------------------------
+
+Release 2.2 adds stuck-at test patterns for the derivative, made on release
+2.1's final netlist, and its power and IR drop in reuse and shift. Its RTL,
+netlist, layout and limits are release 2.1's, and the final DEF is run 16's
+byte for byte.
+
+The block is tested by full scan over its eight chains (section 14.5). Each
+pattern loads the chains with ``scan_en`` at 1 and both clocks at 10 ns on
+shared edges, applies one capture pulse of one clock with ``scan_en`` at 0,
+and unloads the chains while the next pattern is loaded. The pins are set
+as given in the following table.
+
+=================================  ================  ==============================  ==========================================
+Pin                                Shift             Capture                         Reason
+=================================  ================  ==============================  ==========================================
+``clk``, ``reg_clk``               10 ns, shared     one pulse of one clock, the     paths between the two clocks are not
+                                   edges             other held at 0                 timed for one edge
+``scan_en``                        1                 0                               selects the scan path, opens the scan
+                                                                                     clamp and the domain clock gate
+``rst_n``                          1                 1, or 0 across the pulse in a   the synchronizers are outside the chains
+                                                     reset pattern of ``clk`` or     and must be released at each capture
+                                                     ``reg_clk``
+``reg_rst_n``                      1                 1, or 0 across the pulse in a   as ``rst_n``
+                                                     reset pattern of ``reg_clk``
+``scan_in[7:0]``                   chain data        not used                        .
+``ca_clamp``                       free              free                            feeds only the clamp register, a scan
+                                                                                     flop
+Other inputs                       free              free                            .
+=================================  ================  ==============================  ==========================================
+
+A reset pattern pulls its reset low after the load and releases it after
+the capture pulse has fallen, so the synchronous reset gates of the
+registers are tested. The outputs are strobed before the capture pulse, and
+the inputs change only outside it. The domain clock gate passes the clock
+in shift through its test enable, which is ``scan_en``, and follows its
+functional enable in capture.
+
+A set-up sequence comes before the first pattern: ``rst_n`` and
+``reg_rst_n`` low with ``scan_en`` and ``ca_clamp`` at 0 for 8 cycles of
+both clocks at 10 ns, then 16 cycles with both released. The six flops of
+the three reset synchronizers are the only flops outside the chains,
+because no scan flop of the kit has an asynchronous clear. After the
+set-up they hold 1, and the shift of every pattern keeps them there. The
+restart of the domain to ``ca_ready`` takes 9 cycles and is over within the
+set-up, although every register it uses is loaded by each pattern anyway.
+The memories are black boxes to the patterns. Their contents are not
+tested, their outputs are unknown, and their inputs are not observed.
+
+The patterns are made by the project's own test generator (``dft/``). It
+reads each cell's function from the kit's Liberty, places a stuck-at 0 and
+a stuck-at 1 on every pin of every standard cell but the tie cells, and
+collapses equal faults. A parallel-pattern fault simulator in C++ takes 64
+patterns a word, first on random patterns and then on the patterns that a
+SAT solver (python-sat) finds for each remaining fault in its cone. The
+seeds are fixed, so a run repeats exactly. Each fault ends in one class.
+
+==============  ======================================================================
+Class           Meaning
+==============  ======================================================================
+detected        a capture pattern shows it at a strobed output or an unloaded flop
+chain           the chain test shows it, because it breaks the shift path or a clock
+undetectable    a SAT proof shows it untestable even with every held pin, the capture
+                clock and every memory output free and every memory input observed
+                (unused, tied or redundant)
+untestable      testable only with a held pin free (hold) or through a memory
+                (memory), or for another cause of the protocol (other)
+aborted         the solver reached its conflict budget
+==============  ======================================================================
+
+Test coverage is the detected and chain faults over all faults but the
+undetectable ones, and fault coverage is the same over all faults. The
+specification's target is 95% test coverage at stuck-at.
