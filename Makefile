@@ -120,6 +120,7 @@ include flow/final_checks.mk
 include flow/datasheet.mk
 include flow/handoff.mk
 include flow/unset_sessions.mk
+include flow/atpg.mk
 ifndef DERIVATIVE
 include flow/eco_split.mk
 include flow/dual.mk
@@ -167,4 +168,5 @@ place-check: place check-floorplan check-floorplan-faults check-channel-clear eq
 # The three levels work in folders of their own, so make -j runs them side
 # by side. The derivative's function checks are the longest and come first.
 check: dual-check function split-check place-check \
-       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults
+       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
+       atpg-known atpg-known-faults

@@ -1,0 +1,78 @@
+# ============================================================================
+# atpg.mk                          Stuck-at test generation and its checks
+# ============================================================================
+
+ATPG          := $(BUILD)/atpg
+ATPG_NETLIST  ?= $(BUILD)/final/trf.v
+ATPG_REPORT   ?= $(BUILD)/layout/reports/scan_chains.txt
+ATPG_SEED     ?= 1
+ATPG_THREADS  ?= 4
+ATPG_BUDGET   ?= 10000
+ATPG_ENGINE   := $(ATPG)/bin/libfaultsim.so
+ATPG_SOURCES  := $(sort $(wildcard dft/*.py))
+ATPG_CASES    := $(sort $(wildcard tests/cases/atpg/*/*))
+ATPG_CXXFLAGS := -O2 -std=c++17 -Wall -Wextra -shared -fPIC -pthread
+ATPG_OPTIONS   = --seed $(ATPG_SEED) --threads $(ATPG_THREADS) --conflicts $(ATPG_BUDGET)
+
+.PHONY: atpg atpg-engine atpg-known atpg-known-faults
+
+atpg: $(ATPG)/report.txt
+atpg-engine: $(ATPG_ENGINE)
+atpg-known: $(ATPG)/known/passed
+atpg-known-faults: $(ATPG)/known-faults/expect/passed $(ATPG)/known-faults/engine/passed
+
+# ----------------------------------------------------------------------------
+# Engine
+# ----------------------------------------------------------------------------
+
+$(ATPG_ENGINE): dft/faultsim.cpp
+	@mkdir -p $(@D)
+	g++ $(ATPG_CXXFLAGS) -o $@.new $< && mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Patterns of the netlist
+# ----------------------------------------------------------------------------
+
+$(ATPG)/inputs.sha256: $(ATPG_NETLIST) FORCE
+	$(call stamp,$(ATPG_NETLIST) $(ATPG_REPORT) dft/faultsim.cpp $(ATPG_SOURCES) $(RTL_MODELS),$(ATPG_OPTIONS))
+
+$(ATPG)/report.txt: $(ATPG)/inputs.sha256 $(ATPG_ENGINE)
+	rm -f $@
+	python3 dft/atpg.py --netlist $(ATPG_NETLIST) --report $(ATPG_REPORT) --out $(ATPG) \
+	    --library $(ATPG_ENGINE) $(ATPG_OPTIONS) 2>&1 | tee $(ATPG)/run.log
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Known answers
+# ----------------------------------------------------------------------------
+
+$(ATPG)/known/passed: $(ATPG_ENGINE) $(ATPG_SOURCES) tests/atpg_known.py $(ATPG_CASES)
+	rm -f $@
+	@mkdir -p $(@D)
+	python3 tests/atpg_known.py --library $(ATPG_ENGINE) --work $(@D) 2>&1 | tee $(@D)/run.log
+	grep -q '^ATPG KNOWN PASS' $(@D)/run.log
+	touch $@
+
+# A known-answer run must fail with a failure line of every case.
+define atpg_fault_run
+	rm -f $@
+	@mkdir -p $(@D)
+	status=0; python3 tests/atpg_known.py --library $(ATPG_ENGINE) --work $(@D) $(1) > $(@D)/run.log 2>&1 || status=$$?; \
+	cat $(@D)/run.log; \
+	for case in logic faultsim; do \
+	    grep -q "^ATPG KNOWN FAIL $$case: .*expected" $(@D)/run.log || { echo "no failure line of case $$case"; exit 1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "the check passed a wrong answer"; exit 1; fi
+	touch $@
+endef
+
+# Expected files with one fault claimed detected that cannot be
+$(ATPG)/known-faults/expect/passed: $(ATPG_ENGINE) $(ATPG_SOURCES) tests/atpg_known.py $(ATPG_CASES)
+	$(call atpg_fault_run,--expect expect.wrong)
+
+# The engine reads memory outputs as 0 instead of unknown
+$(ATPG)/known-faults/engine/passed: $(ATPG_ENGINE) $(ATPG_SOURCES) tests/atpg_known.py $(ATPG_CASES)
+	$(call atpg_fault_run,--fault-injection memory-known)
+
+clean::
+	rm -rf $(ATPG)
