@@ -89,6 +89,8 @@ class Run:
         self.options = options
         self.started = time.time()
         self.random = random.Random(options.seed)
+        self.memory_cause = {}
+        self.relaxed = {}
 
     def seed(self):
         return self.random.getrandbits(64)
@@ -292,8 +294,8 @@ class Run:
         targets = self.open_faults()
         ids = [self.sim_id[r] for r in targets]
         self.relaxed = {}
-        for mode in (fault_engine.MODE_HOLD_FREE | fault_engine.MODE_MEMORY_FREE,
-                     fault_engine.MODE_HOLD_FREE, fault_engine.MODE_MEMORY_FREE):
+        for mode in (fault_engine.MODE_HOLD_FREE | fault_engine.MODE_MEMORY_FREE, fault_engine.MODE_HOLD_FREE,
+                     fault_engine.MODE_MEMORY_FREE, fault_engine.MODE_MEMORY_OBSERVE, fault_engine.MODE_MEMORY_CONTROL):
             result = self.engine.relaxed(mode, self.options.relaxed_blocks, self.seed(), ids)
             self.relaxed[mode] = {r for r, hit in zip(targets, result) if hit}
             log(f"relaxed model {mode}: {len(self.relaxed[mode])} of {len(targets)} open faults testable")
@@ -314,6 +316,12 @@ class Run:
         if self.testable(representative, fault_engine.MODE_HOLD_FREE):
             return ("untestable", "hold")
         if self.testable(representative, fault_engine.MODE_MEMORY_FREE):
+            if self.testable(representative, fault_engine.MODE_MEMORY_OBSERVE):
+                self.memory_cause[representative] = "observe"
+            elif self.testable(representative, fault_engine.MODE_MEMORY_CONTROL):
+                self.memory_cause[representative] = "control"
+            else:
+                self.memory_cause[representative] = "both"
             return ("untestable", "memory")
         return ("untestable", "other")
 
@@ -556,12 +564,29 @@ class Run:
         add("")
         add("4. Gap to 95 % test coverage")
         add("")
-        needed = max(0, int(0.95 * (total - by_class["undetectable"]) + 0.999999) - by_class["detected"] - by_class["chain"])
+        base = total - by_class["undetectable"]
+        found = by_class["detected"] + by_class["chain"]
+        needed = max(0, -(-95 * base // 100) - found)
         add(f"Faults short of 95 %         {needed}")
         add("")
-        add(f"{'cause':<58}{'faults':>8}")
-        for cause, count in gap:
-            add(f"{cause:<58}{count:>8}")
+        causes, changes, memory_units = gap
+        add("The faults out of reach are counted by cause in the table below.")
+        add("")
+        add(f"{'cause':<64}{'faults':>8}")
+        for cause, count in causes:
+            add(f"{cause:<64}{count:>8}")
+        add("")
+        add("A design change would bring the following faults into reach, with the test coverage it gives.")
+        add("")
+        add(f"{'change':<64}{'faults':>8}{'test %':>9}")
+        for change, count in changes:
+            add(f"{change:<64}{count:>8}{100.0 * (found + count) / max(1, base):>9.2f}")
+        add("")
+        add("The memory faults lie in the following units.")
+        add("")
+        add(f"{'unit':<64}{'faults':>8}")
+        for unit, count in memory_units:
+            add(f"{unit:<64}{count:>8}")
         add("")
         add("5. Summary")
         add("")
@@ -586,18 +611,29 @@ class Run:
         print(text)
 
     def gap_causes(self, rows, units):
+        """Faults out of reach by cause, and the design change that would bring them in."""
         counts = Counter()
+        memory = Counter()
+        memory_units = Counter()
         for row in rows:
-            if row[4] == "untestable":
-                counts[f"untestable, {row[5]}"] += 1
-            elif row[4] == "aborted":
-                counts["aborted"] += 1
-        memory_units = Counter(units[self.faults.faults[row[0]][0]] for row in rows
-                               if row[4] == "untestable" and row[5] == "memory")
-        result = sorted(counts.items(), key=lambda item: -item[1])
-        for unit, count in sorted(memory_units.items(), key=lambda item: -item[1]):
-            result.append((f"  memory, unit {unit}", count))
-        return result
+            if row[4] == "untestable" and row[5] == "memory":
+                memory[self.memory_cause.get(row[0], "clock")] += 1
+                memory_units[units[self.faults.faults[row[0]][0]]] += 1
+            elif row[4] in ("untestable", "aborted"):
+                counts[f"{row[4]}, {row[5]}" if row[5] != "-" else row[4]] += 1
+        causes = [
+            ("untestable, memory: seen only at memory inputs", memory["observe"]),
+            ("untestable, memory: set or seen only through memory outputs", memory["control"]),
+            ("untestable, memory: needs both", memory["both"]),
+            ("untestable, memory: memory clock pins", memory["clock"]),
+        ]
+        causes += sorted(counts.items(), key=lambda item: (-item[1], item[0]))
+        changes = [
+            ("observation of every memory input in test", memory["observe"]),
+            ("bypass of every memory output from its inputs or a scan flop", memory["control"]),
+            ("both, with the memory clock pins seen", sum(memory.values())),
+        ]
+        return causes, changes, sorted(memory_units.items(), key=lambda item: -item[1])
 
     # ------------------------------------------------------------------
     def read_patterns(self, path):

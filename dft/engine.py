@@ -7,7 +7,9 @@ import os
 
 KIND_NAMES = [("clk", "none"), ("clk", "rst_n"), ("reg_clk", "none"), ("reg_clk", "rst_n"), ("reg_clk", "reg_rst_n")]
 MODE_HOLD_FREE = 1
-MODE_MEMORY_FREE = 2
+MODE_MEMORY_CONTROL = 2
+MODE_MEMORY_OBSERVE = 4
+MODE_MEMORY_FREE = MODE_MEMORY_CONTROL | MODE_MEMORY_OBSERVE
 
 INT_P = ctypes.POINTER(ctypes.c_int)
 

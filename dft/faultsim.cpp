@@ -25,7 +25,7 @@ enum Group { GROUP_NONE, GROUP_OUTPUT, GROUP_SCAN_OUT, GROUP_CLK, GROUP_REG_CLK,
 enum Op { OP_AND, OP_OR, OP_NOT, OP_XOR, OP_BUF, OP_GATE, OP_ZERO, OP_ONE };
 enum Held { HELD_SCAN_EN, HELD_RST_N, HELD_REG_RST_N, HELD_CLK, HELD_REG_CLK };
 enum Kind { KIND_CLK, KIND_CLK_RST, KIND_REG, KIND_REG_RST, KIND_REG_REG_RST, KINDS };
-enum Mode { MODE_HOLD_FREE = 1, MODE_MEMORY_FREE = 2 };
+enum Mode { MODE_HOLD_FREE = 1, MODE_MEMORY_CONTROL = 2, MODE_MEMORY_OBSERVE = 4 };
 
 struct Instruction { int op, dst, a, b, c; };
 struct Program { int inputs; int registers; std::vector<Instruction> code; };
@@ -128,12 +128,12 @@ static void set_sources(Block &block, const std::vector<Value> &bits, const int 
     uint64_t state = scan_seed;
     Word scan_en = block.shift ? ALL : 0;
     if (block.mode & MODE_HOLD_FREE) {
-        block.mask[GROUP_CLK] = block.mask[GROUP_REG_CLK] = valid;
+        block.mask[GROUP_CLK] = block.mask[GROUP_REG_CLK] = block.mask[GROUP_SCAN_OUT] = valid;
         scan_en = splitmix(state);
         rst = splitmix(state);
         reg_rst = splitmix(state);
     }
-    if (block.mode & MODE_MEMORY_FREE) block.mask[GROUP_MEMORY] = valid;
+    if (block.mode & MODE_MEMORY_OBSERVE) block.mask[GROUP_MEMORY] = valid;
     block.net.assign(net_count, Value{0, 0});
     for (const Source &s : sources) {
         Value v{0, 0};
@@ -153,7 +153,7 @@ static void set_sources(Block &block, const std::vector<Value> &bits, const int 
             if (block.shift || (block.mode & MODE_HOLD_FREE)) { Word r = splitmix(state); v = {r, ~r}; }
             break;
         case MEMORY:
-            if (block.mode & MODE_MEMORY_FREE) { Word r = splitmix(state); v = {r, ~r}; }
+            if (block.mode & MODE_MEMORY_CONTROL) { Word r = splitmix(state); v = {r, ~r}; }
             break;
         default: break;
         }
@@ -379,7 +379,7 @@ struct Encoder {
             if (s.index == HELD_RST_N) return bin(kind_rst);
             if (s.index == HELD_REG_RST_N) return bin(kind_reg_rst);
             return bin(-TRUE_LIT);
-        case MEMORY: return (mode & MODE_MEMORY_FREE) ? bin(fresh()) : unknown;
+        case MEMORY: return (mode & MODE_MEMORY_CONTROL) ? bin(fresh()) : unknown;
         case ZERO: return bin(-TRUE_LIT);
         case ONE: return bin(TRUE_LIT);
         case SCAN_IN: return (mode & MODE_HOLD_FREE) ? bin(fresh()) : unknown;
@@ -449,7 +449,8 @@ static int build_cnf(int fault_id, int mode) {
             case GROUP_OUTPUT: observe = TRUE_LIT; break;
             case GROUP_CLK: observe = (mode & MODE_HOLD_FREE) ? TRUE_LIT : -e.kind_reg; break;
             case GROUP_REG_CLK: observe = (mode & MODE_HOLD_FREE) ? TRUE_LIT : e.kind_reg; break;
-            case GROUP_MEMORY: observe = (mode & MODE_MEMORY_FREE) ? TRUE_LIT : 0; break;
+            case GROUP_MEMORY: observe = (mode & MODE_MEMORY_OBSERVE) ? TRUE_LIT : 0; break;
+            case GROUP_SCAN_OUT: observe = (mode & MODE_HOLD_FREE) ? TRUE_LIT : 0; break;
             default: observe = 0; break;
             }
             if (!observe) continue;
@@ -663,7 +664,7 @@ void fs_chain_test(int blocks, uint64_t seed, int nfaults, const int *list, int 
 }
 
 // Random patterns in a relaxed model: held pins free and every flop
-// observed, or memory outputs free and memory inputs observed, or both.
+// observed, memory outputs free, memory inputs observed, or a mix.
 void fs_relaxed(int mode, int blocks, uint64_t seed, int nfaults, const int *list, int *detected) {
     uint64_t state = seed;
     std::vector<int> remaining;

@@ -8,6 +8,8 @@ ATPG_REPORT   ?= $(BUILD)/layout/reports/scan_chains.txt
 ATPG_SEED     ?= 1
 ATPG_THREADS  ?= 4
 ATPG_BUDGET   ?= 10000
+# Every so many patterns is worked out again from the cell models
+ATPG_CROSSCHECK_STEP ?= 32
 ATPG_ENGINE   := $(ATPG)/bin/libfaultsim.so
 ATPG_SOURCES  := $(sort $(wildcard dft/*.py))
 ATPG_CASES    := $(sort $(wildcard tests/cases/atpg/*/*))
@@ -36,11 +38,17 @@ $(ATPG_ENGINE): dft/faultsim.cpp
 $(ATPG)/inputs.sha256: $(ATPG_NETLIST) FORCE
 	$(call stamp,$(ATPG_NETLIST) $(ATPG_REPORT) dft/faultsim.cpp $(ATPG_SOURCES) $(RTL_MODELS),$(ATPG_OPTIONS))
 
+# The outputs are written beside and moved in once the cell models agree.
 $(ATPG)/report.txt: $(ATPG)/inputs.sha256 $(ATPG_ENGINE)
-	rm -f $@
-	python3 dft/atpg.py --netlist $(ATPG_NETLIST) --report $(ATPG_REPORT) --out $(ATPG) \
+	rm -rf $@ $(ATPG).new
+	python3 dft/atpg.py --netlist $(ATPG_NETLIST) --report $(ATPG_REPORT) --out $(ATPG).new \
 	    --library $(ATPG_ENGINE) $(ATPG_OPTIONS) 2>&1 | tee $(ATPG)/run.log
-	test -s $@
+	python3 dft/crosscheck.py --netlist $(ATPG_NETLIST) --out $(ATPG).new --patterns 0:1000000:$(ATPG_CROSSCHECK_STEP) \
+	    2>&1 | tee $(ATPG)/crosscheck.log
+	grep -q '^CROSSCHECK PASS' $(ATPG)/crosscheck.log
+	for file in chains patterns faults summary model; do mv $(ATPG).new/$$file.txt $(ATPG)/; done
+	mv $(ATPG).new/report.txt $@
+	rmdir $(ATPG).new
 
 # ----------------------------------------------------------------------------
 # Known answers

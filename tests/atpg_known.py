@@ -4,7 +4,8 @@
 # ============================================================================
 """Runs dft/atpg.py on each case of tests/cases/atpg and compares its fault
 classes, and for a case with given patterns its responses, with the case's
-expected files. Any difference, missing file, crash or time-out fails."""
+expected files. The responses are also worked out again from the kit's cell
+models. Any difference, missing file, crash or time-out fails."""
 
 import argparse
 import os
@@ -13,6 +14,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ENGINE = os.path.join(HERE, "..", "dft", "atpg.py")
+CROSSCHECK = os.path.join(HERE, "..", "dft", "crosscheck.py")
 
 
 def fail(case, message):
@@ -106,6 +108,15 @@ def check_case(case, folder, work, options):
                 failures += fail(case, f"{' '.join(key)} is detected by pattern {found_detail}, expected {wanted_detail}")
         elif found_class != "detected" and found_detail != wanted_detail:
             failures += fail(case, f"{' '.join(key)} is {found_class} {found_detail}, expected {wanted_detail}")
+
+    crosscheck = [sys.executable, CROSSCHECK, "--netlist", netlist, "--out", out, "--patterns", "0:100000"]
+    with open(os.path.join(out, "crosscheck.log"), "w", encoding="utf-8") as log:
+        try:
+            status = subprocess.run(crosscheck, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = -1
+    if status != 0:
+        failures += fail(case, f"the cell models give other responses, see {out}/crosscheck.log")
 
     if os.path.isfile(given):
         expected = responses(given)
