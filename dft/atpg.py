@@ -261,15 +261,12 @@ class Run:
         self.sat_calls += 1
         if observed == 0:
             return False, None
-        clauses = []
-        current = []
-        for literal in flat:
-            if literal:
-                current.append(literal)
-            else:
-                clauses.append(current)
-                current = []
-        with Solver(name="g4", bootstrap_with=clauses) as solver:
+        with Solver(name="g4") as solver:
+            start = 0
+            for end, literal in enumerate(flat):
+                if not literal:
+                    solver.add_clause(flat[start:end])
+                    start = end + 1
             solver.conf_budget(self.options.conflicts)
             answer = solver.solve_limited()
             if answer is not True:
@@ -277,7 +274,9 @@ class Run:
             values = solver.get_model()
         def truth(variable):
             return values[variable - 1] > 0 if variable <= len(values) else False
-        pattern = [(1 if truth(variable) else 0) if variable else -1 for variable in bits]
+        pattern = [-1] * self.engine.width
+        for bit, variable in bits:
+            pattern[bit] = 1 if truth(variable) else 0
         reg_capture, rst, reg_rst = (truth(variable) for variable in kind)
         if not reg_capture:
             kind_index = 0 if rst else 1

@@ -29,7 +29,7 @@ class Engine:
         lib.fs_good.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_int, INT_P, ctypes.c_char_p]
         lib.fs_constants.argtypes = [ctypes.c_char_p]
         lib.fs_cnf_clauses.argtypes = [INT_P]
-        lib.fs_cnf_map.argtypes = [INT_P, INT_P]
+        lib.fs_cnf_map.argtypes = [INT_P, INT_P, INT_P]
         gates = lib.fs_load(model_path.encode())
         if gates < 0:
             raise RuntimeError(f"the fault simulator cannot read {model_path} ({gates})")
@@ -99,7 +99,9 @@ class Engine:
         size = self.lib.fs_cnf_size()
         flat = (ctypes.c_int * size)()
         self.lib.fs_cnf_clauses(flat)
-        bits = (ctypes.c_int * self.width)()
+        count = self.lib.fs_cnf_bits()
+        bits = (ctypes.c_int * max(1, count))()
+        variables = (ctypes.c_int * max(1, count))()
         kind = (ctypes.c_int * 3)()
-        self.lib.fs_cnf_map(bits, kind)
-        return observed, list(flat), list(bits), list(kind)
+        self.lib.fs_cnf_map(bits, variables, kind)
+        return observed, flat[:], list(zip(bits[:count], variables[:count])), list(kind)

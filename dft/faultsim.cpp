@@ -21,7 +21,7 @@ static const Word ALL = ~Word(0);
 // ----------------------------------------------------------------------------
 
 enum SourceKind { FREE, HELD, LOAD, STATE, MEMORY, ZERO, ONE, UNKNOWN, SCAN_IN };
-enum Group { GROUP_NONE, GROUP_OUTPUT, GROUP_SCAN_OUT, GROUP_CLK, GROUP_REG_CLK, GROUP_MEMORY, GROUPS };
+enum Group { GROUP_NONE, GROUP_OUTPUT, GROUP_SCAN_OUT, GROUP_CLK, GROUP_REG_CLK, GROUP_MEMORY, GROUP_SHIFT, GROUPS };
 enum Op { OP_AND, OP_OR, OP_NOT, OP_XOR, OP_BUF, OP_GATE, OP_ZERO, OP_ONE };
 enum Held { HELD_SCAN_EN, HELD_RST_N, HELD_REG_RST_N, HELD_CLK, HELD_REG_CLK };
 enum Kind { KIND_CLK, KIND_CLK_RST, KIND_REG, KIND_REG_RST, KIND_REG_REG_RST, KINDS };
@@ -119,6 +119,7 @@ static void set_sources(Block &block, const std::vector<Value> &bits, const int 
     for (int g = 0; g < GROUPS; ++g) block.mask[g] = 0;
     if (block.shift) {
         block.mask[GROUP_SCAN_OUT] = block.mask[GROUP_CLK] = block.mask[GROUP_REG_CLK] = valid;
+        block.mask[GROUP_SHIFT] = valid;
         rst = reg_rst = 0;
     } else {
         block.mask[GROUP_OUTPUT] = valid;
@@ -431,6 +432,42 @@ static int build_cnf(int fault_id, int mode) {
     std::unordered_map<int, Lit2> faulty;
     std::priority_queue<int, std::vector<int>, std::greater<int>> queue;
     std::vector<char> queued(gates.size(), 0);
+
+    // no clauses for a cone that reaches no point seen in this mode
+    auto seen_in_mode = [&](int group) {
+        switch (group) {
+        case GROUP_OUTPUT: case GROUP_CLK: case GROUP_REG_CLK: return true;
+        case GROUP_MEMORY: return (mode & MODE_MEMORY_OBSERVE) != 0;
+        case GROUP_SCAN_OUT: return (mode & MODE_HOLD_FREE) != 0;
+        default: return false;
+        }
+    };
+    {
+        std::vector<int> stack;
+        std::vector<char> visited(gates.size(), 0);
+        if (fault.branches.empty()) {
+            for (int r = reader_start[fault.net]; r < reader_start[fault.net + 1]; ++r) stack.push_back(reader_list[r]);
+        } else {
+            for (const Branch &b : fault.branches) stack.push_back(b.gate);
+        }
+        bool reach = false;
+        while (!stack.empty() && !reach) {
+            int g = stack.back();
+            stack.pop_back();
+            if (visited[g]) continue;
+            visited[g] = 1;
+            const Gate &gate = gates[g];
+            if (gate.output < 0) {
+                reach = seen_in_mode(gate.group);
+                continue;
+            }
+            for (int r = reader_start[gate.output]; r < reader_start[gate.output + 1]; ++r) stack.push_back(reader_list[r]);
+        }
+        if (!reach) {
+            cnf_observed = 0;
+            return 0;
+        }
+    }
     auto push = [&](int g) { if (!queued[g]) { queued[g] = 1; queue.push(g); } };
     if (fault.branches.empty()) {
         faulty[fault.net] = stuck;
@@ -738,10 +775,20 @@ int fs_cnf(int fault, int mode) { return build_cnf(fault, mode); }
 int fs_cnf_variables() { return encoder.variables; }
 int fs_cnf_size() { return (int)encoder.clauses.size(); }
 void fs_cnf_clauses(int *out) { std::memcpy(out, encoder.clauses.data(), encoder.clauses.size() * sizeof(int)); }
-// Variable of each pattern bit (0 if outside the cone) and of the capture
-// kind: reg_clk capture, rst_n, reg_rst_n
-void fs_cnf_map(int *bits, int *kind) {
-    for (int v = 0; v < free_count + flop_count; ++v) bits[v] = encoder.pattern_var[v];
+// Pattern bits in the cone with their variables, and the variables of the
+// capture kind: reg_clk capture, rst_n, reg_rst_n
+int fs_cnf_bits() {
+    int count = 0;
+    for (int v : encoder.pattern_var) count += v != 0;
+    return count;
+}
+void fs_cnf_map(int *bits, int *variables, int *kind) {
+    int count = 0;
+    for (int v = 0; v < free_count + flop_count; ++v) {
+        if (!encoder.pattern_var[v]) continue;
+        bits[count] = v;
+        variables[count++] = encoder.pattern_var[v];
+    }
     kind[0] = encoder.kind_reg;
     kind[1] = encoder.kind_rst;
     kind[2] = encoder.kind_reg_rst;

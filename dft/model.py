@@ -17,7 +17,7 @@ RESET_PORTS = ("rst_n", "reg_rst_n")
 FREE, HELD, LOAD, STATE, MEMORY, ZERO, ONE, UNKNOWN, SCAN_IN = range(9)
 
 # Observation groups, shared with faultsim.cpp
-GROUP_NONE, GROUP_OUTPUT, GROUP_SCAN_OUT, GROUP_CLK, GROUP_REG_CLK, GROUP_MEMORY = range(6)
+GROUP_NONE, GROUP_OUTPUT, GROUP_SCAN_OUT, GROUP_CLK, GROUP_REG_CLK, GROUP_MEMORY, GROUP_SHIFT = range(7)
 
 # Program operations, shared with faultsim.cpp
 OP_AND, OP_OR, OP_NOT, OP_XOR, OP_BUF, OP_GATE, OP_ZERO, OP_ONE = range(8)
@@ -385,6 +385,16 @@ class Model:
             self.flop_gate[index] = gate
             for slot, pin in enumerate(pins):
                 self.gate_of_pin[(index, pin)].append((gate, slot))
+
+            # A flop whose scan enable drops in shift takes its data input
+            # instead of the chain, which the chain test sees whatever the
+            # data, even data from a memory.
+            program = self.program(("observe",), ("var", "A"), ["A"])
+            gate = self.add_gate(program, [self.net(nets.get("SE", "1'bx"))], -1, GROUP_SHIFT, index, ["SE"])
+            self.gate_of_pin[(index, "SE")].append((gate, 0))
+        if self.icg_enable_net is not None:
+            program = self.program(("observe",), ("var", "A"), ["A"])
+            self.add_gate(program, [self.icg_enable_net], -1, GROUP_SHIFT)
         for instance in instances:
             if self.kind[instance.index] != "memory":
                 continue
