@@ -406,8 +406,10 @@ class Run:
     def write_patterns(self):
         model = self.model
         out = os.path.join(self.options.out, "patterns.txt")
-        output_gates = [number for number, gate in enumerate(model.gates) if gate["group"] == test_model.GROUP_OUTPUT]
-        output_names = [model.net_names[model.gates[number]["inputs"][0]] for number in output_gates]
+        output_gate = {model.net_names[gate["inputs"][0]]: number for number, gate in enumerate(model.gates)
+                       if gate["group"] == test_model.GROUP_OUTPUT}
+        output_names = list(model.functional_outputs)
+        output_gates = [output_gate[name] for name in output_names]
         chain_gates = [[model.flop_gate[index] for index, _, _ in chain["flops"]] for chain in self.chains]
         chain_bits = [[len(model.free_inputs) + model.flop_position[index] for index, _, _ in chain["flops"]]
                       for chain in self.chains]
@@ -628,9 +630,9 @@ class Run:
         ]
         causes += sorted(counts.items(), key=lambda item: (-item[1], item[0]))
         changes = [
-            ("observation of every memory input in test", memory["observe"]),
-            ("bypass of every memory output from its inputs or a scan flop", memory["control"]),
-            ("both, with the memory clock pins seen", sum(memory.values())),
+            ("observation of the memory inputs (compacted into scan flops)", memory["observe"]),
+            ("control of the memory outputs from scan flops in test", memory["control"]),
+            ("bypass of each memory, inputs to outputs, in test", sum(memory.values())),
         ]
         return causes, changes, sorted(memory_units.items(), key=lambda item: -item[1])
 

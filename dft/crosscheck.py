@@ -4,7 +4,9 @@
 # ============================================================================
 """Works out the responses of some patterns again from the gate primitives of
 the kit's Verilog cell models, apart from the fault simulator, and compares
-them with patterns.txt."""
+them with patterns.txt. A sample of the detected faults is injected in the
+same evaluation, and each must change a known response bit of its first
+detecting pattern."""
 
 import argparse
 import os
@@ -68,6 +70,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder of chains.txt and patterns.txt")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--patterns", default="0,1,2,3", help="pattern numbers, or first:last[:step]")
+    parser.add_argument("--faults", type=int, default=0, help="detected faults to see again")
     options = parser.parse_args()
 
     if ":" in options.patterns:
@@ -78,9 +81,21 @@ def main():
     models = liberty.read_models(os.path.join(options.flow_home, "platforms", "asap7", "verilog", "stdcell"))
     design = verilog.read(options.netlist)
     chains = read_chains(os.path.join(options.out, "chains.txt"))
-    inputs, outputs, patterns = read_patterns(os.path.join(options.out, "patterns.txt"), wanted)
+
+    # every so many detected faults, in file order
+    detected = []
+    with open(os.path.join(options.out, "faults.txt"), encoding="utf-8") as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 6 and fields[3] == "detected":
+                detected.append((fields[0], fields[1], fields[2], int(fields[4])))
+    step = max(1, len(detected) // options.faults) if options.faults else 0
+    sampled = detected[::step][:options.faults] if step else []
+    inputs, outputs, patterns = read_patterns(os.path.join(options.out, "patterns.txt"),
+                                              wanted | {number for _, _, _, number in sampled})
     if not patterns:
         sys.exit("CROSSCHECK FAIL: none of the patterns is in patterns.txt")
+    wanted &= {pattern["number"] for pattern in patterns}
 
     # drivers of every net and an order in which each cell follows its drivers
     output_pins = {}
@@ -137,8 +152,12 @@ def main():
                     if bit in driver and not state.get(driver[bit][0].name):
                         stack.append((driver[bit][0], driver[bit][1], False))
 
-    failures = 0
-    for pattern in patterns:
+    def text(value):
+        return "X" if value is None else str(value)
+
+    def respond(pattern, fault=None):
+        """Functional outputs and unloads of a pattern, with a stuck-at fault if given."""
+        site, stuck_pin, stuck = fault if fault else (None, None, None)
         values = {"1'b0": 0, "1'b1": 1, "1'bx": None}
         for name, bit in zip(inputs, pattern["pi"]):
             values[name] = int(bit)
@@ -148,10 +167,17 @@ def main():
         values["reg_rst_n"] = 0 if pattern["reset"] == "reg_rst_n" else 1
         for index, chain in enumerate(chains):
             for (clock, name), bit in zip(chain, pattern["load"][index]):
-                values[flop_name[name].pins["QN"][0]] = int(bit)
+                net = flop_name[name].pins["QN"][0]
+                values[net] = stuck if (name == site and stuck_pin == "QN") else int(bit)
+
+        def pin_values(instance):
+            pins = {pin: values.get(bits[0]) for pin, bits in instance.pins.items() if len(bits) == 1}
+            if instance.name == site and stuck_pin in pins:
+                pins[stuck_pin] = stuck
+            return pins
 
         for instance, base in order:
-            pins = {pin: values.get(bits[0]) for pin, bits in instance.pins.items() if len(bits) == 1}
+            pins = pin_values(instance)
             if base is None:
                 for bit in outputs_of(instance, base):
                     values[bit] = None
@@ -162,7 +188,9 @@ def main():
                     values[bits[0]] = 1 if base.startswith("TIEHI") else 0
             elif base.startswith("DFFASRHQN"):
                 setn, resetn, data = pins.get("SETN"), pins.get("RESETN"), pins.get("D")
-                if setn == 0:
+                if instance.name == site and stuck_pin == "CLK":
+                    q = 0
+                elif setn == 0:
                     q = 1
                 elif setn is None:
                     q = None
@@ -183,51 +211,74 @@ def main():
                 for pin, bits in instance.pins.items():
                     if pin in output_pins[base] and bits:
                         values[bits[0]] = result.get(pin)
-
-        def text(value):
-            return "X" if value is None else str(value)
+            if instance.name == site and stuck_pin in instance.pins and stuck_pin in output_pins.get(base, ()):
+                values[instance.pins[stuck_pin][0]] = stuck
 
         po = "".join(text(values.get(name)) for name in outputs)
-        if po != pattern["po"]:
-            failures += 1
-            print(f"CROSSCHECK FAIL pattern {pattern['number']}: po differs")
-
-        # the clock of every flop from its clock pin back to the port
+        unloads = []
         for index, chain in enumerate(chains):
-            expected = pattern["unload"][index]
+            unload = []
             for position, (clock, name) in enumerate(chain):
                 flop = flop_name[name]
                 old = pattern["load"][index][position]
                 if clock != pattern["capture"]:
-                    have = old
+                    unload.append(old)
+                    continue
+                base = liberty.base_name(flop.type)
+                gates = [gate for gate in models[base] if gate[1] != "QN"]
+                pins = pin_values(flop)
+                captured = liberty.evaluate_model(gates, {"delayed_" + pin: value for pin, value in pins.items()})
+                enable = 1
+                net = flop.pins["CLK"][0]
+                while net in driver:
+                    source, source_base = driver[net]
+                    if source_base.startswith("ICG"):
+                        enable = values[source.name + "/enable"]
+                        break
+                    net = source.pins["A"][0]
+                if enable == 1:
+                    unload.append(text(captured.get("int_fwire_d")))
+                elif enable == 0:
+                    unload.append(old)
                 else:
-                    base = liberty.base_name(flop.type)
-                    gates = [gate for gate in models[base] if gate[1] != "QN"]
-                    pins = {"delayed_" + pin: values.get(bits[0]) for pin, bits in flop.pins.items() if bits}
-                    captured = liberty.evaluate_model(gates, pins).get("int_fwire_d")
-                    enable = 1
-                    net = flop.pins["CLK"][0]
-                    while net in driver:
-                        source, source_base = driver[net]
-                        if source_base.startswith("ICG"):
-                            enable = values[source.name + "/enable"]
-                            break
-                        net = source.pins["A"][0]
-                    if enable == 1:
-                        have = text(captured)
-                    elif enable == 0:
-                        have = old
-                    else:
-                        have = "X"
-                if have != expected[position]:
+                    unload.append("X")
+            unloads.append("".join(unload))
+        return po, unloads
+
+    failures = 0
+    for pattern in patterns:
+        if pattern["number"] not in wanted:
+            continue
+        po, unloads = respond(pattern)
+        if po != pattern["po"]:
+            failures += 1
+            print(f"CROSSCHECK FAIL pattern {pattern['number']}: po differs")
+        for index, chain in enumerate(chains):
+            for position, (clock, name) in enumerate(chain):
+                have, expected = unloads[index][position], pattern["unload"][index][position]
+                if have != expected:
                     failures += 1
                     if failures < 20:
-                        print(f"CROSSCHECK FAIL pattern {pattern['number']}: {name} unloads {expected[position]}, "
+                        print(f"CROSSCHECK FAIL pattern {pattern['number']}: {name} unloads {expected}, "
                               f"the cell models give {have}")
+
+    # detected faults, each with its first detecting pattern
+    by_number = {pattern["number"]: pattern for pattern in patterns}
+    for name, pin, value, number in sampled:
+        po, unloads = respond(by_number[number], (name, pin, int(value)))
+        pattern = by_number[number]
+        seen = any(a != b and "X" not in (a, b) for a, b in zip(po, pattern["po"]))
+        for index in range(len(chains)):
+            seen = seen or any(a != b and "X" not in (a, b) for a, b in zip(unloads[index], pattern["unload"][index]))
+        if not seen:
+            failures += 1
+            print(f"CROSSCHECK FAIL fault {name} {pin} {value}: pattern {number} does not detect it in the cell models")
+
     if failures:
         print(f"CROSSCHECK FAIL: {failures} differences in {len(patterns)} patterns")
         return 1
-    print(f"CROSSCHECK PASS: {len(patterns)} patterns agree with the cell models")
+    print(f"CROSSCHECK PASS: {len(wanted)} patterns agree with the cell models, "
+          f"{len(sampled)} detected faults are seen in them")
     return 0
 
 

@@ -8,8 +8,10 @@ ATPG_REPORT   ?= $(BUILD)/layout/reports/scan_chains.txt
 ATPG_SEED     ?= 1
 ATPG_THREADS  ?= 4
 ATPG_BUDGET   ?= 10000
-# Every so many patterns is worked out again from the cell models
-ATPG_CROSSCHECK_STEP ?= 32
+# Every so many patterns, and this many detected faults, are worked out
+# again from the cell models
+ATPG_CROSSCHECK_STEP   ?= 32
+ATPG_CROSSCHECK_FAULTS ?= 200
 ATPG_ENGINE   := $(ATPG)/bin/libfaultsim.so
 ATPG_SOURCES  := $(sort $(wildcard dft/*.py))
 ATPG_CASES    := $(sort $(wildcard tests/cases/atpg/*/*))
@@ -44,6 +46,7 @@ $(ATPG)/report.txt: $(ATPG)/inputs.sha256 $(ATPG_ENGINE)
 	python3 dft/atpg.py --netlist $(ATPG_NETLIST) --report $(ATPG_REPORT) --out $(ATPG).new \
 	    --library $(ATPG_ENGINE) $(ATPG_OPTIONS) 2>&1 | tee $(ATPG)/run.log
 	python3 dft/crosscheck.py --netlist $(ATPG_NETLIST) --out $(ATPG).new --patterns 0:1000000:$(ATPG_CROSSCHECK_STEP) \
+	    --faults $(ATPG_CROSSCHECK_FAULTS) \
 	    2>&1 | tee $(ATPG)/crosscheck.log
 	grep -q '^CROSSCHECK PASS' $(ATPG)/crosscheck.log
 	for file in chains patterns faults summary model; do mv $(ATPG).new/$$file.txt $(ATPG)/; done

@@ -109,7 +109,8 @@ def check_case(case, folder, work, options):
         elif found_class != "detected" and found_detail != wanted_detail:
             failures += fail(case, f"{' '.join(key)} is {found_class} {found_detail}, expected {wanted_detail}")
 
-    crosscheck = [sys.executable, CROSSCHECK, "--netlist", netlist, "--out", out, "--patterns", "0:100000"]
+    crosscheck = [sys.executable, CROSSCHECK, "--netlist", netlist, "--out", out, "--patterns", "0:100000",
+                  "--faults", "100000"]
     with open(os.path.join(out, "crosscheck.log"), "w", encoding="utf-8") as log:
         try:
             status = subprocess.run(crosscheck, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout).returncode
