@@ -370,26 +370,29 @@ class Run:
 
     # ------------------------------------------------------------------
     def compact(self):
-        """Reverse-order fault simulation keeps the patterns that detect a fault first."""
+        """Reverse-order fault simulation, twice, keeps the patterns that detect a fault first."""
         detected = [r for r in self.sim_fault if self.verdict.get(r, ("",))[0] == "detected"]
         total = self.engine.pattern_count()
-        essential = set()
-        remaining = list(detected)
-        for start in range(((total - 1) // 64) * 64, -1, -64):
-            if not remaining:
-                break
-            count = min(64, total - start)
-            result = self.engine.simulate(start, count, [self.sim_id[r] for r in remaining], last=True)
-            left = []
-            for representative, pattern in zip(remaining, result):
-                if pattern >= 0:
-                    essential.add(pattern)
-                else:
-                    left.append(representative)
-            remaining = left
-        if remaining:
-            raise SystemExit(f"{len(remaining)} detected faults are lost in compaction")
-        keep = sorted(essential)
+        ids = [self.sim_id[r] for r in detected]
+        for step in range(self.options.compaction_passes):
+            count = self.engine.pattern_count()
+            essential = []
+            remaining = list(ids)
+            for start in range(((count - 1) // 64) * 64, -1, -64):
+                if not remaining:
+                    break
+                chosen, covered = self.engine.cover_block(start, min(64, count - start), remaining)
+                essential.extend(chosen)
+                remaining = [fault for fault, hit in zip(remaining, covered) if not hit]
+            if remaining:
+                raise SystemExit(f"{len(remaining)} detected faults are lost in compaction")
+            # the next pass runs over the kept patterns in the opposite order
+            keep = sorted(essential, reverse=True)
+            self.engine.keep_patterns(keep)
+            log(f"compaction pass {step + 1}: {count} to {len(keep)} patterns")
+        if self.options.compaction_passes % 2:
+            self.engine.keep_patterns(list(range(self.engine.pattern_count() - 1, -1, -1)))
+        keep = list(range(self.engine.pattern_count()))
         self.kind_before = total
         self.engine.keep_patterns(keep)
         result = self.engine.simulate(0, len(keep), [self.sim_id[r] for r in detected])
@@ -726,6 +729,7 @@ def main():
     parser.add_argument("--random-stop", type=int, default=20)
     parser.add_argument("--chain-blocks", type=int, default=4)
     parser.add_argument("--relaxed-blocks", type=int, default=16)
+    parser.add_argument("--compaction-passes", type=int, default=2)
     parser.add_argument("--allow-chain-mismatch", action="store_true")
     options = parser.parse_args()
     Run(options).run()

@@ -25,6 +25,8 @@ class Engine:
         lib.fs_keep_patterns.argtypes = [ctypes.c_int, INT_P]
         lib.fs_simulate.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_int, INT_P, ctypes.c_int, INT_P]
         lib.fs_chain_test.argtypes = [ctypes.c_int, ctypes.c_uint64, ctypes.c_int, INT_P, INT_P]
+        lib.fs_cover_block.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_int, INT_P, INT_P]
+        lib.fs_cover_block.restype = ctypes.c_uint64
         lib.fs_relaxed.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_uint64, ctypes.c_int, INT_P, INT_P]
         lib.fs_good.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_int, INT_P, ctypes.c_char_p]
         lib.fs_constants.argtypes = [ctypes.c_char_p]
@@ -67,6 +69,12 @@ class Engine:
         result = (ctypes.c_int * len(faults))()
         self.lib.fs_simulate(first, count, len(faults), self.ints(faults), 1 if last else 0, result)
         return list(result)
+
+    def cover_block(self, first, count, faults):
+        """Patterns of a block that cover the faults it detects, and those faults."""
+        covered = (ctypes.c_int * max(1, len(faults)))()
+        chosen = self.lib.fs_cover_block(first, count, len(faults), self.ints(faults), covered)
+        return [first + bit for bit in range(count) if (chosen >> bit) & 1], list(covered)[:len(faults)]
 
     def chain_test(self, blocks, seed, faults):
         if not faults:

@@ -663,6 +663,38 @@ void fs_simulate(int first, int count, int nfaults, const int *list, int last, i
     }
 }
 
+// One block of patterns for compaction: the faults it detects are covered
+// greedily by as few of its patterns as possible, later patterns first on a
+// tie. Returns the chosen patterns as a mask, and sets covered[k] for each
+// listed fault that the block detects.
+uint64_t fs_cover_block(int first, int count, int nfaults, const int *list, int *covered) {
+    Block block;
+    load_block(block, first, count);
+    std::vector<int> ids(list, list + nfaults);
+    std::vector<Word> result;
+    run_faults(block, ids, result);
+    std::vector<int> open;
+    for (int k = 0; k < nfaults; ++k) {
+        covered[k] = result[k] != 0;
+        if (result[k]) open.push_back(k);
+    }
+    Word chosen = 0;
+    while (!open.empty()) {
+        int tally[64] = {0};
+        for (int k : open)
+            for (Word m = result[k]; m; m &= m - 1) ++tally[__builtin_ctzll(m)];
+        int best = 63;
+        for (int bit = 63; bit >= 0; --bit)
+            if (tally[bit] > tally[best]) best = bit;
+        chosen |= Word(1) << best;
+        std::vector<int> next;
+        for (int k : open)
+            if (!((result[k] >> best) & 1)) next.push_back(k);
+        open.swap(next);
+    }
+    return chosen;
+}
+
 // Shift with scan_en 1: random flop states, scan inputs and free inputs,
 // memories unknown. A fault seen at any flop or scan output breaks the
 // chains. Free inputs are random, not unknown, because a flop that loses its
