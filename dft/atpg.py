@@ -135,9 +135,7 @@ class Run:
         for number, gate in enumerate(model.gates):
             for net in gate["inputs"]:
                 readers[net].append(number)
-        self.readers = readers
         constants = self.engine.constants(len(model.net_names))
-        self.site_net = {}
         for representative in faults.collapsed:
             fault = faults.faults[representative]
             if faults.is_clock(fault):
@@ -152,7 +150,6 @@ class Run:
                 if not any(useful[gate] for gate in readers[net]):
                     self.verdict[representative] = ("undetectable", "unused")
                     continue
-                self.site_net[representative] = net
                 if constants[net] == str(fault[2]):
                     self.verdict[representative] = ("undetectable", "tied")
                     continue
@@ -164,13 +161,11 @@ class Run:
                     continue
                 gate, slot = branches[0]
                 net = model.gates[gate]["inputs"][slot]
-                self.site_net[representative] = net
                 if constants[net] == str(fault[2]):
                     self.verdict[representative] = ("undetectable", "tied")
                     continue
                 self.sim_id[representative] = self.engine.add_fault(-1, fault[2], branches)
             self.sim_fault.append(representative)
-        self.fault_of_sim = {sim: representative for representative, sim in self.sim_id.items()}
         log(f"{len(faults.faults)} faults, {len(faults.collapsed)} after collapsing, {len(self.sim_id)} simulated")
 
     def useful_gates(self):
@@ -203,7 +198,6 @@ class Run:
         if len(synchronizers) == 1:
             # a synchronizer without clock stays at its reset value
             net = model.net_index[model.design.instances[synchronizers[0]].pins["QN"][0]]
-            self.site_net[representative] = net
             self.sim_id[representative] = self.engine.add_fault(net, 1)
             self.sim_fault.append(representative)
             return
@@ -370,7 +364,7 @@ class Run:
 
     # ------------------------------------------------------------------
     def compact(self):
-        """Reverse-order fault simulation, twice, keeps the patterns that detect a fault first."""
+        """Reverse-order fault simulation, in alternate orders, keeps the patterns that detect a fault first."""
         detected = [r for r in self.sim_fault if self.verdict.get(r, ("",))[0] == "detected"]
         total = self.engine.pattern_count()
         ids = [self.sim_id[r] for r in detected]
@@ -729,7 +723,7 @@ def main():
     parser.add_argument("--random-stop", type=int, default=20)
     parser.add_argument("--chain-blocks", type=int, default=4)
     parser.add_argument("--relaxed-blocks", type=int, default=16)
-    parser.add_argument("--compaction-passes", type=int, default=2)
+    parser.add_argument("--compaction-passes", type=int, default=4)
     parser.add_argument("--allow-chain-mismatch", action="store_true")
     options = parser.parse_args()
     Run(options).run()

@@ -410,7 +410,6 @@ struct Encoder {
 
 static std::vector<int> source_of_net;
 static Encoder encoder;
-static int cnf_observed = 0;
 
 static int build_cnf(int fault_id, int mode) {
     Encoder &e = encoder;
@@ -464,7 +463,6 @@ static int build_cnf(int fault_id, int mode) {
             for (int r = reader_start[gate.output]; r < reader_start[gate.output + 1]; ++r) stack.push_back(reader_list[r]);
         }
         if (!reach) {
-            cnf_observed = 0;
             return 0;
         }
     }
@@ -516,7 +514,6 @@ static int build_cnf(int fault_id, int mode) {
             if (differ != -TRUE_LIT) detect.push_back(differ);
         }
     }
-    cnf_observed = (int)detect.size();
     for (int d : detect) e.clauses.push_back(d);
     e.clauses.push_back(0);
     return (int)detect.size();
