@@ -244,23 +244,14 @@ class Model:
                 self.flop_clock[index] = root
                 self.flop_gated[index] = gated
 
-        # clock nets that also feed data pins
-        self.clock_nets = set()
-        for index in self.clock_cells:
-            for label, bit in self.pin_nets(instances[index]).items():
-                self.clock_nets.add(bit)
-        for index, pin in clock_pins:
-            self.clock_nets.add(instances[index].pins[pin][0])
-        for net in sorted(self.clock_nets):
-            for load, label in self.loads.get(net, []):
-                if load is None:
+        # the clock ports feed the clock network only
+        for port in CLOCK_PORTS:
+            for load, label in self.loads.get(port, []):
+                if load is None or load in self.clock_cells:
                     continue
-                if load in self.clock_cells or (self.kind[load] == "icg" and label == "CLK"):
+                if label == {"icg": "CLK", "memory": "clk"}.get(self.kind[load], "CLK"):
                     continue
-                if label in ("CLK", "clk") and self.kind[load] in ("scan", "ff", "latch", "memory"):
-                    continue
-                if self.drivers.get(net, (None, None))[0] is None and net in CLOCK_PORTS:
-                    raise ModelError(f"clock port {net} feeds data pin {self.design.instances[load].name}/{label}")
+                raise ModelError(f"clock port {port} feeds data pin {instances[load].name}/{label}")
 
     # ------------------------------------------------------------------
     # Gates, sources and observation points
