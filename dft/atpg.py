@@ -629,7 +629,7 @@ class Run:
         changes = [
             ("observation of the memory inputs (compacted into scan flops)", memory["observe"]),
             ("control of the memory outputs from scan flops in test", memory["control"]),
-            ("bypass of each memory, inputs to outputs, in test", sum(memory.values())),
+            ("bypass of each memory, inputs to outputs, in test", sum(memory.values()) - memory["clock"]),
         ]
         return causes, changes, sorted(memory_units.items(), key=lambda item: -item[1])
 
