@@ -222,7 +222,7 @@ class Expander:
                         yield event
                         count += 1
             elif head == "Shift":
-                yield from self.shift(inner, parameters, procedure)
+                yield from self.shift(inner, parameters, procedure + ".shift")
             elif head in ("Call", "Macro"):
                 table = self.stil.procedures if head == "Call" else self.stil.macros
                 if words[1] not in table:
