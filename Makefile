@@ -115,6 +115,7 @@ clean::
 
 -include flow/flow.mk
 include flow/checks.mk
+include flow/patterns.mk
 include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
@@ -167,4 +168,5 @@ place-check: place check-floorplan check-floorplan-faults check-channel-clear eq
 # The three levels work in folders of their own, so make -j runs them side
 # by side. The derivative's function checks are the longest and come first.
 check: dual-check function split-check place-check \
-       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults
+       xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
+       patterns-known patterns-known-faults

@@ -22,7 +22,7 @@ for number, line in enumerate(lines):
     tag, driven, strobed = line.split()
     if tag.endswith(":load_unload:0"):
         unloads += 1
-    if unloads < 3 or not tag.split(":")[1] == "load_unload":
+    if unloads < 3 or not tag.split(":")[1].startswith("load_unload"):
         continue
     for column in columns:
         if strobed[column] in "LH":
