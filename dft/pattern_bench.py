@@ -65,7 +65,7 @@ def port_declarations(netlist):
     return "\n".join(lines), f"  trf dut (\n{connections}\n  );"
 
 
-def write_bench(path, netlist, chains, pattern_set, flops, inject, title, pattern_runs):
+def write_bench(path, netlist, chains, pattern_set, flops, inject, title, pattern_runs, dump):
     with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "pattern_protocol.svh"),
               encoding="utf-8") as handle:
         protocol = handle.read()
@@ -95,6 +95,7 @@ def write_bench(path, netlist, chains, pattern_set, flops, inject, title, patter
         f"  localparam int INPUTS  = {len(inputs)};",
         f"  localparam int OUTPUTS = {len(outputs)};",
         f"  localparam bit INJECT  = {int(inject)};",
+        f"  localparam bit DUMP    = {int(dump)};",
         "",
         declarations,
         "",
@@ -175,6 +176,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell model files")
     parser.add_argument("--runs", help="fault runs of the injection bench; all patterns fault-free when absent")
+    parser.add_argument("--dump", action="store_true", help="also write what every pattern gave to observed.txt")
     parser.add_argument("--output", required=True, help="folder of the bench and its data")
     options = parser.parse_args()
 
@@ -198,7 +200,7 @@ def main():
 
     os.makedirs(options.output, exist_ok=True)
     write_bench(os.path.join(options.output, "pattern_tb.sv"), netlist, chains, pattern_set, flops,
-                options.runs is not None, title, sum(len(numbers) + 30 for _, _, numbers in runs))
+                options.runs is not None, title, sum(len(numbers) + 30 for _, _, numbers in runs), options.dump)
     write_data(os.path.join(options.output, "patterns.dat"), chains, pattern_set, runs)
     with open(os.path.join(options.output, "flops.txt"), "w", encoding="utf-8") as out:
         out.write("\n".join(flops) + "\n")

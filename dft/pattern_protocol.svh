@@ -46,7 +46,7 @@
   // ==========================================================================
   // One pattern
   // ==========================================================================
-  logic [OUTPUTS-1:0] po_value, po_care;
+  logic [OUTPUTS-1:0] po_value, po_care, po_seen;
   logic [FLOPS-1:0]   unload_value, unload_care;
   int                 number, on_reg_clk, reset_code;
   int                 errors, compared, patterns_run, shown, select;
@@ -63,6 +63,8 @@
       $display("%s FAIL pattern %0d %s expected %b got %b", PREFIX, number, what, expected, got);
     end
   endtask
+
+  int dump;
 
   task automatic run_pattern(output int wrong);
     logic [OUTPUTS-1:0] po_diff;
@@ -82,6 +84,7 @@
     if (reset_code == 2) reg_rst_n = 1'b0;
 
     #2;
+    po_seen = po;
     po_diff = (po ^ po_value) & po_care;
     if (po_diff !== '0) begin
       for (int i = 0; i < OUTPUTS; i++) begin
@@ -110,6 +113,7 @@
       end
     end
     compared += $countones(unload_care);
+    if (DUMP) $fdisplay(dump, "observed %0d %b %b", number, po_seen, qn);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
   endtask
@@ -123,6 +127,7 @@
     int    data, names, status, count, wrong, run_wrong, first_failing, runs, detected;
     string keyword, label;
 
+    if (DUMP) dump = $fopen({DATA, "/observed.txt"}, "w");
     names = $fopen({DATA, "/flops.txt"}, "r");
     data  = $fopen({DATA, "/patterns.dat"}, "r");
     if (names == 0 || data == 0) begin

@@ -181,3 +181,58 @@ $(PATTERNS)/known/faults/force/passed: $(PATTERN_CASE)/force_point_tb.sv $(CELL_
 
 clean::
 	rm -rf $(PATTERNS)
+
+# ----------------------------------------------------------------------------
+# Parallel against serial load on the netlist, without the engine
+# ----------------------------------------------------------------------------
+# Chains traced from the scan ports and random loads. What the parallel run
+# captures, with the flops behind memory outputs masked, becomes the
+# expected unload of a serial run of every pattern.
+RANDOM_COUNT ?= 20
+RANDOM_SEED  ?= 1
+RANDOM_CASES := $(PATTERN_CASE)/trace_chains.py $(PATTERN_CASE)/random_patterns.py
+
+.PHONY: patterns-random patterns-random-faults
+patterns-random: $(PATTERNS)/random/serial/passed
+patterns-random-faults: $(PATTERNS)/random/faults/inversion/passed
+
+$(PATTERNS)/random/inputs.sha256: $(PATTERN_NETLIST) FORCE
+	$(call stamp,$(PATTERN_NETLIST) $(RTL_MODELS) $(PATTERN_TOOLS) $(RANDOM_CASES),$(SIM_RUN) $(RANDOM_COUNT) $(RANDOM_SEED))
+
+$(PATTERNS)/random/dump/passed: $(PATTERNS)/random/inputs.sha256 $(CELL_MODELS)
+	rm -f $@
+	@mkdir -p $(@D)
+	python3 $(PATTERN_CASE)/trace_chains.py --netlist $(PATTERN_NETLIST) --cells $(CELL_MODELS) \
+	    --output $(PATTERNS)/random/chains.txt
+	python3 $(PATTERN_CASE)/random_patterns.py --netlist $(PATTERN_NETLIST) --chains $(PATTERNS)/random/chains.txt \
+	    --count $(RANDOM_COUNT) --seed $(RANDOM_SEED) --output $(@D)/patterns.txt
+	python3 dft/pattern_bench.py --chains $(PATTERNS)/random/chains.txt --patterns $(@D)/patterns.txt \
+	    --netlist $(PATTERN_NETLIST) --cells $(CELL_MODELS) --output $(@D) --dump
+	printf '%s\n' $(PATTERN_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/pattern_tb.sv > $(@D)/files.f
+	$(call check_run,pattern_tb,$(PATTERN_SIM),PATTERNS)
+	python3 $(PATTERN_CASE)/random_patterns.py --netlist $(PATTERN_NETLIST) --chains $(PATTERNS)/random/chains.txt \
+	    --count $(RANDOM_COUNT) --seed $(RANDOM_SEED) --observed $(@D)/observed.txt --cells $(CELL_MODELS) \
+	    --output $(PATTERNS)/random/patterns.txt
+	touch $@
+
+$(PATTERNS)/random/serial/passed: $(PATTERNS)/random/dump/passed
+	rm -f $@
+	python3 dft/serial_sample.py --chains $(PATTERNS)/random/chains.txt --patterns $(PATTERNS)/random/patterns.txt \
+	    --netlist $(PATTERN_NETLIST) --output $(@D) --all
+	printf '%s\n' $(PATTERN_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/serial_tb.sv > $(@D)/files.f
+	$(call check_run,serial_tb,$(PATTERN_SIM),SERIAL)
+	touch $@
+
+# The reg_clk flop after the lockup latch marked as inverting its SI, which
+# only the serial run can see
+$(PATTERNS)/random/faults/inversion/passed: $(PATTERNS)/random/dump/passed
+	rm -f $@
+	@mkdir -p $(@D)
+	awk '$$1 == "flop" && $$4 == "reg_clk" && !done { $$5 = 1 - $$5; done = 1 } { print }' \
+	    $(PATTERNS)/random/chains.txt > $(@D)/chains.txt
+	! cmp -s $(@D)/chains.txt $(PATTERNS)/random/chains.txt
+	python3 dft/serial_sample.py --chains $(@D)/chains.txt --patterns $(PATTERNS)/random/patterns.txt \
+	    --netlist $(PATTERN_NETLIST) --output $(@D)
+	printf '%s\n' $(PATTERN_NETLIST) $(RTL_MODELS) $(CELL_MODELS) $(@D)/serial_tb.sv > $(@D)/files.f
+	$(call fault_run,serial_tb,$(PATTERN_SIM),SERIAL)
+	touch $@
