@@ -23,6 +23,8 @@ SIM_GATES  = -nospecify
 SIM_DEFINE = -D $(1)
 SIM_TIMESCALE = --timescale 1ns/1ps
 SIM_THREADS   = --threads $(1) --build-threads $(1)
+# One scheduling path, so that a run repeats event for event
+SIM_REPEAT    = --repeat
 
 # Functional ECO patch with its proof: FOLDER OLD_NETLIST NEW_NETLIST LIBRARY_LIST
 ECO_PROOF_RUN    = THREADS=$(THREADS) tools/eco_proof.sh
