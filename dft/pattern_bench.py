@@ -102,7 +102,7 @@ def write_bench(path, netlist, chains, pattern_set, flops, inject, title, patter
         instance,
         "",
         "  logic [FLOPS-1:0]   load_qn;",
-        "  wire  [FLOPS-1:0]   qn;",
+        "  logic [FLOPS-1:0]   qn;",
         "  logic [INPUTS-1:0]  pi;",
         "  wire  [OUTPUTS-1:0] po;",
         "",
@@ -117,8 +117,9 @@ def write_bench(path, netlist, chains, pattern_set, flops, inject, title, patter
     lines += [f"    {name} = pi[{index}];" for index, name in enumerate(inputs)]
     lines += ["  endtask", "", "  // Functional outputs in pattern order"]
     lines += [f"  assign po[{index}] = {name};" for index, name in enumerate(outputs)]
-    lines += ["", "  // Flop outputs in chain order"]
-    lines += [f"  assign qn[{index}] = dut.{reference(name)}.QN;" for index, name in enumerate(flops)]
+    lines += ["", "  // Flop outputs in chain order, sampled once a pattern", "  task automatic sample_qn();"]
+    lines += [f"    qn[{index}] = dut.{reference(name)}.QN;" for index, name in enumerate(flops)]
+    lines += ["  endtask"]
     lines += ["", "  // Parallel load through the internal SI net of every flop", "  task automatic force_load();"]
     lines += [f"    force dut.{reference(name)}.delayed_SI = ~load_qn[{index}];" for index, name in enumerate(flops)]
     lines += ["  endtask", "", "  task automatic release_load();"]
@@ -133,6 +134,7 @@ def bits_msb_first(text):
 
 
 def write_data(path, chains, pattern_set, runs):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w", encoding="utf-8") as out:
         for select, label, numbers in runs:
             out.write(f"run {select} {len(numbers)} {label}\n")
@@ -176,6 +178,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell model files")
     parser.add_argument("--runs", help="fault runs of the injection bench; all patterns fault-free when absent")
+    parser.add_argument("--shards", type=int, default=1, help="split the patterns into this many data folders")
     parser.add_argument("--dump", action="store_true", help="also write what every pattern gave to observed.txt")
     parser.add_argument("--output", required=True, help="folder of the bench and its data")
     options = parser.parse_args()
@@ -191,6 +194,8 @@ def main():
     cells = check_force_point(netlist, chains, cell_modules(options.cells))
     flops = [flop.name for chain in chains for flop in chain.flops]
 
+    if options.runs and options.shards > 1:
+        stop("the fault runs are not split into shards")
     if options.runs:
         runs = read_runs(options.runs, len(pattern_set.patterns))
         title = f"Fault runs of {options.runs} on {options.netlist}"
@@ -201,7 +206,16 @@ def main():
     os.makedirs(options.output, exist_ok=True)
     write_bench(os.path.join(options.output, "pattern_tb.sv"), netlist, chains, pattern_set, flops,
                 options.runs is not None, title, sum(len(numbers) + 30 for _, _, numbers in runs), options.dump)
-    write_data(os.path.join(options.output, "patterns.dat"), chains, pattern_set, runs)
+    if options.shards > 1:
+        numbers = runs[0][2]
+        size = -(-len(numbers) // options.shards)
+        for shard in range(options.shards):
+            part = numbers[shard * size:(shard + 1) * size]
+            if part:
+                write_data(os.path.join(options.output, f"shard{shard}", "patterns.dat"), chains, pattern_set,
+                           [(0, f"shard{shard}", part)])
+    else:
+        write_data(os.path.join(options.output, "patterns.dat"), chains, pattern_set, runs)
     with open(os.path.join(options.output, "flops.txt"), "w", encoding="utf-8") as out:
         out.write("\n".join(flops) + "\n")
     with open(os.path.join(options.output, "outputs.txt"), "w", encoding="utf-8") as out:

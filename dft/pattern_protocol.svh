@@ -103,6 +103,7 @@
     clk     = 1'b0;
     reg_clk = 1'b0;
     #1;
+    sample_qn();
     flop_diff = (qn ^ unload_value) & unload_care;
     if (flop_diff !== '0) begin
       for (int j = 0; j < FLOPS; j++) begin
@@ -125,13 +126,14 @@
   // selects one fault, and run 0 is the fault-free machine.
   initial begin
     int    data, names, status, count, wrong, run_wrong, first_failing, runs, detected;
-    string keyword, label;
+    string keyword, label, folder;
 
-    if (DUMP) dump = $fopen({DATA, "/observed.txt"}, "w");
+    if (!$value$plusargs("data=%s", folder)) folder = DATA;
+    if (DUMP) dump = $fopen({folder, "/observed.txt"}, "w");
     names = $fopen({DATA, "/flops.txt"}, "r");
-    data  = $fopen({DATA, "/patterns.dat"}, "r");
+    data  = $fopen({folder, "/patterns.dat"}, "r");
     if (names == 0 || data == 0) begin
-      $display("%s FAIL cannot open the data files in %s", PREFIX, DATA);
+      $display("%s FAIL cannot open the data files in %s", PREFIX, folder);
       $error("no data");
       $finish;
     end

@@ -6,13 +6,15 @@ PATTERNS        := $(BUILD)/patterns
 ATPG_OUT        ?= $(BUILD)/atpg
 PATTERN_NETLIST ?= $(BUILD)/final/trf.v
 PATTERN_CASE    := tests/cases/patterns
-PATTERN_THREADS ?= 2
+PATTERN_THREADS ?= 1
+PATTERN_SHARDS  ?= 2
 INJECT_COUNT    ?= 20
 INJECT_SEED     ?= 20
 
 PATTERN_TOOLS := dft/pattern_files.py dft/stil.py dft/stil_read.py dft/stil_check.py \
                  dft/pattern_bench.py dft/pattern_protocol.svh dft/serial_sample.py dft/fault_inject.py
-PATTERN_SIM   := $(SIM_GATES) $(SIM_TIMESCALE) $(call SIM_THREADS,$(PATTERN_THREADS))
+PATTERN_SIM   := $(SIM_GATES) $(SIM_TIMESCALE) $(call SIM_THREADS,$(PATTERN_THREADS)) $(SIM_REPEAT)
+SHARD_SIM     := $(SIM_GATES) $(SIM_TIMESCALE) $(call SIM_THREADS,1) $(SIM_REPEAT)
 
 .PHONY: patterns-stil patterns-sim patterns-serial patterns-inject patterns-faults
 .PHONY: patterns-known patterns-known-faults
@@ -23,6 +25,17 @@ define script_fault_run
 	status=0; $(1) > $(@D)/run.log 2>&1 || status=$$?; \
 	grep -m 5 '$(2)' $(@D)/run.log || { echo "the check gave no failure line"; exit 1; }; \
 	if [ $$status -eq 0 ]; then echo "the check passed a bad input"; exit 1; fi
+endef
+
+# Forcing the flops is slow in the simulator, about 0.3 s a pattern for
+# 14,896 flops, so the full run is split into shards that run side by side
+# on one thread each. Every shard starts with the set-up sequence. A run on
+# one thread still keeps about 1.6 cores busy, so two shards keep within 4.
+define shard_run
+	$(if $(SIM_ARGS),,$(error tools/tools.mk gives no SIM_ARGS))
+	for folder in $(1)/shard*/; do \
+	    $(SIM_RUN) $(call SIM_ARGS,$(1)/files.f,pattern_tb) $(SHARD_SIM) +data=$${folder%/} > $${folder}run.log 2>&1 & \
+	done; wait
 endef
 
 # ----------------------------------------------------------------------------
@@ -51,11 +64,13 @@ $(1)/stil/passed: $(1)/inputs.sha256
 
 # Every pattern with the chains loaded and unloaded in parallel
 $(1)/sim/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
-	rm -f $$@
+	rm -rf $$@ $$(@D)/shard*
 	python3 dft/pattern_bench.py --chains $(3)/chains.txt --patterns $(3)/patterns.txt --netlist $(4) \
-	    --cells $$(CELL_MODELS) --output $$(@D)
+	    --cells $$(CELL_MODELS) --output $$(@D) --shards $$(PATTERN_SHARDS)
 	printf '%s\n' $(4) $$(RTL_MODELS) $$(CELL_MODELS) $$(@D)/pattern_tb.sv > $$(@D)/files.f
-	$$(call check_run,pattern_tb,$$(PATTERN_SIM),PATTERNS)
+	$$(call shard_run,$$(@D))
+	python3 dft/merge_runs.py $$(@D)/shard*/run.log | tee $$(@D)/run.log
+	grep -q '^PATTERNS PASS' $$(@D)/run.log
 	touch $$@
 
 # A sample of every kind through the scan ports, from its own STIL
@@ -92,15 +107,16 @@ $(1)/inject/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
 $(2)-faults: $(1)/faults/flip/passed $(1)/faults/stil/passed $(1)/faults/kind/passed \
              $(1)/faults/serial/passed $(1)/faults/inject/passed
 
-# One known unload bit of the last reg_clk pattern inverted
+# One known unload bit of the last reg_clk pattern inverted, all patterns run
 $(1)/faults/flip/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
-	rm -f $$@
+	rm -rf $$@ $$(@D)/shard*
 	@mkdir -p $$(@D)
 	python3 $(PATTERN_CASE)/flip_unload.py $(3)/patterns.txt $$(@D)/patterns.txt | tee $$(@D)/flip.log
 	python3 dft/pattern_bench.py --chains $(3)/chains.txt --patterns $$(@D)/patterns.txt --netlist $(4) \
-	    --cells $$(CELL_MODELS) --output $$(@D)
+	    --cells $$(CELL_MODELS) --output $$(@D) --shards $$(PATTERN_SHARDS)
 	printf '%s\n' $(4) $$(RTL_MODELS) $$(CELL_MODELS) $$(@D)/pattern_tb.sv > $$(@D)/files.f
-	$$(call fault_run,pattern_tb,$$(PATTERN_SIM),PATTERNS)
+	$$(call shard_run,$$(@D))
+	$$(call script_fault_run,python3 dft/merge_runs.py $$(@D)/shard*/run.log,^PATTERNS FAIL)
 	grep -q "^PATTERNS FAIL pattern $$$$(awk -F'[ :]' '{print $$$$2; exit}' $$(@D)/flip.log) " $$(@D)/run.log
 	touch $$@
 
