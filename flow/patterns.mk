@@ -50,7 +50,7 @@ $(2)-serial: $(1)/serial/passed
 $(2)-inject: $(1)/inject/passed
 
 $(1)/inputs.sha256: FORCE
-	$$(call stamp,$(3)/chains.txt $(3)/patterns.txt $(3)/faults.txt $(4) $$(RTL_MODELS) $$(PATTERN_TOOLS) $$(wildcard $(PATTERN_CASE)/*.py),$$(SIM_RUN) $(4) $(5) $$(INJECT_COUNT) $$(INJECT_SEED))
+	$$(call stamp,$(3)/chains.txt $(3)/patterns.txt $(3)/faults.txt $(4) $$(RTL_MODELS) $$(PATTERN_TOOLS) $$(wildcard $(PATTERN_CASE)/*.py),$$(SIM_RUN) $$(PATTERN_SIM) $$(PATTERN_SHARDS) $(4) $(5) $$(INJECT_COUNT) $$(INJECT_SEED))
 
 # STIL of every pattern, read back and compared with patterns.txt
 $(1)/stil/passed: $(1)/inputs.sha256
@@ -213,7 +213,7 @@ patterns-random: $(PATTERNS)/random/serial/passed
 patterns-random-faults: $(PATTERNS)/random/faults/inversion/passed
 
 $(PATTERNS)/random/inputs.sha256: $(PATTERN_NETLIST) FORCE
-	$(call stamp,$(PATTERN_NETLIST) $(RTL_MODELS) $(PATTERN_TOOLS) $(RANDOM_CASES),$(SIM_RUN) $(RANDOM_COUNT) $(RANDOM_SEED))
+	$(call stamp,$(PATTERN_NETLIST) $(RTL_MODELS) $(PATTERN_TOOLS) $(RANDOM_CASES),$(SIM_RUN) $(PATTERN_SIM) $(RANDOM_COUNT) $(RANDOM_SEED))
 
 $(PATTERNS)/random/dump/passed: $(PATTERNS)/random/inputs.sha256 $(CELL_MODELS)
 	rm -f $@
