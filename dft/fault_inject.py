@@ -20,6 +20,11 @@ SYNC_CELL = re.compile(r"DFFASRHQN")
 PASS_CELL = re.compile(r"^(BUF|INV|HB)")
 
 
+def spelled(net):
+    """An escaped name ends at white space, which the pin reader strips."""
+    return net + " " if net.startswith("\\") else net
+
+
 def pin_directions(paths):
     directions = {}
     for path in paths:
@@ -134,6 +139,7 @@ def main():
         block = text[start:end]
         pin = re.compile(rf"\.{fault.pin}\s*\(\s*{re.escape(net)}\s*\)")
         stuck = f"1'b{fault.value}"
+        net = spelled(net)
         if direction == "input":
             block = pin.sub(lambda _: f".{fault.pin}((pattern_fault::select == {number}) ? {stuck} : {net})", block, 1)
         else:

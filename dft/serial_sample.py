@@ -8,6 +8,7 @@ testbench that plays them through the scan ports of the netlist."""
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -192,12 +193,18 @@ def main():
     parser.add_argument("--output", required=True, help="folder of the sample, its STIL and bench")
     parser.add_argument("--vectors", help="vector file to play instead of the one expanded here")
     parser.add_argument("--all", action="store_true", help="play every pattern, for small cases")
+    parser.add_argument("--extra", type=int, default=5, help="seeded patterns added to those of the kinds")
+    parser.add_argument("--seed", type=int, default=20)
     options = parser.parse_args()
 
     chains = read_chains(options.chains)
     pattern_set = read_patterns(options.patterns, chains)
     netlist = Netlist(options.netlist)
     chosen = pick(pattern_set.patterns)
+    taken = {pattern.number for pattern, _ in chosen}
+    rest = [pattern for pattern in pattern_set.patterns if pattern.number not in taken]
+    extra = random.Random(options.seed).sample(rest, min(options.extra, len(rest)))
+    chosen = sorted(chosen + [(pattern, ["seeded extra"]) for pattern in extra], key=lambda item: item[0].number)
     if options.all:
         reasons = {pattern.number: covered for pattern, covered in chosen}
         chosen = [(pattern, reasons.get(pattern.number, ["all patterns"])) for pattern in pattern_set.patterns]
