@@ -10,8 +10,9 @@ import sys
 
 REPORT_LIMIT = 20
 PASS = re.compile(r"^PATTERNS PASS (\d+) patterns, (\d+) bits compared")
+HEADERS = re.compile(r"^PATTERNS gate and clamp fields: (\d+) compared")
 
-patterns, bits, failed, shown = 0, 0, [], 0
+patterns, bits, headers, failed, shown = 0, 0, 0, [], 0
 for path in sys.argv[1:]:
     try:
         with open(path, encoding="utf-8") as handle:
@@ -20,6 +21,8 @@ for path in sys.argv[1:]:
         lines = []
     passes = [PASS.match(line) for line in lines if PASS.match(line)]
     for line in lines:
+        if HEADERS.match(line):
+            headers += int(HEADERS.match(line).group(1))
         if line.startswith("PATTERNS FAIL") and shown < REPORT_LIMIT:
             print(line)
             shown += 1
@@ -34,4 +37,5 @@ if not sys.argv[1:]:
 if failed:
     print(f"PATTERNS FAIL {len(failed)} of {len(sys.argv) - 1} shards without a pass line: {' '.join(failed)}")
     sys.exit(1)
+print(f"PATTERNS gate and clamp fields: {headers} compared with the enables")
 print(f"PATTERNS PASS {patterns} patterns, {bits} bits compared")

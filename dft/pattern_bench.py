@@ -17,6 +17,9 @@ from pattern_files import Netlist, read_chains, read_patterns, reference, stop  
 SCAN_FLOP = re.compile(r"SDFH")
 PROTOCOL_INPUTS = ("clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en")
 RESET_CODE = {"none": 0, "rst_n": 1, "reg_rst_n": 2}
+HEADER_CODE = {"0": 0, "1": 1, "X": 2}
+CLOCK_GATE = ("u_ca_ctrl.u_icg.u_cell", "ENA")
+CLAMP_ENABLE = ("u_clamp_cost0.g_bit[0].g_or.u_gate", "B")
 
 
 def cell_modules(paths):
@@ -117,6 +120,11 @@ def write_bench(path, netlist, chains, pattern_set, flops, inject, title, patter
     lines += [f"    {name} = pi[{index}];" for index, name in enumerate(inputs)]
     lines += ["  endtask", "", "  // Functional outputs in pattern order"]
     lines += [f"  assign po[{index}] = {name};" for index, name in enumerate(outputs)]
+    lines += ["", "  // Clock gate enable and clamp enable, against the gate and clamp fields"]
+    for name, (instance, pin) in (("gate_seen", CLOCK_GATE), ("clamp_seen", CLAMP_ENABLE)):
+        if instance not in netlist.cells:
+            stop(f"{netlist.path} has no {instance}")
+        lines.append(f"  wire {name} = dut.{reference(instance)}.{pin};")
     lines += ["", "  // Flop outputs in chain order, sampled once a pattern", "  task automatic sample_qn();"]
     lines += [f"    qn[{index}] = dut.{reference(name)}.QN;" for index, name in enumerate(flops)]
     lines += ["  endtask"]
@@ -144,6 +152,7 @@ def write_data(path, chains, pattern_set, runs):
                 unload = "".join(pattern.unload[chain.index] for chain in chains)
                 out.write(" ".join([
                     "pattern", str(number), str(int(pattern.capture == "reg_clk")), str(RESET_CODE[pattern.reset]),
+                    str(HEADER_CODE[pattern.gate]), str(HEADER_CODE[pattern.clamp]),
                     bits_msb_first(load),
                     bits_msb_first(pattern.pi) if pattern.pi else "0",
                     bits_msb_first(pattern.po.replace("X", "0")) if pattern.po else "0",
@@ -178,6 +187,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="cell model files")
     parser.add_argument("--runs", help="fault runs of the injection bench; all patterns fault-free when absent")
+    parser.add_argument("--only", type=int, nargs="+", help="run just these pattern numbers")
     parser.add_argument("--shards", type=int, default=1, help="split the patterns into this many data folders")
     parser.add_argument("--dump", action="store_true", help="also write what every pattern gave to observed.txt")
     parser.add_argument("--output", required=True, help="folder of the bench and its data")
@@ -199,6 +209,11 @@ def main():
     if options.runs:
         runs = read_runs(options.runs, len(pattern_set.patterns))
         title = f"Fault runs of {options.runs} on {options.netlist}"
+    elif options.only:
+        if max(options.only) >= len(pattern_set.patterns):
+            stop("a pattern number of --only is beyond the last pattern")
+        runs = [(0, "only", options.only)]
+        title = f"Patterns {' '.join(map(str, options.only))} on {options.netlist}"
     else:
         runs = [(0, "all", list(range(len(pattern_set.patterns))))]
         title = f"All {len(pattern_set.patterns)} patterns on {options.netlist}"

@@ -48,8 +48,8 @@
   // ==========================================================================
   logic [OUTPUTS-1:0] po_value, po_care, po_seen;
   logic [FLOPS-1:0]   unload_value, unload_care;
-  int                 number, on_reg_clk, reset_code;
-  int                 errors, compared, patterns_run, shown, select;
+  int                 number, on_reg_clk, reset_code, gate_code, clamp_code;
+  int                 errors, compared, patterns_run, shown, select, headers;
   string              flop_names [FLOPS];
   string              output_names [OUTPUTS];
 
@@ -84,6 +84,20 @@
     if (reset_code == 2) reg_rst_n = 1'b0;
 
     #2;
+    if (gate_code != 2) begin
+      headers++;
+      if (gate_seen !== gate_code[0]) begin
+        wrong++;
+        mismatch("clock gate enable (field gate)", gate_code[0], gate_seen);
+      end
+    end
+    if (clamp_code != 2) begin
+      headers++;
+      if (clamp_seen !== clamp_code[0]) begin
+        wrong++;
+        mismatch("clamp enable (field clamp)", clamp_code[0], clamp_seen);
+      end
+    end
     po_seen = po;
     po_diff = (po ^ po_value) & po_care;
     if (po_diff !== '0) begin
@@ -153,9 +167,9 @@
       first_failing = -1;
       shown         = 0;
       for (int k = 0; k < count; k++) begin
-        status = $fscanf(data, "%s %d %d %d %b %b %b %b %b %b\n", keyword, number, on_reg_clk, reset_code,
-                         load_qn, pi, po_value, po_care, unload_value, unload_care);
-        if (status != 10 || keyword != "pattern") begin
+        status = $fscanf(data, "%s %d %d %d %d %d %b %b %b %b %b %b\n", keyword, number, on_reg_clk, reset_code,
+                         gate_code, clamp_code, load_qn, pi, po_value, po_care, unload_value, unload_care);
+        if (status != 12 || keyword != "pattern") begin
           $display("%s FAIL unreadable pattern line in run %0d", PREFIX, runs);
           errors++;
           break;
@@ -192,6 +206,7 @@
     end else if (INJECT) begin
       $display("INJECT PASS %0d faults detected, fault-free run clean, %0d patterns run", detected, patterns_run);
     end else begin
+      $display("PATTERNS gate and clamp fields: %0d compared with the enables", headers);
       $display("PATTERNS PASS %0d patterns, %0d bits compared", patterns_run, compared);
     end
     $finish;

@@ -118,9 +118,10 @@ def main():
 
     # Vector by vector
     derived = [[["X"] * model.length for model in models] for _ in expected]
-    captures, shifts, setup, po_seen = 0, 0, [], {}
+    captures, shifts, setup, po_seen, vectors = 0, 0, [], {}, 0
     try:
         for state, label, procedure, index in Expander(stil).vectors():
+            vectors += 1
             clocks = (state["clk"], state["reg_clk"])
             resets = (state["rst_n"], state["reg_rst_n"])
             if any(clock not in "0P" for clock in clocks):
@@ -178,6 +179,7 @@ def main():
                 first = next(p for p in range(model.length) if got[p] != want[p])
                 check.fail(f"pattern {pattern.number} unload of chain {c}: flop {model.cells[first]} "
                            f"position {first} expected {want[first]} from the STIL {got[first]}")
+    print(f"STIL {vectors} vectors of 10 ns, {shifts} of them shift cycles")
     finish(check, captures, load_bits, unload_bits)
 
 

@@ -105,7 +105,7 @@ $(1)/inject/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
 # Fault cases of the checks
 # ----------------------------------------------------------------------------
 $(2)-faults: $(1)/faults/flip/passed $(1)/faults/stil/passed $(1)/faults/kind/passed \
-             $(1)/faults/serial/passed $(1)/faults/inject/passed
+             $(1)/faults/serial/passed $(1)/faults/inject/passed $(1)/faults/header/passed
 
 # One known unload bit of the last reg_clk pattern inverted, all patterns run
 $(1)/faults/flip/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
@@ -118,6 +118,22 @@ $(1)/faults/flip/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
 	$$(call shard_run,$$(@D))
 	$$(call script_fault_run,python3 dft/merge_runs.py $$(@D)/shard*/run.log,^PATTERNS FAIL)
 	grep -q "^PATTERNS FAIL pattern $$$$(awk -F'[ :]' '{print $$$$2; exit}' $$(@D)/flip.log) " $$(@D)/run.log
+	touch $$@
+
+# The gate field of the first pattern that gives one inverted, which the
+# clock gate enable must contradict
+$(1)/faults/header/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
+	rm -rf $$@ $$(@D)/shard*
+	@mkdir -p $$(@D)
+	awk '!done && $$$$1 == "pattern" && $$$$8 != "X" { $$$$8 = 1 - $$$$8; done = 1 } { print }' \
+	    $(3)/patterns.txt > $$(@D)/patterns.txt
+	! cmp -s $$(@D)/patterns.txt $(3)/patterns.txt
+	awk '$$$$1 == "pattern"' $$(@D)/patterns.txt | head -1 > $$(@D)/header.txt
+	python3 dft/pattern_bench.py --chains $(3)/chains.txt --patterns $$(@D)/patterns.txt --netlist $(4) \
+	    --cells $$(CELL_MODELS) --output $$(@D) --only $$$$(awk '{print $$$$2}' $$(@D)/header.txt)
+	printf '%s\n' $(4) $$(RTL_MODELS) $$(CELL_MODELS) $$(@D)/pattern_tb.sv > $$(@D)/files.f
+	$$(call fault_run,pattern_tb,$$(PATTERN_SIM),PATTERNS)
+	grep -q '^PATTERNS FAIL pattern [0-9]* clock gate enable' $$(@D)/run.log
 	touch $$@
 
 # One scan_in bit of the STIL inverted

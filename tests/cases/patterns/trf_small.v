@@ -64,4 +64,5 @@ module trf (clk, reg_clk, rst_n, reg_rst_n, scan_en, ca_clamp, fill_data, dec_da
  INVx1_ASAP7_75t_R open_inv (.A(clamp_en), .Y(open));
  AND2x2_ASAP7_75t_R \u_clamp_scan.g_bit[0].g_and.u_gate  (.A(g1n), .B(open), .Y(scan_out[1]));
  AND2x2_ASAP7_75t_R dec_clamp (.A(g1n), .B(open), .Y(dec_data[1]));
+ OR2x2_ASAP7_75t_R \u_clamp_cost0.g_bit[0].g_or.u_gate  (.A(g0n), .B(clamp_en), .Y());
 endmodule
