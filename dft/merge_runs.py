@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# merge_runs.py                    One result line from the shards of the pattern bench
+# merge_runs.py                    One result line from the pattern bench shards
 # ============================================================================
 """Read the run logs of the shards and print their failure lines and one
 pass or fail line for all of them. Exit 1 unless every shard passed."""

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# flip_unload.py                   Flip one expected unload bit of the last reg_clk pattern
+# flip_unload.py                   Flip one unload bit of the last reg_clk pattern
 # ============================================================================
 """Copy patterns.txt with the first 0 or 1 of the last reg_clk pattern's
 unload lines inverted."""

@@ -1,5 +1,5 @@
 // ============================================================================
-// trf_small.v                      Hand netlist of five scan flops for the pattern checks
+// trf_small.v                      Hand netlist of five scan flops
 // ============================================================================
 // Chain 0 holds two clk flops, the lockup latch and one reg_clk flop, with an
 // inverter between its first two flops. Chain 1 holds two flops behind the
