@@ -9,6 +9,7 @@ testbench that plays them through the scan ports of the netlist."""
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -185,6 +186,25 @@ def write_bench(path, netlist, stil, vectors, count):
         out.write("\n".join(lines))
 
 
+def explain(log, chains, chosen):
+    """Name the flop behind every scan_out failure of a run log. Shift
+    vector i of the load at pattern k strobes position length - 1 - i of
+    the sample's pattern before k."""
+    previous = {}
+    for before, (pattern, _) in zip(chosen, chosen[1:]):
+        previous[pattern.number] = before[0]
+    with open(log, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"SERIAL FAIL pattern_(\d+):load_unload\.shift:(\d+) scan_out\[(\d+)\] (.*)", line)
+            if not match:
+                continue
+            number, index, chain = (int(group) for group in match.groups()[:3])
+            position = chains[chain].length - 1 - index
+            if number in previous and 0 <= position < chains[chain].length:
+                print(f"SERIAL unload of pattern {previous[number].number} chain {chain} position {position} "
+                      f"flop {chains[chain].flops[position].name}: {match.group(4)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True)
@@ -195,6 +215,7 @@ def main():
     parser.add_argument("--all", action="store_true", help="play every pattern, for small cases")
     parser.add_argument("--extra", type=int, default=5, help="seeded patterns added to those of the kinds")
     parser.add_argument("--seed", type=int, default=20)
+    parser.add_argument("--explain", help="run log whose scan_out failures are traced to their flops")
     options = parser.parse_args()
 
     chains = read_chains(options.chains)
@@ -208,6 +229,9 @@ def main():
     if options.all:
         reasons = {pattern.number: covered for pattern, covered in chosen}
         chosen = [(pattern, reasons.get(pattern.number, ["all patterns"])) for pattern in pattern_set.patterns]
+    if options.explain:
+        explain(options.explain, chains, chosen)
+        return
     os.makedirs(options.output, exist_ok=True)
 
     sample = os.path.join(options.output, "sample.txt")

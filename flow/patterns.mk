@@ -163,7 +163,9 @@ $(1)/faults/serial/passed: $(1)/serial/passed
 	    --output $$(@D) --vectors $$(@D)/vectors.txt $(5)
 	printf '%s\n' $(4) $$(RTL_MODELS) $$(CELL_MODELS) $$(@D)/serial_tb.sv > $$(@D)/files.f
 	$$(call fault_run,serial_tb,$$(PATTERN_SIM),SERIAL)
-	grep -q '^SERIAL FAIL .* scan_out' $$(@D)/run.log
+	python3 dft/serial_sample.py --chains $(3)/chains.txt --patterns $(3)/patterns.txt --netlist $(4) \
+	    --output $$(@D) $(5) --explain $$(@D)/run.log | tee $$(@D)/explain.log
+	grep -q '^SERIAL unload of pattern .* flop' $$(@D)/explain.log
 	touch $$@
 
 # A fault that no pattern can detect, classed as detected
