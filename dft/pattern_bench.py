@@ -68,7 +68,7 @@ def port_declarations(netlist):
     return "\n".join(lines), f"  trf dut (\n{connections}\n  );"
 
 
-def write_bench(path, netlist, chains, pattern_set, flops, inject, title, pattern_runs, dump):
+def write_bench(path, netlist, pattern_set, flops, inject, title, pattern_runs, dump):
     with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "pattern_protocol.svh"),
               encoding="utf-8") as handle:
         protocol = handle.read()
@@ -219,7 +219,7 @@ def main():
         title = f"All {len(pattern_set.patterns)} patterns on {options.netlist}"
 
     os.makedirs(options.output, exist_ok=True)
-    write_bench(os.path.join(options.output, "pattern_tb.sv"), netlist, chains, pattern_set, flops,
+    write_bench(os.path.join(options.output, "pattern_tb.sv"), netlist, pattern_set, flops,
                 options.runs is not None, title, sum(len(numbers) + 30 for _, _, numbers in runs), options.dump)
     if options.shards > 1:
         numbers = runs[0][2]

@@ -128,7 +128,7 @@ $(1)/faults/header/passed: $(1)/inputs.sha256 $$(CELL_MODELS)
 	awk '!done && $$$$1 == "pattern" && $$$$8 != "X" { $$$$8 = 1 - $$$$8; done = 1 } { print }' \
 	    $(3)/patterns.txt > $$(@D)/patterns.txt
 	! cmp -s $$(@D)/patterns.txt $(3)/patterns.txt
-	awk '$$$$1 == "pattern"' $$(@D)/patterns.txt | head -1 > $$(@D)/header.txt
+	awk '$$$$1 == "pattern" { print; exit }' $$(@D)/patterns.txt > $$(@D)/header.txt
 	python3 dft/pattern_bench.py --chains $(3)/chains.txt --patterns $$(@D)/patterns.txt --netlist $(4) \
 	    --cells $$(CELL_MODELS) --output $$(@D) --only $$$$(awk '{print $$$$2}' $$(@D)/header.txt)
 	printf '%s\n' $(4) $$(RTL_MODELS) $$(CELL_MODELS) $$(@D)/pattern_tb.sv > $$(@D)/files.f
