@@ -64,7 +64,8 @@
     end
   endtask
 
-  int dump;
+  int   dump;
+  logic gate_before, clamp_before;
 
   task automatic run_pattern(output int wrong);
     logic [OUTPUTS-1:0] po_diff;
@@ -84,6 +85,8 @@
     if (reset_code == 2) reg_rst_n = 1'b0;
 
     #2;
+    gate_before  = gate_seen;
+    clamp_before = clamp_seen;
     if (gate_code != 2) begin
       headers++;
       if (gate_seen !== gate_code[0]) begin
@@ -128,7 +131,7 @@
       end
     end
     compared += $countones(unload_care);
-    if (DUMP) $fdisplay(dump, "observed %0d %b %b", number, po_seen, qn);
+    if (DUMP) $fdisplay(dump, "observed %0d %b %b %b %b", number, po_seen, qn, gate_before, clamp_before);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
   endtask

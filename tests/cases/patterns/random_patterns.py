@@ -2,9 +2,9 @@
 # ============================================================================
 # random_patterns.py               Random loads in the format of patterns.txt
 # ============================================================================
-"""Write patterns with random loads, inputs, clamp and gate fields over the
-five allowed capture kinds, every expected value X. With --observed, take
-the expected values from a dump of the pattern bench instead."""
+"""Write patterns with random loads and inputs over the five allowed capture
+kinds, every expected value and the gate and clamp fields X. With
+--observed, take them from a dump of the pattern bench instead."""
 
 import argparse
 import hashlib
@@ -81,15 +81,15 @@ def main():
     if options.observed:
         with open(options.observed, encoding="utf-8") as handle:
             for line in handle:
-                _, number, po, qn = line.split()
-                observed[int(number)] = (po[::-1].upper(), qn[::-1].upper())
+                _, number, po, qn, gate, clamp = line.split()
+                observed[int(number)] = (po[::-1].upper(), qn[::-1].upper(), gate.upper(), clamp.upper())
     flops = [flop.name for chain in chains for flop in chain.flops]
     if observed and options.cells:
         masked_flops, masked_outputs = memory_cones(options.netlist, options.cells, flops, outputs)
-        for number, (po, qn) in observed.items():
+        for number, (po, qn, gate, clamp) in observed.items():
             po = "".join("X" if name in masked_outputs else bit for name, bit in zip(outputs, po))
             qn = "".join("X" if name in masked_flops else bit for name, bit in zip(flops, qn))
-            observed[number] = (po, qn)
+            observed[number] = (po, qn, gate, clamp)
         print(f"{len(masked_flops)} flops and {len(masked_outputs)} outputs behind memory outputs masked")
     with open(options.netlist, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
@@ -99,12 +99,11 @@ def main():
     lines += [f"input {name}" for name in inputs] + [f"output {name}" for name in outputs]
     for number in range(options.count):
         capture, reset = KINDS[number % len(KINDS)]
-        gate, clamp = chooser.choice("01"), chooser.choice("01")
+        po, qn, gate, clamp = observed.get(number, ("X" * len(outputs), "X" * len(flops), "X", "X"))
         lines.append(f"pattern {number} capture {capture} reset {reset} gate {gate} clamp {clamp}")
         for chain in chains:
             lines.append(f"load {chain.index} {''.join(chooser.choice('01') for _ in range(chain.length))}")
         lines.append(f"pi {''.join(chooser.choice('01') for _ in inputs)}")
-        po, qn = observed.get(number, ("X" * len(outputs), "X" * sum(chain.length for chain in chains)))
         lines.append(f"po {po}")
         start = 0
         for chain in chains:
