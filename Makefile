@@ -115,6 +115,7 @@ clean::
 
 -include flow/flow.mk
 include flow/checks.mk
+include flow/patterns.mk
 include flow/power.mk
 include flow/final_checks.mk
 include flow/datasheet.mk
@@ -170,4 +171,4 @@ place-check: place check-floorplan check-floorplan-faults check-channel-clear eq
 # by side. The derivative's function checks are the longest and come first.
 check: dual-check function split-check place-check \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
-       atpg-known atpg-known-faults
+       atpg-known atpg-known-faults patterns-known patterns-known-faults
