@@ -143,11 +143,14 @@
   // selects one fault, and run 0 is the fault-free machine.
   initial begin
     int    data, names, status, count, wrong, run_wrong, first_failing, runs, detected;
-    string keyword, label, folder;
+    string keyword, label, folder, names_folder;
 
+    // The flop and output names stay beside the bench, and the pattern data
+    // may be a shard of its own, so each folder can be given at run time.
     if (!$value$plusargs("data=%s", folder)) folder = DATA;
+    if (!$value$plusargs("names=%s", names_folder)) names_folder = DATA;
     if (DUMP) dump = $fopen({folder, "/observed.txt"}, "w");
-    names = $fopen({DATA, "/flops.txt"}, "r");
+    names = $fopen({names_folder, "/flops.txt"}, "r");
     data  = $fopen({folder, "/patterns.dat"}, "r");
     if (names == 0 || data == 0) begin
       $display("%s FAIL cannot open the data files in %s", PREFIX, folder);
@@ -156,7 +159,7 @@
     end
     for (int j = 0; j < FLOPS; j++) status = $fscanf(names, "%s\n", flop_names[j]);
     $fclose(names);
-    names = $fopen({DATA, "/outputs.txt"}, "r");
+    names = $fopen({names_folder, "/outputs.txt"}, "r");
     for (int i = 0; i < OUTPUTS; i++) status = $fscanf(names, "%s\n", output_names[i]);
     $fclose(names);
 

@@ -87,3 +87,50 @@ $(ATPG)/known-faults/engine/passed: $(ATPG_ENGINE) $(ATPG_SOURCES) tests/atpg_kn
 
 clean::
 	rm -rf $(ATPG)
+
+# ----------------------------------------------------------------------------
+# Patterns of the level and every check of them
+# ----------------------------------------------------------------------------
+.PHONY: test-patterns
+
+ifeq ($(ATPG_OUT),$(ATPG))
+$(PATTERNS)/inputs.sha256: $(ATPG)/report.txt
+endif
+
+test-patterns: atpg patterns-stil patterns-sim patterns-serial patterns-inject patterns-faults \
+               patterns-random patterns-random-faults
+
+# ----------------------------------------------------------------------------
+# Test views
+# ----------------------------------------------------------------------------
+# A level with patterns hands them off with their report and a bench for
+# the netlist, and its manifest is written again to list them.
+TEST_HANDOFF   := $(HANDOFF)/test
+HANDOFF_LAYOUT ?= $(HANDOFF_RELEASE)
+TEST_VIEWS     := test/trf.stil test/test_report.txt test/bench/pattern_tb.sv test/bench/patterns.dat \
+                  test/bench/flops.txt test/bench/outputs.txt
+
+.PHONY: test-handoff
+
+$(TEST_HANDOFF)/trf.stil: patterns-stil
+	@mkdir -p $(@D)
+	cp $(PATTERNS)/stil/trf.stil $@
+
+$(TEST_HANDOFF)/test_report.txt: $(ATPG)/report.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TEST_HANDOFF)/bench/pattern_tb.sv: patterns-sim
+	rm -rf $(@D)
+	python3 dft/pattern_bench.py --chains $(ATPG_OUT)/chains.txt --patterns $(ATPG_OUT)/patterns.txt \
+	    --netlist $(PATTERN_NETLIST) --cells $(CELL_MODELS) --output $(@D) --shards 1
+
+$(addprefix $(TEST_HANDOFF)/bench/,patterns.dat flops.txt outputs.txt): $(TEST_HANDOFF)/bench/pattern_tb.sv
+	test -s $@
+
+test-handoff: $(addprefix $(HANDOFF)/,$(TEST_VIEWS)) $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" \
+	    "$(HANDOFF_CORNERS)" "$(HANDOFF_RELEASE)" "$(HANDOFF_LAYOUT)" \
+	    "test/trf.stil=stuck-at patterns, STIL" "test/test_report.txt=test report" \
+	    "test/bench/pattern_tb.sv=pattern bench, parallel load" "test/bench/patterns.dat=pattern bench data" \
+	    "test/bench/flops.txt=pattern bench flop names" "test/bench/outputs.txt=pattern bench output names"

@@ -14,7 +14,7 @@ DUAL_RTL       = $(shell python3 -c 'import json,sys; print(" ".join(json.load(o
 DUAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(DUAL) DERIVATIVE=dual LANES=2 RTL_FILES="$(DUAL_RTL)" \
                  LAYOUT_SETTINGS=$(DUAL_SETTINGS) SIGNOFF_CONFIG=signoff/trf_dual.toml \
                  LIMITS_FILE=signoff/trf_dual.limits.toml POWER_SOURCES=signoff/trf_dual.power.toml \
-                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.1 PLACEMENT_STAND_IN= \
+                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.2 HANDOFF_LAYOUT=2.1 PLACEMENT_STAND_IN= \
                  DATASHEET_TABLES=doc/tables/dual DATASHEET_PICTURES=doc/pictures/dual
 
 # The pattern rule below makes the other dual- targets. Make searches no
@@ -77,6 +77,14 @@ dual-handoff-check: dual-handoff
 dual-signoff: dual-handoff-check
 	$(DUAL_MAKE) final final-checks handoff handoff-check handoff-check-faults
 	$(SIGNOFF_WHOLE) $(DUAL_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-dual 2>&1 | tee $(BUILD)/signoff-dual.log
+
+# Stuck-at patterns of the final netlist, every check of them, and the test
+# views in the hand-off. They follow the derivative's sign-off, since its
+# make alone may write build/dual.
+.PHONY: dual-test
+dual-test: dual-signoff
+	$(DUAL_MAKE) test-patterns
+	$(DUAL_MAKE) test-handoff
 
 # ----------------------------------------------------------------------------
 # Own checks of the derivative's bench
@@ -271,5 +279,5 @@ clean::
 ifndef LAYOUT_FROZEN
 handoff: dual-handoff
 handoff-check: dual-handoff-check
-signoff: dual-signoff
+signoff: dual-signoff dual-test
 endif

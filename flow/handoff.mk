@@ -77,7 +77,8 @@ $(HANDOFF_SDC): $(HANDOFF)/trf_%.sdc: $(HANDOFF)/trf_%_ss.lib
 # Manifest
 # ----------------------------------------------------------------------------
 $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)" "$(HANDOFF_RELEASE)"
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(LAYOUT)/eco.odb "$(HANDOFF_COMMIT)" "$(MODES)" "$(HANDOFF_CORNERS)" \
+	    "$(HANDOFF_RELEASE)" "$(HANDOFF_LAYOUT)"
 
 # ============================================================================
 # Read-back of every view
