@@ -17,7 +17,9 @@ requirements and that section, and row DV-9 from the first run of the
 derivative's power-window check. Rows DR-16 to DR-19 come from the review
 of release 2.1's plan, rows across the boundary channel (*Squaresail-TRF
 specification*, section 14.8), made with the requirements and that plan,
-and row DR-20 from the first build of release 2.1.
+and row DR-20 from the first build of release 2.1. Rows DR-21 to DR-25
+come from the review of release 2.2's plan, its test patterns and its power
+and IR drop in every mode (*Squaresail-TRF specification*, section 14.9).
 Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
@@ -424,3 +426,71 @@ following table.
        of release 2.0.
      - the release run's final DEF against release 2.0's (run 16); sign-off
        ``slack`` and ``make dual-final-checks`` (insertion delay)
+   * - DR-21
+     - With ``ca_clamp`` held at 0 and ``rst_n`` and ``reg_rst_n`` held at
+       1, a stuck-at fault on the clamp register's input or on a synchronous
+       reset gate was classed undetectable, blocked by a held input, and left
+       out of the denominator. Test coverage was inflated, and a clamp that
+       never sets passed the test.
+     - serious
+     - ``ca_clamp`` is free in capture. Reset patterns pull each reset low
+       across a capture of its own clock. A fault that only the protocol's
+       holds hide is classed untestable (hold) and stays in the
+       denominator, and undetectable needs a proof with every held pin free.
+     - the test report, whose undetectable faults are unused, tied or
+       redundant only; the known-answer case of ``make atpg-known`` (a reset
+       gate found only by a reset pattern, an output seen only with
+       ``scan_en`` at 1 classed untestable, hold); the reset gate case of
+       ``make dual-test`` (a stuck-inactive reset gate fails a reset
+       pattern in gate simulation)
+   * - DR-22
+     - The memories are black boxes, so SAT proved every fault on their
+       inputs (about 2,258 pins) and on logic seen only through them
+       undetectable, and some 4,500 faults left the denominator. The check
+       that proven faults fail no pattern could not fail.
+     - serious
+     - A fault is undetectable only if it is untestable with the held pins
+       free, the memory outputs free and the memory inputs observed.
+       Otherwise it is untestable (memory) and stays in the denominator.
+     - the known-answer case of ``make atpg-known`` (a gate seen only at a
+       memory input, classed untestable, memory) and its fault case with
+       memory outputs read as 0; the memory faults counted in the test
+       report's denominator
+   * - DR-23
+     - A reuse configuration of sign-off treats every supply as on and adds
+       the locked 3 mW of each of the twelve VDD_CA memories (36 mW), and an
+       unwindowed reuse run averages idle waits and register accesses. The
+       VSS figure was overstated and the VDD figure understated.
+     - serious
+     - A window over back-to-back reuse-only CTUs that are offered a fill
+       beat in every cycle. The VDD figures are reuse's, VDD_CA is stated as
+       off, and the VSS drop is labelled an upper bound.
+     - ``make dual-reuse-window`` with its faults (a window started early, a
+       run without reuse CTUs); the power and ir report of
+       ``signoff/trf_dual_reuse.toml``; the per-mode tables of
+       *Squaresail-TRF integration datasheet*, section 16
+   * - DR-24
+     - Only a sample of patterns (the first ones and a random draw) was
+       simulated, so rare kinds (``reg_clk`` captures, the domain gate's
+       enable at 0, clamps set) were missed most of the time, and a
+       modelling error in one kind would reach the tester.
+     - serious
+     - Every pattern runs in gate simulation with the chains loaded and
+       unloaded in parallel. A serial sample holds at least one pattern of
+       each capture clock, reset kind and state of the gate and clamp
+       enables.
+     - ``make dual-test``: the full pattern bench passes, and its fault case
+       with one expected bit inverted in the last ``reg_clk`` pattern fails
+   * - DR-25
+     - Random fill is not the worst case of shift power: the chain test's
+       alternating flush toggles every flop at every shift edge, twice
+       random fill's rate. An own shift IR check was planned before trying
+       whether sign-off can measure shift.
+     - minor
+     - The shift activity is the flush. Sign-off's power and ir run on a
+       shift configuration first, and the own scripts stand in only if the
+       command cannot judge that run. Peak capture current is listed as not
+       checked.
+     - the power and ir report of ``signoff/trf_dual_shift.toml``, whose run
+       toggles every scan output at every sample (``make
+       dual-power-shift``, with its fault of ``scan_en`` held at 0)

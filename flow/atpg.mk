@@ -98,7 +98,23 @@ $(PATTERNS)/inputs.sha256: $(ATPG)/report.txt
 endif
 
 test-patterns: atpg patterns-stil patterns-sim patterns-serial patterns-inject patterns-faults \
-               patterns-random patterns-random-faults
+               patterns-random patterns-random-faults test-tables-fault
+
+# Tables of the test report for the documents, and a report without its
+# summary, which must stop the table writer
+.PHONY: test-tables test-tables-fault
+
+test-tables: $(ATPG)/report.txt scripts/test_tables.py
+	python3 scripts/test_tables.py --report $< --output $(DATASHEET_TABLES) --label "$(RUN_LABEL)"
+
+test-tables-fault: $(ATPG)/tables-fault/passed
+
+$(ATPG)/tables-fault/passed: $(ATPG)/report.txt scripts/test_tables.py
+	rm -f $@
+	@mkdir -p $(@D)
+	sed '/^5\. Summary/,$$d' $< > $(@D)/report.txt
+	$(call script_fault_run,python3 scripts/test_tables.py --report $(@D)/report.txt --output $(@D) --label fault,^TABLES FAIL)
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Test views
