@@ -568,7 +568,7 @@ the following points alone:
 * The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
   seven or eight more each. The domain's chains are unchanged.
 * The timing models and the parasitics are those of the ECO's layout,
-  given with their figures in *Squaresail-TRF releases 1.0, 1.1 and 2.0*,
+  given with their figures in *Squaresail-TRF releases 1.0 to 2.1*,
   section 2.3, and in run 8.
 
 The clamp, reset, scan, insertion delay, SLVT and placement checks of
@@ -744,3 +744,108 @@ block in the router's timer; in OpenSTA, which is reported and not judged,
 10 arcs differ by more than 5 ps, up to 13.1 ps, each on the side that is
 pessimistic for a top.
 
+
+16 Release 2.2
+==============
+
+16.1 What changed
+-----------------
+
+Release 2.2 is release 2.1 with its manufacturing test patterns and with
+its power and IR drop in every mode. The RTL, the netlist, the layout and
+the limits are release 2.1's, and the final DEF of the release run (run 17)
+is run 16's byte for byte, so sections 14 and 15 hold for it. The hand-off
+adds the test views of section 16.2, and its manifest names release 2.2 on
+release 2.1's layout.
+
+16.2 Test
+---------
+
+The block is tested by full scan over its eight chains, with the protocol
+and pins of *Squaresail-TRF specification*, section 14.9. The test views
+are given in the following table.
+
+=================================  ===================================================================
+View                               Content
+=================================  ===================================================================
+``test/trf.stil``                  the patterns in STIL (IEEE 1450): signals, timing, the chains with
+                                   their cells in order, the set-up, load and unload and capture
+                                   procedures, the held pins, and every pattern's scan data, inputs
+                                   and expected outputs
+``test/test_report.txt``           the test generator's report: coverage by class and unit, patterns
+                                   by kind, the longest chain, the tester time and the gap to 95%
+``test/bench/pattern_tb.sv``       a testbench that runs every pattern on the netlist, the chains
+                                   loaded and unloaded in parallel, with its data files
+                                   (``patterns.dat``, ``flops.txt``, ``outputs.txt``); ``+data=`` and
+                                   ``+names=`` give their folders
+=================================  ===================================================================
+
+The figures of run 17 are given in the following table, and *Squaresail-TRF
+test report* gives them by class and unit.
+
+==========================  ===============================  ========================================
+Item                        Run 17                           Note
+==========================  ===============================  ========================================
+Patterns                    1,563                            1,112 ``clk``, 24 ``reg_clk``, 435 of
+                                                             them reset patterns
+Test coverage               84.63%                           specification's target 95%, *not met*
+Fault coverage              78.71%                           of 451,548 collapsed faults
+Longest chain               1,917 flops                      chains 0 to 3
+Tester time                 30.0 ms at 10 ns shift           2,999,775 cycles, chain test not counted
+Gate simulation             every pattern passes             parallel load and unload
+==========================  ===============================  ========================================
+
+The gap to 95% is the memories: they are black boxes, so the logic behind
+their outputs cannot be set and the logic before their inputs cannot be
+seen. A bypass of each memory in test would bring test coverage to 99.99%,
+and control of their outputs from scan flops to 98.34%, both upper bounds
+(*Squaresail-TRF test report*, section 4). Either is a change of RTL and
+layout for a later release.
+
+A top that tests the block must drive the set-up sequence first, then hold
+``scan_en``, ``rst_n`` and ``reg_rst_n`` as the STIL gives them, pulse one
+clock in each capture, and give ``scan_in`` and ``scan_out`` the shift
+budgets of the shift mode (section 4.2).
+
+16.3 Power and IR drop by mode
+------------------------------
+
+Power is taken by the sign-off ``power`` check at TT in each mode, over a
+window of a bench run on the final netlist, and the drop by its ``ir``
+check at that power. Refine is the derivative's own configuration, and
+reuse and shift are configurations of their own of the same layout, each
+run with only those two checks. The windows are these:
+
+* refine: the full-refine window of the workload, both lanes evaluating and
+  a fill beat taken in each cycle (33,363 to 33,788 ns);
+* reuse: the 120 back-to-back reuse-only CTUs of the reuse run, offered a
+  fill beat in every cycle with ``ca_clamp`` high (127,057 to 169,853 ns).
+  They take a beat in 31,800 of the 38,520 cycles, because the design
+  spaces the seed beats of each header;
+* shift: 400 shift cycles at 10 ns on both clocks with ``scan_en`` at 1,
+  once every chain is full, with the chain test's flush (0101... on every
+  ``scan_in``, so every flop toggles at every edge) or with random data.
+
+The memory power is the sign-off's *estimate* (section 10.1). The power of
+each rail and mode is given in the following table, and the drops in
+*Squaresail-TRF static IR drop*, section 5.
+
+============  =============  =========  =======================  ==============================
+Mode          Block (mW)     VDD (mW)   VDD_CA (mW)              Run
+============  =============  =========  =======================  ==============================
+refine        117.8          20.7       97                       run 16, ``trf_dual.toml``
+reuse         57.1, upper    19.4       off (37.8 counted as     run 17,
+              bound                     on)                      ``trf_dual_reuse.toml``
+shift flush   53.2           6.94       46.3                     run 17,
+                                                                 ``trf_dual_shift.toml``
+shift random  50.4           5.59       44.8                     run 17,
+                                                                 ``trf_dual_shift_random.toml``
+============  =============  =========  =======================  ==============================
+
+VDD_CA is switched off in reuse, but the sign-off takes every supply as on
+and counts on it the locked 36 mW of the twelve domain memories and their
+leakage. The VDD figure is reuse's, and the block figure and the VSS drop
+are upper bounds. The sign-off's simulation of the shift runs drives
+``scan_en`` from the bench, and every scan output toggles at every sample
+of the flush, so the command judges shift itself. The peak current at the
+capture edge is not a static figure and is not checked.

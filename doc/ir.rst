@@ -118,9 +118,50 @@ by ``make dual-ir-pictures``. The maps that the same command draws into
 
 .. include:: tables/dual/ir.rst
 
-5 Not covered
+5 Release 2.2: reuse and shift
+==============================
+
+Release 2.2 keeps release 2.1's layout, and its release run (run 17) takes
+the drop of every mode with the sign-off ``ir`` check, at the power that
+its ``power`` check gives over each mode's window, with the feed points of
+section 3. Reuse and shift run on configurations of their own of the same
+layout (``signoff/trf_dual_reuse.toml``, ``signoff/trf_dual_shift.toml``
+and ``signoff/trf_dual_shift_random.toml``), each with only the power and
+ir checks. The windows are given in *Squaresail-TRF integration
+datasheet*, section 16.3. The results are given in the following table.
+
+============  ===============  =======================  ========================  ======================
+Mode          VDD              VDD_CA                   VSS                       Configuration
+============  ===============  =======================  ========================  ======================
+refine        8.31 mV, 1.19%   12.52 mV, 1.79%          12.25 mV, 1.75%           ``trf_dual.toml``
+reuse         8.29 mV, 1.18%   off (4.21 mV, 0.60% if   11.10 mV, 1.59%, an       ``trf_dual_reuse.toml``
+                               it were on)              upper bound
+shift flush   3.24 mV, 0.46%   4.66 mV, 0.67%           4.43 mV, 0.63%            ``trf_dual_shift.toml``
+shift random  3.19 mV, 0.46%   4.65 mV, 0.66%           4.33 mV, 0.62%            ``trf_dual_shift_``
+                                                                                  ``random.toml``
+============  ===============  =======================  ========================  ======================
+
+The limit is the specification's 2.4% (16.8 mV), and every rail meets it
+in every mode. VDD_CA is switched off in reuse, but the check takes every
+supply as on and counts 37.8 mW on it: the locked 36 mW of the twelve domain
+memories and their leakage. So the VDD_CA figure of reuse describes no real
+state, and the VSS drop, which carries that current, is an upper bound. Its
+worst point is the energy memory in the VDD strip at (6.3, 22.9) um, as is
+VDD's. In shift every worst point lies at a memory pin. The shift drops are
+little more than a third of refine's, because both clocks run at 10 ns.
+
+The block's own power and grid scripts (``make dual-power-shift-own``) take
+the same shift runs again as a cross-check, from a gate simulation of the
+flush and of random fill read into the router's power and grid analysis.
+Their rail powers agree with sign-off's within 2%, and their VDD drop
+(0.48%) with sign-off's, but their VDD_CA and VSS drops are 1.09% and
+0.96%, against 0.67% and 0.63%, with the difference at the memory pins.
+The cross-check's layer resistances are the kit's, which need not be
+sign-off's, so its drops are a pessimistic check and not a figure.
+
+6 Not covered
 =============
 
-The check is static. Dynamic drop, current density on the straps and the
-drop in the package are not computed. Reuse mode, with VDD_CA off, and
-shift mode were not run.
+The check is static. Dynamic drop, the peak current at the capture edge in
+shift, current density on the straps and the drop in the package are not
+computed, and neither is the drop with VDD_CA really off in reuse.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. releases.rst                   Datasheet of releases 1.0, 1.1 and 2.0
+.. releases.rst                   Datasheet of releases 1.0 to 2.1
 .. ===========================================================================
 
-==========================================
-Squaresail-TRF releases 1.0, 1.1 and 2.0
-==========================================
+==================================
+Squaresail-TRF releases 1.0 to 2.1
+==================================
 
 1 Releases
 ==========
@@ -16,11 +16,11 @@ lanes against the planned 48,000, and 48,968 with one, so one lane was used
 serves four services, in an outline and layout of its own (*Squaresail-TRF
 specification*, section 14). The releases of this datasheet are given in the
 following table, each by its commit. The repository carries no tags, so a
-commit alone names a release. None is signed off, because sign-off's
-placement check stops on a fault of its own on the channel without rows
-between the VDD strip and the fence (their ``tool:`` rows in
+commit alone names a release. None but release 2.1 is signed off, because
+sign-off's placement check stops on a fault of its own on the channel
+without rows between the VDD strip and the fence (their ``tool:`` rows in
 ``signoff/pending``). Release 2.1, which gives the derivative's channel
-rows, is described in the README: its layout is commit ``46c1a57`` and its
+rows, is described in section 6: its layout is commit ``46c1a57`` and its
 release run (run 16) is recorded at commit ``765421c``.
 
 =======  ====================================  =================================  ==============================
@@ -31,6 +31,8 @@ Release  Commit                                Change                           
                                                on release 1.0's routed database
 2.0      layout ``553cd8a``, record            two lanes, four services, with     SIGNOFF OPEN, release run 14
          ``6263fb2``                           its own outline and layout         (section 5)
+2.1      layout ``46c1a57``, record            rows across the boundary           **SIGNOFF PASS**, release run
+         ``765421c``                           channel, the derivative only       16 (section 6)
 =======  ====================================  =================================  ==============================
 
 .. image:: pictures/routed_1_1.png
@@ -476,3 +478,130 @@ Known weaknesses and estimates:
 Not checked: ATPG, the DRC deck outside each run's draw of 126 of 630
 windows, power and IR drop in reuse and shift, and the block in a top's
 flat timing.
+
+6 Release 2.1
+=============
+
+Release 2.1 is the two-lane block of release 2.0 with core rows across the
+boundary channel, under a hard placement blockage, so that sign-off's
+placement check gives its verdict (*Squaresail-TRF specification*, section
+14.8). Its layout is commit ``46c1a57``, and its release run (run 16,
+``runs/r16_release_2_1.rst``) is recorded at commit ``765421c``. Run 16
+was ``make -j4 -k signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``46c1a57`` into an empty build folder. It built release 1.0,
+release 1.1's ECO and release 2.1 to GDS, ran their own checks, wrote and
+read back their hand-off views, and signed off each level. Releases 1.0 and
+1.1 came out byte for byte as in run 14. Release 2.2 keeps this layout
+(README). This section was the README's while release 2.1 led it, and is
+kept here with nothing dropped.
+
+6.1 Targets and results
+-----------------------
+
+The figures are those of run 16, on the layout of commit ``46c1a57``. The
+sign-off figures are the ``trf-dual`` rows of ``runs/signoff.csv``. The
+targets of the locked limits (``signoff/trf_dual.limits.toml``) and of the
+specification are given against them in the following table.
+
+==========================  ====================  ============================  =============================  ========
+Target                      Limit                 Measured (run 16)             Check                          Status
+==========================  ====================  ============================  =============================  ========
+Cycles per CTU              14,700 (two lanes)    13,828                        sign-off ``goals``             met
+Die area (goal)             63,900 to 65,200 um2  64,558 um2 (310.122 x         sign-off ``goals``             met
+                                                  208.170 um)
+Bench, RTL and gates        all pass              16 of 16 RTL, 24 of 24 gates  sign-off ``bench``,            met
+                                                                                ``gatesim``
+Candidate-to-cost latency   15 cycles             13 (lane 0), 14 (lane 1)      bench (lane 1, RTL and both    met
+                                                                                netlists), ``make
+                                                                                dual-cost-latency``
+Coverage, mutants           90%; 85%, 70%         100%, 100%; 28/30, 20/20      sign-off ``coverage``,         met
+                                                                                ``mutants``
+Equivalence                 proved                6 of 6 to synthesis and RTL   sign-off ``equiv``, ``rtl``    met
+Cells at synthesis          about 48,000          59,968 (+25%)                 sign-off ``synth_cells``       listed
+Placement legal             no fault              clean, taps within 12.4 um    sign-off ``placement``         met
+Setup, every mode, corner   0 ps                  +91.5 ps (refine, SS)         sign-off ``slack``             met
+Hold, every mode, corner    0 ps                  +9.6 ps (FF)                  sign-off ``slack``             met
+Clock insertion delay       350 ps                310.3 ps at SS, 195.3 at FF   ``make dual-final-checks``     met
+Slew                        320 ps                290.4 ps                      sign-off ``electrical``        met
+Power, full-refine window   .                     117.8 mW at TT (estimate)     sign-off ``power``             .
+Static IR drop per rail     2.4%                  VDD_CA 1.79%, VSS 1.75%,      sign-off ``ir``                met
+                                                  VDD 1.19% (estimate)
+Routing, DRC, LVS           clean                 0 opens, 0 shorts, 0 markers  sign-off ``routing``,          met
+                                                                                ``drc``, ``lvs``
+Utilization, 3:2 outline    46%                   46.7% final                   ``make dual-final-checks``     met
+Boundary channel            no cell               15 rows under a hard          ``make dual-final-checks``     met
+                                                  blockage, no instance
+Scan shift, every chain     no wrong bit          4 x 1,917 and 4 x 1,807       ``make dual-final-checks``     met
+Four-state reset and clamp  no unknown            pass on the final netlist     ``make dual-final-checks``     met
+SLVT share                  25%                   0%                            ``make dual-final-checks``     met
+Hand-off views              read back             270 arcs within 0.6 ps        ``make dual-handoff-check``    met
+                                                  of the block (5 ps allowed)
+==========================  ====================  ============================  =============================  ========
+
+The datasheet of release 2.1 is *Squaresail-TRF integration datasheet*,
+section 15, with its drop maps in *Squaresail-TRF static IR drop*, section
+4, and its clamp simulation in *Squaresail-TRF clamp simulation*, section 8.
+
+6.2 Closed and open
+-------------------
+
+Closed in run 16: release 2.1 ends **SIGNOFF PASS**, with 28 checks passed
+in refine, reuse and shift at SS, TT and FF and six that have nothing to
+judge (``record`` among them, which wrote the figures), the die area goal
+held, and the own scripts on the final netlist and
+database, each seen to fail on its faulty input. Sign-off's own placement
+check now judges the derivative, so its ``tool:`` row and the router's
+check that stood in for it are gone. Run 16 wrote the hand-off views with a
+manifest naming release 2.1 and read them back.
+
+Release 2.1 keeps every margin of release 2.0: its final DEF is run 14's
+but for the channel's 15 rows, the blockage and the fillers' names, and its
+figures are run 14's. A first build that gave the channel's rows rails of
+their own (commit ``30ea6a2``, run 15) changed the grid above M2 and the placement,
+and lost 14.5 ps of setup and 32.8 ps of insertion delay, so the rows get
+no rails (*Squaresail-TRF specification*, section 14.8, and
+*Squaresail-TRF design review*, row DR-20).
+
+Open, with rows in ``signoff/pending``:
+
+* ``trf:placement:legal`` and ``trf-split:placement:legal``: releases 1.0
+  and 1.1 keep the channel without rows, and the check stops on it in run 16
+  as before. They are frozen, released layouts, and 1.1 is an ECO on 1.0's
+  routed database. ``make final-checks`` and ``make split-final-checks`` run
+  the router's own ``check_placement`` in its stead.
+* ``early/trf-dual:placement:tapped_rows``: the early run's tap rule, in
+  CI, counts the channel's 15 blocked rows as rows beyond the tap distance
+  (3.03% of the row length against 2%), because it reads no placement
+  blockage. The whole run's tap item, which judges cells, passes.
+* ``limit-cells``: 59,968 cells at synthesis, 25% above the requirements'
+  estimate of about 48,000. The growth is traced unit by unit in
+  *Squaresail-TRF specification*, section 12.
+
+Known weaknesses and estimates:
+
+* Hold at FF keeps 9.6 ps of slack (run 16), the least of the levels.
+* Lane 1 meets the 15-cycle latency limit with no cycle to spare, counted
+  from the strip's first row half (*Squaresail-TRF specification*, section
+  14.1).
+* Two of the 30 mutants drawn survive the bench, 21 and 27 (run 16).
+* The bench checks lane 1's candidate-to-cost latency at the ports, through
+  the first record's latency, in the 10 of its 12 runs that evaluate a CTU
+  alone, on RTL and on both netlists. A lane 1 cost held a cycle later on
+  the domain boundary changes no port, so only the monitor of ``make
+  dual-cost-latency`` sees it, on RTL. Lane 0's latency is checked as a
+  latency only by that monitor.
+* Read in OpenSTA, which gives no verdict, 10 of the 270 timing model arcs
+  differ from the block by more than 5 ps, up to 13.1 ps, each pessimistic
+  for a top (run 16).
+* The stages keep their port-delay unsets, whose fault in OpenSTA is
+  described in section 4.2.
+* The clamp runs hold a CTU to be in flight for at most 8 + 12,800 + 12
+  cycles after its close, which leaves 7 cycles of slack against the design.
+* The weaknesses of releases 1.0 and 1.1, among them their power window
+  (row DV-9 of *Squaresail-TRF design review*), mutant survivors 21 and 28,
+  and the survivor of ``make split-mutants``, stand as listed in
+  section 4.2.
+* Power, IR drop and timing through the memories are estimates.
+
+Not checked: ATPG, the DRC deck outside each run's draw of windows, power
+and IR drop in reuse and shift, and the block in a top's flat timing.
