@@ -786,7 +786,7 @@ test report* gives them by class and unit.
 ==========================  ===============================  ========================================
 Item                        Run 17                           Note
 ==========================  ===============================  ========================================
-Patterns                    1,563                            1,112 ``clk``, 24 ``reg_clk``, 435 of
+Patterns                    1,563                            1,539 ``clk`` and 24 ``reg_clk``, 435 of
                                                              them reset patterns
 Test coverage               84.63%                           specification's target 95%, *not met*
 Fault coverage              78.71%                           of 451,548 collapsed faults
