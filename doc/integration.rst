@@ -833,7 +833,7 @@ each rail and mode is given in the following table, and the drops in
 ============  =============  =========  =======================  ==============================
 Mode          Block (mW)     VDD (mW)   VDD_CA (mW)              Run
 ============  =============  =========  =======================  ==============================
-refine        117.8          20.7       97                       run 16, ``trf_dual.toml``
+refine        117.8          20.7       97                       runs 16, 17, ``trf_dual.toml``
 reuse         57.1, upper    19.4       off (37.8 counted as     run 17,
               bound                     on)                      ``trf_dual_reuse.toml``
 shift flush   53.2           6.94       46.3                     run 17,

@@ -1809,3 +1809,9 @@ aborted         the solver reached its conflict budget
 Test coverage is the detected and chain faults over all faults but the
 undetectable ones, and fault coverage is the same over all faults. The
 specification's target is 95% test coverage at stuck-at.
+
+Release 2.2's 1,563 patterns reach 84.63% test coverage and 78.71% fault
+coverage (run 17), short of the target. The gap is the memories, which
+hide 64,550 faults from the patterns, and *Squaresail-TRF test report*,
+section 4, names the change that would recover them. That change of RTL
+and layout is left to a later release.

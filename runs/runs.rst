@@ -31,6 +31,7 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 14   r14_release_2_0.rst        553cd8a       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.0)
 15   r15_channel_rails.rst      30ea6a2       sign-off   +77.0     0         +9.5   0     0    10,724 / 62,338 (channel rails)
 16   r16_release_2_1.rst        46c1a57       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.1)
+17   r17_release_2_2.rst        794b398       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.2)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -45,4 +46,5 @@ two-lane derivative, from its second sign-off run. Run 13 wrote the
 and so did run 14, the release run of 2.0, whose ``trf-dual`` rows are
 release 2.0's figures. Run 15 did not record. Run 16, the release run of
 2.1, wrote all three levels' rows again, and its ``trf-dual`` rows are
-release 2.1's figures.
+release 2.1's figures. Run 17, the release run of 2.2, wrote them again
+with the same figures, since release 2.2 keeps release 2.1's layout.
