@@ -532,12 +532,13 @@ The weaknesses and estimates of the block as delivered are as follows:
   source macro and 1 mW for each energy and seed macro, so the power and
   the IR drop are *estimates*.
 * Power and IR drop were taken in refine only. Reuse and shift were not
-  measured.
+  measured for release 1.0. Release 2.2 gives them for the derivative
+  (section 16.3).
 * The insertion delay is measured at SS and FF. TT is given only as the
   mean arrival at the port registers of run 6.
-* No ATPG was run, because no pattern generator is part of the flow. The
-  chains are shown to shift by the simulation only, and capture is not
-  checked.
+* No ATPG was run for release 1.0. The chains are shown to shift by the
+  simulation only, and capture is not checked. Release 2.2 gives the
+  derivative stuck-at patterns (section 16.2).
 * The DRC deck runs on a draw of 126 of the die's 630 windows in each
   sign-off run, so one run leaves most of the die unchecked. The run
   records in ``runs/`` name the draws that were run.
