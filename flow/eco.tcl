@@ -146,24 +146,25 @@ mend_hold "" legalize_and_read
 # ----------------------------------------------------------------------------
 # A net whose pins changed, or one of whose cells moved or changed master,
 # loses its wires and is routed again.
-set places_after [cell_places]
-set pins_after [net_pins]
-set moved [dict create]
-dict for {name place} $places_after {
-    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { dict set moved $name 1 }
-}
-set touched 0
-dict for {name pins} $pins_after {
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
-    foreach pin $pins {
-        if {[dict exists $moved [lindex $pin 0]]} { set changed 1 }
+proc destroy_touched_wires {places_before pins_before} {
+    set moved [dict create]
+    dict for {name place} [cell_places] {
+        if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { dict set moved $name 1 }
     }
-    if {!$changed} continue
-    set wire [[[block] findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr touched
+    set touched 0
+    dict for {name pins} [net_pins] {
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+        foreach pin $pins {
+            if {[dict exists $moved [lindex $pin 0]]} { set changed 1 }
+        }
+        if {!$changed} continue
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr touched
+    }
+    puts "ECO: [dict size $moved] cells new, moved or resized, $touched nets to route again"
 }
-puts "ECO: [dict size $moved] cells new, moved or resized, $touched nets to route again"
+destroy_touched_wires $places_before $pins_before
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
@@ -171,6 +172,50 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 puts "Router markers: [detailed_route_num_drvs]"
+
+# While it clears its markers the router can detour a net that the ECO did
+# not touch, and a derivative's run took one from 44 to 138 um, with 611 ps
+# of slew and 22 ps of setup lost. Each round times the extracted wires,
+# repairs slew and setup where they miss, and routes the changed nets again.
+proc route_misses {} {
+    global modes corners scan_enable
+    set worst 0.0
+    foreach mode $modes {
+        foreach corner $corners {
+            set slack [lindex [scene_slack ${mode}_$corner max] 0]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+    }
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports $scan_enable]
+    }
+    set_mode [lindex $modes 0]
+    with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+    read_mode_constraints
+    set slews [regexp -all -line {\(VIOLATED\)$} $limits]
+    list $worst $slews
+}
+
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    extract_with_cuts -for_timing
+    load_tree_constraints
+    lassign [route_misses] worst slews
+    puts [format "Route round %d: setup %.1f ps, %d slew or load misses" $round $worst $slews]
+    if {$worst >= 0.0 && $slews == 0} break
+    set places_before [cell_places]
+    set pins_before [net_pins]
+    set known [instance_names]
+    global_route -start_incremental
+    repair_design_with_scan_tree
+    repair_timing -setup -skip_cell_moves
+    adopt_new_cells $known
+    legalize_among_fill
+    destroy_touched_wires $places_before $pins_before
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    puts "Router markers: [detailed_route_num_drvs]"
+}
 place_fill
 check_placement -verbose
 check_regions

@@ -129,6 +129,12 @@ set report_paths      20
 set port_buffer       BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Rounds of repair on the extracted wires after the ECO's detailed route
+set eco_route_rounds  0
+
+# ----------------------------------------------------------------------------
 # Derivative
 # ----------------------------------------------------------------------------
 # A derivative's own settings file overrides the values above.

@@ -18,3 +18,8 @@ set domain_chains     4
 # still starts at row 200, an even row boundary, so the rail that the
 # channel shares with it is VSS. No cell stands in the channel.
 set channel_has_rows  1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+set eco_route_rounds  2
