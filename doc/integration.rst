@@ -217,7 +217,7 @@ section 7).
        ``reg_ack`` fall at once, and ``dec_valid`` at the first ``clk``
        edge with ``rst_n`` low.
      - The first fill beat at the third ``clk`` edge after ``rst_n`` rises.
-       A register request in the first ``reg_clk`` cycle after the release,
+       A register request in the first ``reg_clk`` cycle after the pin rises,
        with ``reg_ack`` at 0 up to the second ``reg_clk`` edge after
        ``rst_n`` rises. SRC and REF beats
        after the VDD_CA restart, whose ``ca_ready`` comes 11 ``clk`` edges
@@ -226,7 +226,7 @@ section 7).
      - The register port handshake in the ``reg_clk`` domain only. The
        register file keeps its contents, and an access in progress is
        performed once or not at all, without acknowledge.
-     - A register request in the first ``reg_clk`` cycle after the release.
+     - A register request in the first ``reg_clk`` cycle after the pin rises.
        It is served once the core has dropped the acknowledge of the
        interrupted access.
    * - ``ca_rst`` (inside)
@@ -305,7 +305,9 @@ the following table (*Squaresail-TRF interface*, sections 7 and 8).
      - Accepted without waiting, dropped and counted in BEATS_DROPPED. Both
        source buffers and the windows become not valid.
    * - SRC and REF beats during the restart
-     - Wait until ``ca_ready``.
+     - Wait until ``ca_ready`` when they are kept. Beats that are dropped
+       (those of an out-of-order record and those after the expected last
+       beat) are taken at once.
    * - CTU in flight, or closed and waiting for its evaluation
      - Decided from the prediction with reason ``clamped``.
    * - First CTU after the restart

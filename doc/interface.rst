@@ -105,7 +105,7 @@ reset alone is given in the following table.
 
 The first fill beat can be accepted at the third ``clk`` edge after ``rst_n``
 rises, and a register request can be raised in the first ``reg_clk`` cycle
-after either reset ends. Source and reference beats also wait for the restart
+after either reset pin rises. Source and reference beats also wait for the restart
 of the VDD_CA domain (section 7).
 
 3 Fill stream
@@ -302,7 +302,8 @@ is HDR. ``fill_ready`` is 0 in the cases given in the following table.
 A HDR that finds a CTU open is therefore accepted without a free slot. It
 closes that CTU, and its seed beats wait until a slot is freed. While the
 clamp register is 1, SRC and REF beats never wait. Dropped beats, those of an
-out-of-order record and those after the expected last beat, never wait.
+out-of-order record and those after the expected last beat, never wait, also
+during the restart.
 
 4 Candidates and costs
 ======================
@@ -463,7 +464,8 @@ evaluation is not in flight and leaves ``ca_idle`` at 1.
 6.3 Contexts and CTU slots
 --------------------------
 
-Each HDR takes the next of four CTU slots in turn. The slot keeps the header
+Each HDR takes the next of four CTU slots in turn, starting with slot 0 after
+``rst_n``. The slot keeps the header
 fields, the energies, the seeds, lambda = LAMBDA[CONTEXT[service].qp] and
 CONTEXT[service].split_bits. Both are read from the registers as they stand in
 the cycle after the one in which the header's field beat is accepted. A write
@@ -495,7 +497,8 @@ When the clamp register returns to 0, the domain clock runs for 8 cycles with
 the domain in reset. The reset is then released, and 2 cycles later the clamps
 are released and ``ca_ready`` is set. ``ca_ready`` is thus set at the 11th
 ``clk`` edge after the edge that clears the clamp register, and the first SRC
-or REF beat can be accepted at the 12th. Until then SRC and REF beats wait,
+or REF beat can be accepted at the 12th. Until then SRC and REF beats that are
+kept wait,
 and so does the first beat of any record while SRC or REF is the expected kind
 (section 3.8). After ``rst_n`` the clamp register is 1 until the third ``clk``
 edge after ``rst_n`` rises, and the same sequence runs once it is 0.
@@ -563,11 +566,17 @@ ports, either outcome may be seen, and the order is free.
        starts. The order is free.
    * - Clamps against a reuse-only CTU
      - No effect. The CTU carries ``reuse`` and never ``clamped``.
+   * - Close of a CTU against a change of the clamp register
+     - A CTU that closes in a cycle with the clamp register at 1 may carry
+       ``no_source`` and ``no_window`` or not, and a CTU that closes at the
+       edge that sets ``ca_ready`` may carry ``clamped`` or not. Either way
+       the CTU is predicted, and the order is free.
    * - Record arriving while the clamp register is 1
      - HDR and COEF taken as usual. SRC and REF beats accepted without
        waiting, dropped and counted, and the buffers become not valid.
    * - SRC or REF beat during the restart
-     - Waits until ``ca_ready``.
+     - Waits until ``ca_ready`` when it is kept. A beat that is dropped
+       (section 3.8) is taken at once.
    * - REF beat against earlier CTUs
      - Waits until every earlier CTU that is closed and will be evaluated has
        issued its last candidate, including a CTU not yet started.

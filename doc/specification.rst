@@ -869,12 +869,14 @@ ordinary kit gate per bit under the always-on clamp enable. The lane costs are
 clamped to all ones by an OR gate, so that a cost that leaks while the domain
 is going down is larger than any real cost (at most 32,640). The VDD_CA scan
 outputs are clamped to 0 by an AND gate with the enable inverted. With one
-lane this makes 19 clamp gates, and 35 with two. The costs run east inside the
+lane this makes 19 clamp gates (16 cost and 3 scan clamps), and 36 with two
+(32 cost and 4 scan clamps). The costs run east inside the
 fence, so the cost clamps sit beside the accumulator.
 
 ``ca_clamp`` is registered once beside its pin, and the clamps and all domain
 control follow that register. The clamp enable is the clamp register or the
-restart hold, and not ``scan_en``. The test enable of the domain clock gate is
+restart hold while ``scan_en`` is 0. ``scan_en`` at 1 opens every clamp, so
+shift needs both rails up. The test enable of the domain clock gate is
 ``scan_en``. The domain's outputs are known after a restart, because the lane
 cost register has a reset and loads only a valid result.
 
