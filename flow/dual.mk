@@ -63,7 +63,7 @@ DUAL_SIGNOFF := $(SIGNOFF) run signoff/trf_dual.toml -D build=$(BUILD)
 # make of build/dual in make check, because two makes there collide on the
 # stages' stamps.
 dual-check: dual-function dual-place-check dual-decision-fault dual-cost-latency dual-cost-latency-faults \
-            dual-power-window dual-power-window-faults dual-reuse-window dual-reuse-window-faults
+            dual-power-window dual-power-window-faults dual-reuse-window dual-reuse-window-faults dual-mend-checks
 
 dual-function: dual-copy
 	$(DUAL_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(DUAL_FUNCTION_JOBS) --out $(BUILD)/signoff-dual-function
