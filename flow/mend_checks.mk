@@ -5,6 +5,9 @@
 MEND_CHECKS   := $(DUAL)/mend_checks
 MEND_PATCHES  := dual/reg_reset.patch dual/slot_decided.patch
 MEND_TESTS    := slot_free slot_free_eval reset_ack_unseen reset_ack_held reset_ack_held_read
+# Sign-off takes twelve runs at most, so its bench runs the same cases at
+# the end of the backpressure and reset runs.
+MEND_HOSTS    := backpressure reset
 MEND_TIMEOUT  := 300
 UNMENDED_COPY := $(MEND_CHECKS)/unmended/src
 # The one-lane runs must fail on the unmended copy too, which is seen with
@@ -15,7 +18,7 @@ ONE_LANE      := $(MEND_CHECKS)/one_lane
 .PHONY: dual-mend-checks dual-mend-faults dual-mend-one-lane
 
 dual-mend-checks: dual-mend-faults dual-mend-one-lane
-dual-mend-faults: $(addprefix $(MEND_CHECKS)/unmended/,$(addsuffix .passed,$(MEND_TESTS)))
+dual-mend-faults: $(addprefix $(MEND_CHECKS)/unmended/,$(addsuffix .passed,$(MEND_TESTS) $(MEND_HOSTS)))
 dual-mend-one-lane: $(addprefix $(ONE_LANE)/,$(addsuffix .passed,$(MEND_TESTS)))
 
 # RTL files and bench defines of a patched copy: DESIGN_FILE
@@ -51,6 +54,8 @@ MEND_FAIL_slot_free_eval      := CTU 4 record 0 mismatch
 MEND_FAIL_reset_ack_unseen    := register 00000048 reads 00000000, expected 000002a0 under mask ffffffff
 MEND_FAIL_reset_ack_held      := register 00000040 reads 00000000, expected 000005a5 under mask ffffffff
 MEND_FAIL_reset_ack_held_read := register access returned 000003c3, expected 00000000 under mask ffffffff
+MEND_FAIL_backpressure        := record taken with no closed CTU due \(CTU 11\): svc 2 ctu \(4,0\)
+MEND_FAIL_reset               := $(MEND_FAIL_reset_ack_unseen)
 
 $(MEND_CHECKS)/unmended/%.passed: $(UNMENDED_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
 	rm -f $@
