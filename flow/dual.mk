@@ -15,7 +15,7 @@ DUAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(DUAL) DERIVATIVE=dual LANE
                  LAYOUT_SETTINGS=$(DUAL_SETTINGS) SIGNOFF_CONFIG=signoff/trf_dual.toml \
                  LIMITS_FILE=signoff/trf_dual.limits.toml POWER_SOURCES=signoff/trf_dual.power.toml \
                  SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.2 HANDOFF_LAYOUT=2.1 PLACEMENT_STAND_IN= \
-                 DATASHEET_TABLES=doc/tables/dual DATASHEET_PICTURES=doc/pictures/dual
+                 DATASHEET_TABLES=doc/tables/dual DATASHEET_PICTURES=doc/pictures/dual HANDOFF_FLAT_UPF=1
 
 # The pattern rule below makes the other dual- targets. Make searches no
 # pattern for a phony target, so those are left out of this list.

@@ -39,9 +39,27 @@ $(HANDOFF)/trf.gds: $(FINAL)/trf.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# ----------------------------------------------------------------------------
+# Power intent
+# ----------------------------------------------------------------------------
+# Releases 1.0 and 1.1 deliver upf/trf.upf as it stands. With HANDOFF_FLAT_UPF
+# set, as the derivative's make sets it, the UPF is written from the final
+# database, and its domain lists every cell of the fence by its flat name.
+HANDOFF_FLAT_UPF ?=
+UPF_TEMPLATE     := upf/trf_flat.upf
+
+ifdef HANDOFF_FLAT_UPF
+$(HANDOFF_WORK)/upf.sha256: $(LAYOUT)/eco.odb FORCE
+	$(call stamp,$(LAYOUT_TCL) flow/handoff_upf.tcl $(UPF_TEMPLATE) $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(HANDOFF)/trf.upf: $(HANDOFF_WORK)/upf.sha256
+	$(HANDOFF_ENV) UPF_TEMPLATE=$(UPF_TEMPLATE) $(PNR_RUN) flow/handoff_upf.tcl 2>&1 | tee $(HANDOFF_WORK)/upf.log
+	test -s $@
+else
 $(HANDOFF)/trf.upf: upf/trf.upf
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 # ----------------------------------------------------------------------------
 # Timing models and constraints
