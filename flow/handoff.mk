@@ -102,7 +102,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 # Read-back of every view
 # ============================================================================
 handoff-check: $(HANDOFF_WORK)/lef.passed $(HANDOFF_WORK)/netlist.passed $(HANDOFF_WORK)/gds.passed \
-               $(HANDOFF_WORK)/models.passed $(HANDOFF_WORK)/models_open.passed
+               $(HANDOFF_WORK)/models.passed $(HANDOFF_WORK)/models_open.passed \
+               $(if $(HANDOFF_FLAT_UPF),$(HANDOFF_WORK)/upf.passed)
 
 # LEF into an empty database
 $(HANDOFF_WORK)/lef.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/check_lef.tcl
@@ -119,6 +120,19 @@ $(HANDOFF_WORK)/netlist.passed: $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.upf $(F
 	$(LAYOUT_ENV) NETLIST=$(HANDOFF)/trf_physical.v DEF=$(FINAL)/trf.def UPF=$(HANDOFF)/trf.upf \
 	    REPORT=$(HANDOFF)/netlist_check.txt $(PNR_RUN) scripts/check_netlist.tcl 2>&1 | tee $(@D)/netlist_check.log
 	grep -q '^pass netlist' $(@D)/netlist_check.log
+	touch $@
+
+# The flat UPF against each netlist and the supplies of the final DEF
+UPF_CHECK = $(LAYOUT_ENV) NETLIST=$(1) DEF=$(FINAL)/trf.def UPF=$(2) REPORT=$(3) $(PNR_RUN) scripts/check_upf.tcl
+
+$(HANDOFF_WORK)/upf.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf.v $(HANDOFF)/trf_physical.v $(FINAL)/trf.def \
+                            scripts/check_upf.tcl
+	rm -f $@
+	for netlist in trf_physical trf; do \
+	    $(call UPF_CHECK,$(HANDOFF)/$$netlist.v,$(HANDOFF)/trf.upf,$(HANDOFF)/upf_check_$$netlist.txt) \
+	        2>&1 | tee $(@D)/upf_check_$$netlist.log; \
+	    grep -q '^pass UPF' $(@D)/upf_check_$$netlist.log; \
+	done
 	touch $@
 
 $(HANDOFF_WORK)/gds.passed: $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef scripts/check_gds.py
