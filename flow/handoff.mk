@@ -199,7 +199,8 @@ $(HANDOFF_WORK)/models_open.passed: $(addprefix $(OPEN_TIMING)/,$(TABLE_NAMES)) 
 # ============================================================================
 # Each faulty abstract must fail the LEF check with status 1, and a model
 # with one setup arc raised by 20 ps must fail the comparison.
-handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed $(HANDOFF_WORK)/model_fault.passed
+handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed $(HANDOFF_WORK)/model_fault.passed \
+                      $(if $(HANDOFF_FLAT_UPF),$(HANDOFF_WORK)/upf_faults.passed)
 
 LEF_FAULTS := supply obstruction edge closed
 
@@ -213,6 +214,33 @@ $(HANDOFF_WORK)/lef_faults.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/c
 	        $(OPENROAD) -exit -no_splash scripts/check_lef.tcl > $(@D)/faults/$$fault.log 2>&1 || status=$$?; \
 	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the LEF check gave no failure line on the $$fault fault"; exit 1; }; \
 	    if [ $$status -ne 1 ]; then echo "the LEF check gave status $$status on the $$fault fault"; exit 1; fi; \
+	done
+	touch $@
+
+# Each faulty power intent must fail the UPF check with status 1 and its own
+# line: release 1.0's UPF, which binds to no cell of the flat netlist, one
+# with a cell of the fence left out, and one with a cell of PD_TOP put in.
+UPF_FAULTS     := released left_out extra
+UPF_FAULT_LINE := released='^FAIL 1 elements of PD_CA are no instances of the netlist: u_ca$$' \
+                  left_out='^FAIL 1 cells on VDD_CA are not in PD_CA: ' \
+                  extra='^FAIL 1 members of PD_CA are not on VDD_CA: '
+
+$(HANDOFF_WORK)/upf_faults.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.v $(FINAL)/trf.def \
+                                   upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
+	rm -f $@
+	@mkdir -p $(@D)/faults
+	cp upf/trf.upf $(@D)/faults/released.upf
+	for fault in left_out extra; do \
+	    $(PYTHON) tests/cases/upf_faults.py $$fault $(HANDOFF)/trf.upf $(HANDOFF)/trf.v $(@D)/faults/$$fault.upf; \
+	done
+	$(UPF_FAULT_LINE); \
+	for fault in $(UPF_FAULTS); do \
+	    status=0; \
+	    $(call UPF_CHECK,$(HANDOFF)/trf_physical.v,$(@D)/faults/$$fault.upf,$(@D)/faults/$$fault.txt) \
+	        > $(@D)/faults/$$fault.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the UPF check gave no failure line on the $$fault fault"; exit 1; }; \
+	    grep -q "$${!fault}" $(@D)/faults/$$fault.log || { echo "the UPF check missed the $$fault fault's own line"; exit 1; }; \
+	    if [ $$status -ne 1 ]; then echo "the UPF check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done
 	touch $@
 
