@@ -122,14 +122,15 @@ $(HANDOFF_WORK)/netlist.passed: $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.upf $(F
 	grep -q '^pass netlist' $(@D)/netlist_check.log
 	touch $@
 
-# The flat UPF against each netlist and the supplies of the final DEF
-UPF_CHECK = $(LAYOUT_ENV) NETLIST=$(1) DEF=$(FINAL)/trf.def UPF=$(2) REPORT=$(3) $(PNR_RUN) scripts/check_upf.tcl
+# The flat UPF against each netlist and the supplies of the final DEF:
+# NETLIST UPF REPORT DEF
+UPF_CHECK = $(LAYOUT_ENV) NETLIST=$(1) UPF=$(2) REPORT=$(3) DEF=$(4) $(PNR_RUN) scripts/check_upf.tcl
 
 $(HANDOFF_WORK)/upf.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf.v $(HANDOFF)/trf_physical.v $(FINAL)/trf.def \
                             scripts/check_upf.tcl
 	rm -f $@
 	for netlist in trf_physical trf; do \
-	    $(call UPF_CHECK,$(HANDOFF)/$$netlist.v,$(HANDOFF)/trf.upf,$(HANDOFF)/upf_check_$$netlist.txt) \
+	    $(call UPF_CHECK,$(HANDOFF)/$$netlist.v,$(HANDOFF)/trf.upf,$(HANDOFF)/upf_check_$$netlist.txt,$(FINAL)/trf.def) \
 	        2>&1 | tee $(@D)/upf_check_$$netlist.log; \
 	    grep -q '^pass UPF' $(@D)/upf_check_$$netlist.log; \
 	done
@@ -219,29 +220,54 @@ $(HANDOFF_WORK)/lef_faults.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/c
 
 # Each faulty power intent must fail the UPF check with status 1 and its own
 # line: release 1.0's UPF, which binds to no cell of the flat netlist, one
-# with a cell of the fence left out, and one with a cell of PD_TOP put in.
-UPF_FAULTS     := released left_out extra
+# with a cell of the fence left out, one with a cell of PD_TOP put in, and
+# one whose cost clamps take the scan clamps' enable.
+UPF_FAULTS     := released left_out extra signal
 UPF_FAULT_LINE := released='^FAIL 1 elements of PD_CA are no instances of the netlist: u_ca$$' \
                   left_out='^FAIL 1 cells on VDD_CA are not in PD_CA: ' \
-                  extra='^FAIL 1 members of PD_CA are not on VDD_CA: '
+                  extra='^FAIL 1 members of PD_CA are not on VDD_CA: ' \
+                  signal='^FAIL [0-9]* gates of iso_cost[_0-9]* do not clamp to 1 with '
 
-$(HANDOFF_WORK)/upf_faults.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.v $(FINAL)/trf.def \
-                                   upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
-	rm -f $@
-	@mkdir -p $(@D)/faults
-	cp upf/trf.upf $(@D)/faults/released.upf
-	for fault in left_out extra; do \
-	    $(PYTHON) tests/cases/upf_faults.py $$fault $(HANDOFF)/trf.upf $(HANDOFF)/trf.v $(@D)/faults/$$fault.upf; \
+# Faults of a UPF: FOLDER UPF NETLIST_TO_PICK_FROM NETLIST DEF
+define upf_faults
+	@mkdir -p $(1)
+	cp upf/trf.upf $(1)/released.upf
+	for fault in $(filter-out released,$(UPF_FAULTS)); do \
+	    $(PYTHON) tests/cases/upf_faults.py $$fault $(2) $(3) $(1)/$$fault.upf; \
 	done
 	$(UPF_FAULT_LINE); \
 	for fault in $(UPF_FAULTS); do \
 	    status=0; \
-	    $(call UPF_CHECK,$(HANDOFF)/trf_physical.v,$(@D)/faults/$$fault.upf,$(@D)/faults/$$fault.txt) \
-	        > $(@D)/faults/$$fault.log 2>&1 || status=$$?; \
-	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the UPF check gave no failure line on the $$fault fault"; exit 1; }; \
-	    grep -q "$${!fault}" $(@D)/faults/$$fault.log || { echo "the UPF check missed the $$fault fault's own line"; exit 1; }; \
+	    $(call UPF_CHECK,$(4),$(1)/$$fault.upf,$(1)/$$fault.txt,$(5)) > $(1)/$$fault.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(1)/$$fault.log || { echo "the UPF check gave no failure line on the $$fault fault"; exit 1; }; \
+	    grep -q "$${!fault}" $(1)/$$fault.log || { echo "the UPF check missed the $$fault fault's own line"; exit 1; }; \
 	    if [ $$status -ne 1 ]; then echo "the UPF check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done
+endef
+
+$(HANDOFF_WORK)/upf_faults.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.v $(FINAL)/trf.def \
+                                   upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
+	rm -f $@
+	$(call upf_faults,$(@D)/upf_faults,$(HANDOFF)/trf.upf,$(HANDOFF)/trf.v,$(HANDOFF)/trf_physical.v,$(FINAL)/trf.def)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Small case of the UPF check
+# ----------------------------------------------------------------------------
+# A flat netlist of ten cells with its DEF and UPF, which needs no layout:
+# the UPF must pass and each fault above must fail.
+UPF_CASE       := $(BUILD)/upf-case
+UPF_CASE_FILES := tests/cases/upf_small.v tests/cases/upf_small.def tests/cases/upf_small.upf
+
+.PHONY: handoff-upf-case
+handoff-upf-case: $(UPF_CASE)/passed
+
+$(UPF_CASE)/passed: $(UPF_CASE_FILES) upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
+	rm -f $@
+	@mkdir -p $(@D)
+	$(call UPF_CHECK,$<,$(word 3,$^),$(@D)/check.txt,$(word 2,$^)) 2>&1 | tee $(@D)/check.log
+	grep -q '^pass UPF' $(@D)/check.log
+	$(call upf_faults,$(@D)/faults,$(word 3,$^),$<,$<,$(word 2,$^))
 	touch $@
 
 SHIFTED := $(HANDOFF_WORK)/shifted
@@ -267,4 +293,4 @@ $(HANDOFF_WORK)/model_fault.passed: $(SHIFTED)/model_refine_ss.tsv $(SHIFTED)/bl
 	touch $@
 
 clean::
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) $(UPF_CASE)

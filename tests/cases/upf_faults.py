@@ -5,6 +5,7 @@
 # Usage: upf_faults.py FAULT UPF NETLIST OUTPUT
 #   left_out  the first member of PD_CA without the prefix u_ca. is dropped
 #   extra     the first cell of the netlist outside PD_CA is added to it
+#   signal    the cost clamps take the scan clamps' enable
 import re
 import sys
 
@@ -29,6 +30,14 @@ elif fault == 'extra':
     if chosen is None:
         sys.exit('no cell of %s lies outside PD_CA' % netlist)
     changed = members + [chosen]
+elif fault == 'signal':
+    cost = re.search(r'^set_isolation iso_cost\w* .*?-isolation_signal\s+(\S+)', text, re.M | re.S)
+    scan = re.search(r'^set_isolation iso_scan\w* .*?-isolation_signal\s+(\S+)', text, re.M | re.S)
+    if not cost or not scan:
+        sys.exit('no cost and scan strategies in ' + source)
+    chosen = scan.group(1)
+    text = text[:cost.start(1)] + chosen + text[cost.end(1):]
+    changed = members
 else:
     sys.exit('unknown fault ' + fault)
 
