@@ -27,7 +27,9 @@ create_supply_set SS_CA  -function {power VDD_CA} -function {ground VSS}
 # are flat, so PD_CA lists its cells by their full names, one a line. These
 # are every cell of the fence group VDD_CA, which the layout powers from
 # VDD_CA, less the taps and fill, which only trf_physical.v holds and which
-# take their supply from its connections.
+# take their supply from its connections. A name such as
+# u_ca.g_lane[0].u_lane.x is one cell, since the dots divide no hierarchy,
+# and its brackets need no escape within the braces.
 create_power_domain PD_TOP -include_scope -supply {primary SS_TOP}
 create_power_domain PD_CA  -supply {primary SS_CA} -elements {
 @PD_CA_ELEMENTS@
