@@ -39,9 +39,27 @@ $(HANDOFF)/trf.gds: $(FINAL)/trf.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# ----------------------------------------------------------------------------
+# Power intent
+# ----------------------------------------------------------------------------
+# Releases 1.0 and 1.1 deliver upf/trf.upf as it stands. With HANDOFF_FLAT_UPF
+# set, as the derivative's make sets it, the UPF is written from the final
+# database, and its domain lists every cell of the fence by its flat name.
+HANDOFF_FLAT_UPF ?=
+UPF_TEMPLATE     := upf/trf_flat.upf
+
+ifdef HANDOFF_FLAT_UPF
+$(HANDOFF_WORK)/upf.sha256: $(LAYOUT)/eco.odb FORCE
+	$(call stamp,$(LAYOUT_TCL) flow/handoff_upf.tcl $(UPF_TEMPLATE) $(LAYOUT)/eco.odb,$(PNR_RUN))
+
+$(HANDOFF)/trf.upf: $(HANDOFF_WORK)/upf.sha256
+	$(HANDOFF_ENV) UPF_TEMPLATE=$(UPF_TEMPLATE) $(PNR_RUN) flow/handoff_upf.tcl 2>&1 | tee $(HANDOFF_WORK)/upf.log
+	test -s $@
+else
 $(HANDOFF)/trf.upf: upf/trf.upf
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 # ----------------------------------------------------------------------------
 # Timing models and constraints
@@ -84,7 +102,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 # Read-back of every view
 # ============================================================================
 handoff-check: $(HANDOFF_WORK)/lef.passed $(HANDOFF_WORK)/netlist.passed $(HANDOFF_WORK)/gds.passed \
-               $(HANDOFF_WORK)/models.passed $(HANDOFF_WORK)/models_open.passed
+               $(HANDOFF_WORK)/models.passed $(HANDOFF_WORK)/models_open.passed \
+               $(if $(HANDOFF_FLAT_UPF),$(HANDOFF_WORK)/upf.passed)
 
 # LEF into an empty database
 $(HANDOFF_WORK)/lef.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/check_lef.tcl
@@ -101,6 +120,20 @@ $(HANDOFF_WORK)/netlist.passed: $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.upf $(F
 	$(LAYOUT_ENV) NETLIST=$(HANDOFF)/trf_physical.v DEF=$(FINAL)/trf.def UPF=$(HANDOFF)/trf.upf \
 	    REPORT=$(HANDOFF)/netlist_check.txt $(PNR_RUN) scripts/check_netlist.tcl 2>&1 | tee $(@D)/netlist_check.log
 	grep -q '^pass netlist' $(@D)/netlist_check.log
+	touch $@
+
+# The flat UPF against each netlist and the supplies of the final DEF:
+# NETLIST UPF REPORT DEF
+UPF_CHECK = $(LAYOUT_ENV) NETLIST=$(1) UPF=$(2) REPORT=$(3) DEF=$(4) $(PNR_RUN) scripts/check_upf.tcl
+
+$(HANDOFF_WORK)/upf.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf.v $(HANDOFF)/trf_physical.v $(FINAL)/trf.def \
+                            scripts/check_upf.tcl
+	rm -f $@
+	for netlist in trf_physical trf; do \
+	    $(call UPF_CHECK,$(HANDOFF)/$$netlist.v,$(HANDOFF)/trf.upf,$(HANDOFF)/upf_check_$$netlist.txt,$(FINAL)/trf.def) \
+	        2>&1 | tee $(@D)/upf_check_$$netlist.log; \
+	    grep -q '^pass UPF' $(@D)/upf_check_$$netlist.log; \
+	done
 	touch $@
 
 $(HANDOFF_WORK)/gds.passed: $(HANDOFF)/trf.gds $(HANDOFF)/trf.lef scripts/check_gds.py
@@ -167,7 +200,8 @@ $(HANDOFF_WORK)/models_open.passed: $(addprefix $(OPEN_TIMING)/,$(TABLE_NAMES)) 
 # ============================================================================
 # Each faulty abstract must fail the LEF check with status 1, and a model
 # with one setup arc raised by 20 ps must fail the comparison.
-handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed $(HANDOFF_WORK)/model_fault.passed
+handoff-check-faults: $(HANDOFF_WORK)/lef_faults.passed $(HANDOFF_WORK)/model_fault.passed \
+                      $(if $(HANDOFF_FLAT_UPF),$(HANDOFF_WORK)/upf_faults.passed)
 
 LEF_FAULTS := supply obstruction edge closed
 
@@ -182,6 +216,58 @@ $(HANDOFF_WORK)/lef_faults.passed: $(HANDOFF)/trf.lef $(HANDOFF)/trf.v scripts/c
 	    grep '^FAIL' $(@D)/faults/$$fault.log || { echo "the LEF check gave no failure line on the $$fault fault"; exit 1; }; \
 	    if [ $$status -ne 1 ]; then echo "the LEF check gave status $$status on the $$fault fault"; exit 1; fi; \
 	done
+	touch $@
+
+# Each faulty power intent must fail the UPF check with status 1 and its own
+# line: release 1.0's UPF, which binds to no cell of the flat netlist, one
+# with a cell of the fence left out, one with a cell of PD_TOP put in, and
+# one whose cost clamps take the scan clamps' enable.
+UPF_FAULTS     := released left_out extra signal
+UPF_FAULT_LINE := released='^FAIL 1 elements of PD_CA are no instances of the netlist: u_ca$$' \
+                  left_out='^FAIL 1 cells on VDD_CA are not in PD_CA: ' \
+                  extra='^FAIL 1 members of PD_CA are not on VDD_CA: ' \
+                  signal='^FAIL [0-9]* gates of iso_cost[_0-9]* do not clamp to 1 with '
+
+# Faults of a UPF: FOLDER UPF NETLIST_TO_PICK_FROM NETLIST DEF
+define upf_faults
+	@mkdir -p $(1)
+	cp upf/trf.upf $(1)/released.upf
+	for fault in $(filter-out released,$(UPF_FAULTS)); do \
+	    $(PYTHON) tests/cases/upf_faults.py $$fault $(2) $(3) $(1)/$$fault.upf; \
+	done
+	$(UPF_FAULT_LINE); \
+	for fault in $(UPF_FAULTS); do \
+	    status=0; \
+	    $(call UPF_CHECK,$(4),$(1)/$$fault.upf,$(1)/$$fault.txt,$(5)) > $(1)/$$fault.log 2>&1 || status=$$?; \
+	    grep '^FAIL' $(1)/$$fault.log || { echo "the UPF check gave no failure line on the $$fault fault"; exit 1; }; \
+	    grep -q "$${!fault}" $(1)/$$fault.log || { echo "the UPF check missed the $$fault fault's own line"; exit 1; }; \
+	    if [ $$status -ne 1 ]; then echo "the UPF check gave status $$status on the $$fault fault"; exit 1; fi; \
+	done
+endef
+
+$(HANDOFF_WORK)/upf_faults.passed: $(HANDOFF)/trf.upf $(HANDOFF)/trf_physical.v $(HANDOFF)/trf.v $(FINAL)/trf.def \
+                                   upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
+	rm -f $@
+	$(call upf_faults,$(@D)/upf_faults,$(HANDOFF)/trf.upf,$(HANDOFF)/trf.v,$(HANDOFF)/trf_physical.v,$(FINAL)/trf.def)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Small case of the UPF check
+# ----------------------------------------------------------------------------
+# A flat netlist of ten cells with its DEF and UPF, which needs no layout:
+# the UPF must pass and each fault above must fail.
+UPF_CASE       := $(BUILD)/upf-case
+UPF_CASE_FILES := tests/cases/upf_small.v tests/cases/upf_small.def tests/cases/upf_small.upf
+
+.PHONY: handoff-upf-case
+handoff-upf-case: $(UPF_CASE)/passed
+
+$(UPF_CASE)/passed: $(UPF_CASE_FILES) upf/trf.upf scripts/check_upf.tcl tests/cases/upf_faults.py
+	rm -f $@
+	@mkdir -p $(@D)
+	$(call UPF_CHECK,$<,$(word 3,$^),$(@D)/check.txt,$(word 2,$^)) 2>&1 | tee $(@D)/check.log
+	grep -q '^pass UPF' $(@D)/check.log
+	$(call upf_faults,$(@D)/faults,$(word 3,$^),$<,$<,$(word 2,$^))
 	touch $@
 
 SHIFTED := $(HANDOFF_WORK)/shifted
@@ -207,4 +293,4 @@ $(HANDOFF_WORK)/model_fault.passed: $(SHIFTED)/model_refine_ss.tsv $(SHIFTED)/bl
 	touch $@
 
 clean::
-	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) $(UPF_CASE)
