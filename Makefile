@@ -172,4 +172,4 @@ place-check: place check-floorplan check-floorplan-faults check-channel-clear eq
 # by side. The derivative's function checks are the longest and come first.
 check: dual-check function split-check place-check \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
-       atpg-known atpg-known-faults patterns-known patterns-known-faults
+       atpg-known atpg-known-faults patterns-known patterns-known-faults handoff-upf-case
