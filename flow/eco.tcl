@@ -125,6 +125,19 @@ proc legalize_among_fill {} {
 # ----------------------------------------------------------------------------
 # Cells that the repair does not change keep their places.
 global_route -start_incremental
+
+# A memory's clock buffer copies the nearest leaf of its branch, and a BUFx4
+# takes about 87 ps to drive a macro pin, so a weaker one than
+# memory_clock_least is resized.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach inst [[block] getInsts] {
+    if {![string match memory_clock_* [$inst getName]]} continue
+    set size [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [lsearch $clock_sizes $memory_clock_least]} {
+        $inst swapMaster [find_master $memory_clock_least]
+        puts "Memory clock buffer [$inst getName] resized to $memory_clock_least"
+    }
+}
 repair_design_with_scan_tree
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves

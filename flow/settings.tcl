@@ -129,6 +129,13 @@ set report_paths      20
 set port_buffer       BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Least buffer of a memory's clock pin, which the ECO resizes to. Release
+# 1.0 keeps the copy of the nearest leaf at any size.
+set memory_clock_least BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 # Rounds of repair on the extracted wires after the ECO's detailed route

@@ -20,6 +20,14 @@ set domain_chains     4
 set channel_has_rows  1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The mended netlist's tree put a BUFx4 leaf next to a source memory, whose
+# copy drove the macro pin 351.4 ps after the clock pin at SS, over 350.
+# The ECO resizes such a buffer on the routed database.
+set memory_clock_least BUFx8_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 set eco_route_rounds  2
