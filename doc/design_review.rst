@@ -20,6 +20,9 @@ specification*, section 14.8), made with the requirements and that plan,
 and row DR-20 from the first build of release 2.1. Rows DR-21 to DR-25
 come from the review of release 2.2's plan, its test patterns and its power
 and IR drop in every mode (*Squaresail-TRF specification*, section 14.9).
+Rows DR-26 to DR-29 are faults of the released design found at its ports
+and in its hand-off views after release 2.2, mended in release 2.3 (section
+14.10 of that document).
 Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
@@ -334,7 +337,7 @@ following table.
      - The plan states that the drain and the decision walk overlap a load
        of at least 512 cycles, and that a longer stall of ``dec_ready``
        stalls the next evaluation.
-     - workload (13,828 cycles per CTU), backpressure
+     - workload (13,841 cycles per CTU), backpressure
    * - DV-6
      - One paragraph had lane 1 take its block a cycle later and another had
        both lanes compute in the same cycles. These are different circuits.
@@ -494,3 +497,43 @@ following table.
      - the power and ir report of ``signoff/trf_dual_shift.toml``, whose run
        toggles every scan output at every sample (``make
        dual-power-shift``, with its fault of ``scan_en`` held at 0)
+   * - DR-26
+     - The head of the slot ring started any slot that was occupied and
+       closed. A slot whose CTU had been walked, but whose last records
+       still waited in the record queue and the output register, was
+       decided a second time, and a reuse-only CTU that took the freed slot
+       left before its close with the earlier quadtree, or was evaluated.
+     - serious
+     - Each slot has a decided flag, set when its walk ends and cleared when
+       it opens, and the head starts a slot only while the flag is clear.
+     - slot_free and slot_free_eval, also at the end of the backpressure
+       run; ``make dual-mend-faults`` requires them to fail without the mend
+   * - DR-27
+     - A register access acknowledged with ``reg_req`` still high when
+       ``rst_n`` fell showed its old acknowledge after the reset, without
+       being performed on the cleared registers, and a done from before a
+       short reset could stay in the done synchronizer.
+     - serious
+     - Under the core reset an acknowledged request that is still raised
+       returns to wait with its request raised, and the core reset clears
+       the done synchronizer.
+     - reset_ack_unseen, reset_ack_held and reset_ack_held_read, also at the
+       end of the reset run; ``make dual-mend-faults``
+   * - DR-28
+     - The hand-off UPF named the instance ``u_ca`` and its ports, which the
+       flat hand-off netlists lack, and its domain left out the cells that
+       the layout powers from VDD_CA outside ``u_ca``. The hand-off check
+       asked only for the domains' names.
+     - serious
+     - The derivative's UPF is written from the fence group at hand-off, and
+       its check compares the domain with the cells on VDD_CA both ways and
+       looks up every name in the delivered netlists.
+     - ``make dual-handoff-check`` with its four UPF faults, and ``make
+       handoff-upf-case``
+   * - DR-29
+     - The workload figure was taken between the last records of two CTUs,
+       which leave at one every second cycle, so it read 13 cycles under the
+       period.
+     - minor
+     - The figure is taken between the closes of CTUs 1 and 7.
+     - workload (``FIGURE ctu_cycles``)

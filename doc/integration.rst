@@ -419,12 +419,12 @@ power *estimate*.
 10.3 Throughput
 ---------------
 
-The bench run ``workload`` measures 26,628 cycles per CTU with one lane and
-full reloads (run 6, sign-off ``bench``), and the simulation of the final
-netlist on the same run, which the ``power`` check makes for the activity,
-gives the same figure. The budget of one lane is 29,400
-cycles, which serves two 1080-line services at 30 frames per second, so the
-margin is 2,772 cycles (9.4%). The plan of two lanes for four services
+With full reloads sent back to back, CTUs close 26,641 cycles apart with
+one lane (run 18). That is 17 cycles above evaluation and load, because the
+base seeds of a CTU are read after its close and the next REF beat is taken
+3 cycles after the last issue. The budget of one lane is 29,400 cycles,
+which serves two 1080-line services at 30 frames per second, so the margin
+is 2,759 cycles (9.4%). The plan of two lanes for four services
 (14,700 cycles) is not built (*Squaresail-TRF specification*, section 1.2).
 
 11 Hand-off views
@@ -465,7 +465,10 @@ names the release. They are given in the following table.
      - A timing model of each mode at SS, TT and FF, each written in a
        session of its own with one corner loaded.
    * - ``trf.upf``
-     - The supplies, domains, clamps and power states of the block.
+     - The supplies, domains, clamps and power states of the block. It
+       names the instance ``u_ca`` and its ports, which the flat netlists do
+       not hold, so it binds to no cell of them (*Squaresail-TRF releases
+       1.0 to 2.2*, section 8). Release 2.3's UPF is given in section 17.
    * - ``manifest.txt``
      - Every view with its mode, corner, size, checksum and the commit it
        came from.
@@ -571,7 +574,7 @@ the following points alone:
 * The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
   seven or eight more each. The domain's chains are unchanged.
 * The timing models and the parasitics are those of the ECO's layout,
-  given with their figures in *Squaresail-TRF releases 1.0 to 2.1*,
+  given with their figures in *Squaresail-TRF releases 1.0 to 2.2*,
   section 2.3, and in run 8.
 
 The clamp, reset, scan, insertion delay, SLVT and placement checks of

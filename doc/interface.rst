@@ -92,9 +92,10 @@ reset alone is given in the following table.
        is pending when the reset starts, or is raised during it, is performed
        after the reset on the cleared register file and then acknowledged. A
        request that the core had already performed is performed again. The
-       handshake in the ``reg_clk`` domain is not reset, so an access that was
-       acknowledged before the reset shows ``reg_ack`` at 1 again after it,
-       until ``reg_req`` falls.
+       handshake in the ``reg_clk`` domain is not reset, so an access whose
+       ``reg_req`` is still high when the reset starts is performed again
+       after it and then shows ``reg_ack`` at 1 again, until ``reg_req``
+       falls.
    * - ``reg_rst_n``
      - Clears only the register port handshake in the ``reg_clk`` domain. The
        register file keeps its contents. ``reg_ack`` falls as soon as

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. releases.rst                   Datasheet of releases 1.0 to 2.1
+.. releases.rst                   Datasheet of releases 1.0 to 2.2
 .. ===========================================================================
 
 ==================================
-Squaresail-TRF releases 1.0 to 2.1
+Squaresail-TRF releases 1.0 to 2.2
 ==================================
 
 1 Releases
@@ -16,12 +16,14 @@ lanes against the planned 48,000, and 48,968 with one, so one lane was used
 serves four services, in an outline and layout of its own (*Squaresail-TRF
 specification*, section 14). The releases of this datasheet are given in the
 following table, each by its commit. The repository carries no tags, so a
-commit alone names a release. None but release 2.1 is signed off, because
-sign-off's placement check stops on a fault of its own on the channel
-without rows between the VDD strip and the fence (their ``tool:`` rows in
-``signoff/pending``). Release 2.1, which gives the derivative's channel
-rows, is described in section 6: its layout is commit ``46c1a57`` and its
-release run (run 16) is recorded at commit ``765421c``.
+commit alone names a release. Releases 1.0, 1.1 and 2.0 are not signed
+off, because sign-off's placement check stops on a fault of its own on the
+channel without rows between the VDD strip and the fence (their ``tool:``
+rows in ``signoff/pending``). Release 2.1, which gives the derivative's
+channel rows, is described in section 6: its layout is commit ``46c1a57``
+and its release run (run 16) is recorded at commit ``765421c``. Release
+2.2, described in section 7, adds test patterns and power by mode on that
+layout. The faults that these releases carry are given in section 8.
 
 =======  ====================================  =================================  ==============================
 Release  Commit                                Change                             Sign-off
@@ -33,6 +35,9 @@ Release  Commit                                Change                           
          ``6263fb2``                           its own outline and layout         (section 5)
 2.1      layout ``46c1a57``, record            rows across the boundary           **SIGNOFF PASS**, release run
          ``765421c``                           channel, the derivative only       16 (section 6)
+2.2      build ``794b398``, record             test patterns, power and IR drop   **SIGNOFF PASS**, release run
+         ``4d3d2e6``                           in reuse and shift, on 2.1's       17 (section 7)
+                                               layout
 =======  ====================================  =================================  ==============================
 
 .. image:: pictures/routed_1_1.png
@@ -105,7 +110,7 @@ Gate-level bench                all pass              24 of 24 (12 runs on the  
 Coverage                        90%                   99.9% of lines, 99.8% of      sign-off ``coverage``           met
                                                       branches
 Mutants caught                  85%, 70% (control)    28 of 30, 20 of 20            sign-off ``mutants``            met
-Cycles per CTU                  29,400 (one lane)     26,628                        sign-off ``goals``              met
+Cycles per CTU                  29,400 (one lane)     26,641 (bench: 26,628)        sign-off ``goals``              met
 ECO patch                       proved                release 1.0's synthesis with  ``make split-patch``            met
                                                       the patch equal to release
                                                       1.1's, register by register
@@ -209,7 +214,7 @@ following table.
 ==============================  ====================  ============================  ==============================  ========
 Target                          Limit                 Measured                      Run                             Status
 ==============================  ====================  ============================  ==============================  ========
-Cycles per CTU                  29,400 (one lane,     26,628                        bench run ``workload``          met
+Cycles per CTU                  29,400 (one lane,     26,641 (bench: 26,628)        bench run ``workload``          met
                                 two services)
 Candidate-to-cost latency       15 cycles             13 cycles                     RTL assertion, all bench runs   met
 Bench runs                      all pass              16 of 16                      sign-off ``bench``              met
@@ -394,7 +399,7 @@ specification are given against them in the following table.
 ==========================  ====================  ============================  =============================  ========
 Target                      Limit                 Measured (run 14)             Check                          Status
 ==========================  ====================  ============================  =============================  ========
-Cycles per CTU              14,700 (two lanes)    13,828                        sign-off ``goals``             met
+Cycles per CTU              14,700 (two lanes)    13,841 (bench: 13,828)        sign-off ``goals``             met
 Die area (goal)             63,900 to 65,200 um2  64,558 um2 (310.122 x         sign-off ``goals``             met
                                                   208.170 um)
 Bench, RTL and gates        all pass              16 of 16 RTL, 24 of 24 gates  sign-off ``bench``,            met
@@ -506,7 +511,7 @@ specification are given against them in the following table.
 ==========================  ====================  ============================  =============================  ========
 Target                      Limit                 Measured (run 16)             Check                          Status
 ==========================  ====================  ============================  =============================  ========
-Cycles per CTU              14,700 (two lanes)    13,828                        sign-off ``goals``             met
+Cycles per CTU              14,700 (two lanes)    13,841 (bench: 13,828)        sign-off ``goals``             met
 Die area (goal)             63,900 to 65,200 um2  64,558 um2 (310.122 x         sign-off ``goals``             met
                                                   208.170 um)
 Bench, RTL and gates        all pass              16 of 16 RTL, 24 of 24 gates  sign-off ``bench``,            met
@@ -605,3 +610,172 @@ Known weaknesses and estimates:
 
 Not checked: ATPG, the DRC deck outside each run's draw of windows, power
 and IR drop in reuse and shift, and the block in a top's flat timing.
+
+7 Release 2.2
+=============
+
+Release 2.2 is the two-lane block of release 2.1 with its stuck-at test
+patterns, with their STIL, bench and report, and its power and IR drop in
+reuse and shift, on release 2.1's netlist and layout, which it keeps byte
+for byte (*Squaresail-TRF specification*, section 14.9). It is build commit
+``794b398``, and its release run (run 17, ``runs/r17_release_2_2.rst``) is
+recorded at commit ``4d3d2e6``. Run 17 was ``make -j4 -k signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``794b398`` into an empty
+build folder, which ran 1 hour 49 minutes and ended with exit status 0.
+Release 2.2 is built again by ``make signoff`` in a checkout of
+``794b398``. This section was the README's while release 2.2 led it, and is
+kept here with nothing dropped. Its known faults are given in section 8.
+
+7.1 Targets and results
+-----------------------
+
+The figures are those of run 17, built from commit ``794b398``. Every figure
+of release 2.1 stands, since the layout and its sign-off figures are run
+16's (*Squaresail-TRF releases 1.0 to 2.2*, section 6.1). The targets of the
+specification and of the locked limits (``signoff/trf_dual.limits.toml``)
+are given against the new figures in the following table.
+
+==========================  ====================  ============================  =============================  ========
+Target                      Limit                 Measured (run 17)             Check                          Status
+==========================  ====================  ============================  =============================  ========
+Sign-off of the block       SIGNOFF PASS          SIGNOFF PASS, 28 passed,      sign-off, ``trf_dual.toml``    met
+                                                  6 N/A
+Final DEF                   release 2.1's         byte for byte run 16's        ``sha256sum``                  met
+Stuck-at test coverage      95%                   84.63% (fault coverage        ``make dual-test``             *not met*
+                                                  78.71%)
+Patterns in gate            every bit matches     1,563 patterns, every         ``make dual-test``             met
+simulation                                        strobed bit matches
+Serial sample               every kind            8 patterns, each capture      ``make dual-test``             met
+                                                  clock, reset, gate and
+                                                  clamp state
+Fault injection sample      each fails            20 of 20, and a reset gate    ``make dual-test``             met
+Tester time at 10 ns        .                     30.0 ms (2,999,775 cycles)    test report                    .
+Static IR drop, reuse       2.4%                  VSS 1.59% (upper bound),      sign-off ``ir``,               met
+                                                  VDD 1.18%, VDD_CA off         ``trf_dual_reuse.toml``
+Static IR drop, shift       2.4%                  VDD_CA 0.67%, VSS 0.63%,      sign-off ``ir``,               met
+(flush)                                           VDD 0.46%                     ``trf_dual_shift.toml``
+Power, reuse and shift      .                     57.1 mW (upper bound) and     sign-off ``power``             .
+                                                  53.2 mW at TT (estimate)
+==========================  ====================  ============================  =============================  ========
+
+The datasheet of release 2.2 is *Squaresail-TRF integration datasheet*,
+section 16, with its patterns in *Squaresail-TRF test report* and its drops
+in *Squaresail-TRF static IR drop*, section 5.
+
+7.2 Closed and open
+-------------------
+
+Closed in run 17: release 2.2's sign-off ends **SIGNOFF PASS** on release
+2.1's layout, whose final DEF is run 16's byte for byte. The block has
+stuck-at patterns, as STIL with a bench and a report, made by the project's
+own test generator (``dft/``), and every pattern passes in gate simulation
+of the final netlist with the chains loaded and unloaded in parallel. Its
+power and IR drop in reuse and shift are sign-off's own, on configurations
+of their own of the same layout, and every rail meets the 2.4% limit in
+every mode. Each own check is seen to fail on its faulty input.
+
+Not met: test coverage is 84.63% against the specification's 95%. The gap
+is the 14 memories, which are black boxes to the patterns: 57,575 faults
+can be set or seen only through their outputs and 6,947 only at their
+inputs. A bypass of each memory in test would bring test coverage to
+99.99% and control of their outputs to 98.34%, both upper bounds
+(*Squaresail-TRF test report*, section 4). That change of RTL and layout is
+for a later release.
+
+Open, with rows in ``signoff/pending``:
+
+* ``trf:placement:legal`` and ``trf-split:placement:legal``: releases 1.0
+  and 1.1 keep the channel without rows, and the check stops on it in run 17
+  as before. ``make final-checks`` and ``make split-final-checks`` run the
+  router's own ``check_placement`` in its stead.
+* ``early/trf-dual:placement:tapped_rows``: the early run's tap rule counts
+  the channel's 15 blocked rows as rows beyond the tap distance (3.03% of
+  the row length against 2%), because it reads no placement blockage. The
+  whole run's tap item, which judges cells, passes.
+* ``limit-cells``: 59,968 cells at synthesis, 25% above the requirements'
+  estimate of about 48,000 (*Squaresail-TRF specification*, section 12).
+
+Known weaknesses and estimates:
+
+* The test patterns: the chain class comes from a model of the shift and
+  the clock faults are classed by structure, no chain test pattern is
+  written, undetectable is proved for one capture, the parallel bench
+  can't see a fault on a flop's SI pin, and the fault injection samples 20
+  detected faults (*Squaresail-TRF test report*, section 6).
+* The reuse window offers a fill beat in every cycle, but the design takes
+  one in 31,800 of its 38,520 cycles, because it spaces the seed beats of
+  each header.
+* In reuse, VDD_CA is off but counted as on (37.8 mW), so the block's power
+  and the VSS drop are upper bounds.
+* The own power and grid scripts, a cross-check of shift, read VDD_CA and
+  VSS drops of 1.09% and 0.96% against sign-off's 0.67% and 0.63%, with the
+  difference at the memory pins (*Squaresail-TRF static IR drop*, section 5).
+* Hold at FF keeps 9.6 ps of slack, the least of the levels.
+* Lane 1 meets the 15-cycle latency limit with no cycle to spare.
+* Two of the 30 mutants drawn survive the bench, 21 and 27.
+* Lane 1's boundary hold and lane 0's latency are checked only by the RTL
+  monitor of ``make dual-cost-latency``.
+* Read in OpenSTA, 10 of the 270 timing model arcs differ from the block by
+  more than 5 ps, up to 13.1 ps, each pessimistic for a top.
+* The stages keep their port-delay unsets, and the clamp runs leave 7
+  cycles of slack on a CTU's time in flight.
+* The weaknesses of releases 1.0 and 1.1, among them their power window
+  (row DV-9 of *Squaresail-TRF design review*), mutant survivors 21 and 28,
+  and the survivor of ``make split-mutants`` (*Squaresail-TRF releases 1.0
+  to 2.2*, section 4.2).
+* Power, IR drop and timing through the memories are estimates.
+
+Not checked: transition (at-speed) faults, memory BIST, IDDQ, the peak
+current at the capture edge, the DRC deck outside each run's draw of
+windows, and the block in a top's flat timing.
+
+8 Known faults
+==============
+
+The faults in the following table were found at the ports and in the
+hand-off views after release 2.2. Releases 1.0 to 2.2 carry them, and they
+stay open there, because those releases keep their RTL, layout and
+sign-off. Release 2.3 mends them in the derivative (*Squaresail-TRF
+specification*, section 14.10). The one-lane releases 1.0 and 1.1 are not
+mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Fault
+     - Effect
+     - Releases
+   * - A slot whose last records still wait is decided again
+     - The head of the slot ring starts a slot that is occupied and closed,
+       and nothing marks a slot as decided. When the head comes round to a
+       slot whose CTU has been walked but whose last records still wait in
+       the record queue or the output register, the CTU is walked or
+       evaluated a second time. With ``dec_ready`` slow enough for four
+       CTUs to wait, a reuse-only CTU that takes the freed slot leaves
+       before its close with the earlier CTU's quadtree, or is evaluated,
+       and the reference load of the next evaluated CTU meets a read of the
+       windows.
+     - 1.0, 1.1, 2.0, 2.1, 2.2
+   * - A register access caught by ``rst_n`` is acknowledged but not
+       performed again
+     - An access that the core has acknowledged, while ``reg_req`` is still
+       high when ``rst_n`` falls, shows its old acknowledge after the reset
+       without being performed on the cleared registers. A write is lost,
+       and a read returns the value from before the reset. A done from
+       before a short reset can also stay in the done synchronizer.
+     - 1.0, 1.1, 2.0, 2.1, 2.2
+   * - The hand-off UPF binds to nothing
+     - ``trf.upf`` puts PD_CA on the instance ``u_ca`` and the isolation on
+       its ports, while the hand-off netlists are flat, so no domain member
+       or isolation pin exists in them, and the domain leaves out the clock,
+       memory clock, repair and hold cells that the layout powers from
+       VDD_CA. The hand-off check asked only for the domains' names.
+     - 1.0, 1.1, 2.0, 2.1, 2.2
+   * - The workload figure is 13 cycles under the period
+     - The bench took ``ctu_cycles`` between the last records of CTUs 1 and
+       7, which leave at one every second cycle, so sign-off recorded
+       26,628 and 13,828 cycles where CTUs close 26,641 and 13,841 cycles
+       apart. The tables of this datasheet give the period, with the
+       bench's figure in parentheses.
+     - 1.0, 1.1, 2.0, 2.1, 2.2

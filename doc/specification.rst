@@ -90,11 +90,14 @@ Budget                      29,400        14,700        two or four services
 Margin                      9.2%          5.5%          with a full reload
 ==========================  ============  ============  =========================================
 
-The workload run of the testbench measures 26,628 cycles per CTU with one lane
-and full reloads. That is 4 cycles above evaluation and load, because the
-drain and the decision walk overlap the next reference load. The sign-off
-limits hold the one-lane budget of 29,400 cycles as the goal for this figure,
-and the block meets it with 9.4% to spare.
+With full reloads sent back to back, the fill stream always valid and
+``dec_ready`` held at 1, CTUs close 26,641 cycles apart with one lane (run
+18). That is 17 cycles above evaluation and load, because the base seeds of
+a CTU are read after its close, so that its first issue comes 16 cycles
+after the close, and the next REF beat is taken 3 cycles after the last
+issue. The drain and the decision walk overlap the next reference load. The
+sign-off limits hold the one-lane budget of 29,400 cycles as the goal for
+this figure, and the block meets it with 2,759 cycles (9.4%) to spare.
 
 The header, coefficient and source records of a CTU take at least 65 + 256 +
 128 = 449 cycles of the fill stream, well inside one evaluation.
@@ -1233,14 +1236,15 @@ collected in the following table.
      - Limit
      - Margin
    * - Cycles per CTU, one lane
-     - 25,600 + 1,024 + 60 = 26,684 with a full reload, 26,628 measured
+     - 25,600 + 1,024 + 60 = 26,684 with a full reload, 26,641 measured
+       (run 18)
      - 29,400 at two services
-     - 2,716 cycles (9.2%), 2,772 measured
+     - 2,716 cycles (9.2%), 2,759 measured
    * - Cycles per CTU, two lanes
-     - 12,800 + 1,024 + 60 = 13,884 with a full reload, 13,828 measured
-       (run 11)
+     - 12,800 + 1,024 + 60 = 13,884 with a full reload, 13,841 measured
+       (run 18)
      - 14,700 at four services
-     - 816 cycles (5.5%), 872 measured
+     - 816 cycles (5.5%), 859 measured
    * - Fill records during evaluation
      - at least 449 cycles
      - 25,600 cycles with one lane, 12,800 with two
@@ -1490,11 +1494,13 @@ Budget                      14,700        four services at 30 frames per second
 Margin                      816 (5.5%)    with a full reload
 ==========================  ============  ===========================================
 
-The workload run of the testbench, with a full reload for every CTU,
-measures 13,828 cycles per CTU (run 10), 872 cycles (5.9%) under the
-budget. That is 4 cycles above evaluation and load, because the drain and
-the decision walk (section 3.4) overlap the next reference load of at least
-512 cycles. The at most 64 decision records of a CTU leave at one every
+In the workload run of the testbench, with a full reload for every CTU,
+CTUs close 13,841 cycles apart (run 18), 859 cycles (5.8%) under the
+budget. That is 17 cycles above evaluation and load, because the base seeds
+of a CTU are read after its close, so that its first issue comes 16 cycles
+after the close, and the next REF beat is taken 3 cycles after the last
+issue. The drain and the decision walk (section 3.4) overlap the next
+reference load of at least 512 cycles. The at most 64 decision records of a CTU leave at one every
 second cycle, 128 cycles at most, within that load. A back end
 that holds ``dec_ready`` low for longer than the load stalls the next
 evaluation, as in release 1.0. The header, coefficient and source records of the next CTU take at
@@ -1817,3 +1823,82 @@ coverage (run 17), short of the target. The gap is the memories, which
 hide 64,550 faults from the patterns, and *Squaresail-TRF test report*,
 section 4, names the change that would recover them. That change of RTL
 and layout is left to a later release.
+
+14.10 Release 2.3: slot decision, register port after rst_n, hand-off UPF
+-------------------------------------------------------------------------
+
+Release 2.3 mends two faults of the design and two of its views, and is
+laid out and signed off again. The faults were found at the ports and in
+the hand-off views of release 2.2 (*Squaresail-TRF releases 1.0 to 2.2*,
+section 8, and rows DR-26 to DR-29 of *Squaresail-TRF design review*).
+Outline, regions, macro places, pins, chains, grid and limits are release
+2.1's. Releases 1.0 and 1.1 keep their RTL and layouts, and carry the
+faults.
+
+The changes are given in the following table.
+
+========================  ==========================================================
+Item                      Release 2.3
+========================  ==========================================================
+Slot decision             Each slot has a decided flag, set when its walk ends and
+                          cleared when the slot opens. The head starts a slot only
+                          when it is occupied, closed and not decided
+                          (``dual/slot_decided.patch``).
+Register port             While the core reset is seen in ``reg_clk``, an
+                          acknowledged request that is still raised returns to wait
+                          with its request raised, and the reset clears the done
+                          synchronizer (``dual/reg_reset.patch``).
+Hand-off UPF              Written from the final database: PD_CA lists every cell
+                          of the fence group by its flat name, taps and fill left
+                          out, and each clamp strategy names the clamp gates' data
+                          pins and the net at their enable pins.
+Workload figure           ``ctu_cycles`` is taken between the closes of CTUs 1
+                          and 7, so it is the period of section 14.1.
+Memory clock buffers      resized to BUFx8 at least by the ECO
+                          (``memory_clock_least``)
+ECO                       Two rounds of slew and setup repair on the extracted
+                          wires after the detailed route (``eco_route_rounds``)
+========================  ==========================================================
+
+A slot must be decided once because its CTU's last records can still wait
+in the four-entry record queue and the output register after its walk has
+ended. The head then moves on, and with ``dec_ready`` slow it comes round
+to the same slot before the slot is released. A CTU that is evaluated
+still holds its slot while it waits, so the REF beats of a later CTU wait
+only for slots that will be evaluated and are not yet issued, as before.
+
+A register access is performed after the reset on the cleared registers
+whether or not its acknowledge was already given, as *Squaresail-TRF
+interface*, sections 2 and 8, require. The request and the address and
+data fields stay in the ``reg_clk`` registers, which the core reset does
+not clear, so the access after the reset is the same access.
+
+The hand-off netlists are flat, so a domain given as the instance ``u_ca``
+binds to no cell of them, and the layout also powers from VDD_CA clock
+repeaters below the domain clock gate, the memories' clock buffers and
+repair and hold cells driven from the domain, which hold no ``u_ca.``
+prefix. The UPF is therefore written from the fence, which is exactly the
+set of cells powered from VDD_CA. Its check looks up every domain member
+and isolation name in both netlists, compares PD_CA with the cells that the
+final DEF connects to VDD_CA in both directions, and requires every net
+that leaves the domain to end at a clamp pin whose gate takes the
+strategy's enable with the stated sense.
+
+The mended netlist's clock tree put a BUFx4 leaf next to a source memory,
+and the memory's buffer, a copy of that leaf, drove the macro pin 351.4 ps
+after the clock pin at SS, over the 350 ps limit of section 10.5. The
+derivative's ECO therefore resizes a memory clock buffer weaker than BUFx8
+to BUFx8 on the routed database. A run that built the tree with that size
+changed the placement after the tree, and its detailed route left 78
+markers, 58 of them shorts on M6. The ECO's
+detailed route detoured a net that the ECO had not touched from 44 to
+138 um, with 611 ps of slew and 22 ps of setup lost at SS, so the ECO
+repairs slew and setup on the extracted wires after the route and routes
+the changed nets again. Both settings are the derivative's alone, and
+release 1.0's flow is unchanged.
+
+The bench runs ``backpressure`` and ``reset`` of the derivative end with
+the cases of the two faults, because sign-off takes twelve runs at most.
+``make dual-mend-checks`` runs the same cases alone. Each must fail with
+its own line on the derivative's copy without the two mends, and pass on
+the mended copy built with one lane.

@@ -47,7 +47,7 @@ and ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
 ``runs/signoff.csv``). It took 61 minutes at ``-j 6``.
 
 All 109 figures of its report equal those of run 6, and so release 1.0's
-table in *Squaresail-TRF releases 1.0 to 2.1* (section 3.2), except the
+table in *Squaresail-TRF releases 1.0 to 2.2* (section 3.2), except the
 bench's simulation time (25.3 s against 29.8 s). The main ones are given in
 the following table.
 

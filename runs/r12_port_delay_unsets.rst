@@ -68,7 +68,7 @@ does not prove that it cannot occur, since a read of freed memory shows
 only when the memory has been taken again. The release's stages are left as
 they are, so release 1.0's DEF stays byte for byte (run 13), and the
 derivative runs the same stages. The unsets stay listed as a weakness in
-*Squaresail-TRF releases 1.0 to 2.1*, section 4.2, and in the README.
+*Squaresail-TRF releases 1.0 to 2.2*, section 4.2, and in the README.
 
 Not run: sessions on the routed and ECO databases in this build, and
 sessions of the derivative's databases.
