@@ -32,6 +32,9 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 15   r15_channel_rails.rst      30ea6a2       sign-off   +77.0     0         +9.5   0     0    10,724 / 62,338 (channel rails)
 16   r16_release_2_1.rst        46c1a57       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.1)
 17   r17_release_2_2.rst        794b398       sign-off   +91.5     0         +9.6   0     0    10,694 / 62,338 (release 2.2)
+18a  r18_layout_2_3.rst         9472c1d       ECO        -22.4     .         +10.0  .     0    . (release 2.3, mends)
+18b  r18_layout_2_3.rst         c98d8f5       ECO        +87.5     0         +10.0  .     0    . (route rounds)
+19   r19_release_2_3.rst        1d11459       sign-off   +93.1     0         +12.9  0     0    10,789 / 62,338 (release 2.3)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -48,3 +51,6 @@ release 2.0's figures. Run 15 did not record. Run 16, the release run of
 2.1, wrote all three levels' rows again, and its ``trf-dual`` rows are
 release 2.1's figures. Run 17, the release run of 2.2, wrote them again
 with the same figures, since release 2.2 keeps release 2.1's layout.
+Run 19, the release run of 2.3, wrote the ``trf-split`` and ``trf-dual``
+rows, and its ``trf-dual`` rows are release 2.3's figures. It was stopped
+before release 1.0's sign-off, whose rows are run 17's.

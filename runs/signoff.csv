@@ -15,22 +15,22 @@ trf,setup_slack_ns,0.115273
 trf,synth_cells,48381
 trf,timed_endpoints,78070
 trf,wire_length_um,709550
-trf-dual,bench_ctu_cycles,13828
+trf-dual,bench_ctu_cycles,13841
 trf-dual,bench_power_from_ns,33363
 trf-dual,bench_power_to_ns,33788
-trf-dual,cell_area_um2,10694.1
+trf-dual,cell_area_um2,10789.4
 trf-dual,core_area_um2,62337.7
 trf-dual,die_area_um2,64558.1
 trf-dual,excepted_endpoints,484
 trf-dual,exceptions,16
-trf-dual,hold_slack_ns,0.009625
+trf-dual,hold_slack_ns,0.012869
 trf-dual,max_delays_ns,14.111
 trf-dual,period_ns,1.111
-trf-dual,power_mw,117.764
-trf-dual,setup_slack_ns,0.091545
-trf-dual,synth_cells,59968
-trf-dual,timed_endpoints,96540
-trf-dual,wire_length_um,811934
+trf-dual,power_mw,118.133
+trf-dual,setup_slack_ns,0.093055
+trf-dual,synth_cells,59761
+trf-dual,timed_endpoints,96565
+trf-dual,wire_length_um,818077
 trf-split,bench_ctu_cycles,26628
 trf-split,bench_power_from_ns,61723
 trf-split,bench_power_to_ns,62230
