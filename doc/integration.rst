@@ -739,9 +739,9 @@ block's outline, which the LEF closes on M1 to M7 as in section 11.1.
 The figures of run 16 equal those of release 2.0 in section 14. The tables
 below are written from run 16 (``make dual-datasheet-tables``).
 
-.. include:: tables/dual/insertion_delay.rst
+.. include:: tables/dual_2_1/insertion_delay.rst
 
-.. include:: tables/dual/chains.rst
+.. include:: tables/dual_2_1/chains.rst
 
 Power is 117.8 mW in refine at TT (*estimate*), 20.7 mW on VDD and 97 mW on
 VDD_CA, and the drops are given in *Squaresail-TRF static IR drop*, section
@@ -855,3 +855,93 @@ are upper bounds. The sign-off's simulation of the shift runs drives
 ``scan_en`` from the bench, and every scan output toggles at every sample
 of the flush, so the command judges shift itself. The peak current at the
 capture edge is not a static figure and is not checked.
+
+17 Release 2.3
+==============
+
+17.1 What changed
+-----------------
+
+Release 2.3 is the derivative with two faults of the design mended and a
+hand-off UPF that binds to its netlists (*Squaresail-TRF specification*,
+section 14.10). A slot is decided once, so a CTU leaves with its own
+records however slowly ``dec_ready`` takes them, and a register access
+caught by ``rst_n`` is performed again after the reset on the cleared
+registers, whether or not its acknowledge was given. The block's ports,
+pins, outline, bumps, modes and constraints are release 2.1's (sections 14
+and 15), and it is laid out and signed off again (run 19). The hand-off
+manifest names release 2.3 on its own layout.
+
+17.2 Power intent
+-----------------
+
+The hand-off ``trf.upf`` is written from the final database. Its domains
+and strategies are given in the following table.
+
+=================  =======================================================================
+Item               Content
+=================  =======================================================================
+PD_TOP             ``-include_scope``, supply set SS_TOP (VDD, VSS)
+PD_CA              supply set SS_CA (VDD_CA, VSS), with every cell of the VDD_CA fence by
+                   its flat name, taps and fill left out: 34,646 cells, the 12 memories
+                   among them, 3,603 of them without the ``u_ca.`` prefix
+``iso_cost``       the data pins (``A``) of the 32 OR clamps of the lane costs, enable
+                   net ``net24542`` of the netlists, high, clamp value 1
+``iso_scan``       the data pins (``A``) of the 4 AND clamps of the VDD_CA scan outputs,
+                   enable net ``_26362_``, low, clamp value 0
+Power states       refine (both on) and reuse (VDD_CA off), as in release 1.0
+=================  =======================================================================
+
+The UPF lists no cell to be inserted, since the clamps are gates of the
+netlist. The names of the enable nets are those of this layout and change
+with any other layout. The taps and fill of the fence take VDD_CA from
+their connections in ``trf_physical.v``. ``make dual-handoff-check`` looks
+up every name of the UPF in ``trf.v`` and ``trf_physical.v``, requires PD_CA
+to equal the cells that the final DEF connects to VDD_CA, and every net
+that leaves the domain to end at a clamp of the matching strategy. It fails
+on release 1.0's UPF, on a UPF with one fence cell left out or one VDD cell
+put in, and on the cost clamps given the scan clamps' enable. Note that the
+open tool's own UPF reader stops at ``upf_version``, and only the router
+reads this file.
+
+17.3 Figures of the release run
+-------------------------------
+
+The figures of run 19 are given in the following table. Test, power and IR
+drop by mode follow the methods of section 16, on release 2.3's layout,
+and *Squaresail-TRF test report* gives the patterns by class and unit.
+
+==========================  ===============================  ========================================
+Item                        Run 19                           Note
+==========================  ===============================  ========================================
+Sign-off                    SIGNOFF PASS                     28 passed, ``trf_dual.toml``
+Setup at SS, hold at FF     +93.1 ps, +12.9 ps               every mode and corner
+Clock insertion delay       338.1 ps at SS                   limit 350 ps
+Cycles per CTU              13,841                           between closes, full reloads
+Power, refine               118.1 mW at TT                   *estimate*, window 33,363 to 33,788 ns
+IR drop, refine             VDD 1.19%, VDD_CA 1.82%,         limit 2.4%
+                            VSS 1.75%
+Power and drop, reuse       57.2 mW, VSS 1.62%, VDD 1.19%    VDD_CA off but counted as on, so the
+                                                             block and VSS figures are upper bounds
+Power and drop, shift       53.3 mW, VDD_CA 0.67%, VSS       chain test's flush at 10 ns
+flush                       0.63%, VDD 0.46%
+Patterns                    1,526                            1,503 ``clk`` and 23 ``reg_clk``, 418 of
+                                                             them reset patterns
+Test coverage               84.63%                           specification's target 95%, *not met*
+Fault coverage              78.67%                           of 451,909 collapsed faults
+Longest chain               1,918 flops                      chains 0 to 3
+Tester time                 29.3 ms at 10 ns shift           2,930,336 cycles, chain test not counted
+==========================  ===============================  ========================================
+
+
+The pins, chains and insertion delay of release 2.3 are given in the
+following tables, written by ``make dual-datasheet-tables`` from the final
+DEF and reports of run 19.
+
+.. include:: tables/dual/pins.rst
+
+.. include:: tables/dual/supply_pins.rst
+
+.. include:: tables/dual/chains.rst
+
+.. include:: tables/dual/insertion_delay.rst

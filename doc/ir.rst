@@ -113,10 +113,11 @@ only the boundary channel's rows, which hold no cell and no rail
 (*Squaresail-TRF specification*, section 14.8). The drop was taken again in
 the derivative's sign-off of its release run (run 16), in the same window,
 and is given in the following table, written from that run's output folder
-by ``make dual-ir-pictures``. The maps that the same command draws into
-``pictures/dual`` show the drops of section 3 again.
+by ``make dual-ir-pictures`` and kept in ``tables/dual_2_1``. The maps that
+the same command drew into ``pictures/dual_2_1`` show the drops of section 3
+again.
 
-.. include:: tables/dual/ir.rst
+.. include:: tables/dual_2_1/ir.rst
 
 5 Release 2.2: reuse and shift
 ==============================
@@ -159,7 +160,45 @@ Their rail powers agree with sign-off's within 2%, and their VDD drop
 The cross-check's layer resistances are the kit's, which need not be
 sign-off's, so its drops are a pessimistic check and not a figure.
 
-6 Not covered
+6 Release 2.3
+=============
+
+Release 2.3 is laid out again on release 2.1's grid, bumps and floorplan
+(*Squaresail-TRF specification*, section 14.10). The drop of refine was
+taken in the derivative's sign-off of its release run (run 19), in the
+workload's full-refine window, and is given in the following table,
+written from that run's output folder by ``make dual-ir-pictures``.
+
+.. include:: tables/dual/ir.rst
+
+The drops of reuse and shift, from the configurations of section 5 on
+release 2.3's layout, are given in the following table.
+
+============  ===============  =======================  ========================  ======================
+Mode          VDD              VDD_CA                   VSS                       Configuration
+============  ===============  =======================  ========================  ======================
+refine        1.19%            1.82%                    1.75%                     ``trf_dual.toml``
+reuse         1.19%            off (0.60% if it were    1.62%, an upper bound     ``trf_dual_reuse.toml``
+                               on)
+shift flush   0.46%            0.67%                    0.63%                     ``trf_dual_shift.toml``
+============  ===============  =======================  ========================  ======================
+
+Every rail meets the 2.4% limit in every mode taken. The shift run with
+random fill and the own cross-check of shift were not finished in run 19.
+
+.. figure:: pictures/dual/ir_vdd.png
+
+   VDD, release 2.3, run 19.
+
+.. figure:: pictures/dual/ir_vdd_ca.png
+
+   VDD_CA, release 2.3, run 19.
+
+.. figure:: pictures/dual/ir_vss.png
+
+   VSS, release 2.3, run 19.
+
+7 Not covered
 =============
 
 The check is static. Dynamic drop, the peak current at the capture edge in

@@ -1852,6 +1852,8 @@ Hand-off UPF              Written from the final database: PD_CA lists every cel
                           of the fence group by its flat name, taps and fill left
                           out, and each clamp strategy names the clamp gates' data
                           pins and the net at their enable pins.
+Scan chains               four VDD chains of 1,918 flops, with the four decided
+                          flags, and four VDD_CA chains of 1,807
 Workload figure           ``ctu_cycles`` is taken between the closes of CTUs 1
                           and 7, so it is the period of section 14.1.
 Memory clock buffers      resized to BUFx8 at least by the ECO

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. test.rst                       Stuck-at test patterns of release 2.2
+.. test.rst                       Stuck-at test patterns of release 2.3
 .. ===========================================================================
 
 ==============================
@@ -9,10 +9,9 @@ Squaresail-TRF test report
 1 Design under test
 ===================
 
-The patterns test the two-lane block of release 2.2, whose netlist and
-layout are release 2.1's. They are made on the final netlist of the release
-run (run 17), whose layout is byte for byte that of run 16. The block has
-14,896 scan flops in eight chains, four of 1,917 VDD flops and four of 1,807
+The patterns test the two-lane block of release 2.3. They are made on the
+final netlist of its release run (run 19). The block has
+14,900 scan flops in eight chains, four of 1,918 VDD flops and four of 1,807
 VDD_CA flops, with ``clk`` and ``reg_clk`` flops joined in chain 1 by a
 lockup latch. The six flops of the reset synchronizers are outside the
 chains, and the 14 memories are black boxes. The protocol, the pins held in
@@ -78,7 +77,9 @@ through a multiplexer under ``scan_en`` or a test mode pin, brings nearly
 all of them into reach. Control of the memory outputs alone, from scan
 flops in test, reaches most. Each figure is an upper bound, since it counts
 every such fault as detected. Either change is RTL and layout work for a
-later release, and release 2.2 changes neither.
+later release, and release 2.3 changes neither. Release 2.2's patterns, on
+release 2.1's netlist, are described in *Squaresail-TRF releases 1.0 to
+2.2*, section 7.
 
 5 Checks of the patterns
 ========================
@@ -92,7 +93,7 @@ table. Each check is seen to fail on a bad input, in the same run.
    :widths: 30 40 30
 
    * - Check
-     - Result (run 17)
+     - Result (run 19)
      - Fault case that must fail
    * - Cross-check of the responses from the cell models' primitives, in the
        generator's run
