@@ -125,6 +125,7 @@ include flow/atpg.mk
 ifndef DERIVATIVE
 include flow/eco_split.mk
 include flow/dual.mk
+include flow/one.mk
 include flow/mend_checks.mk
 include flow/mode_power.mk
 include flow/unit_cells.mk

@@ -55,6 +55,12 @@ set taps_area  [expr {$rows * ($core_aspect * $rows * $row_height / $tap_distanc
 set core_area  [expr {$needed + $taps_area / $core_utilization}]
 set core_rows  [expr {int(round(sqrt($core_area / $core_aspect) / $row_height))}]
 set core_sites [expr {int(round($core_aspect * $core_rows * $row_height / $site_width))}]
+# A block laid out again in an earlier release's outline gives its rows and
+# sites, so that its footprint and pins stay as delivered.
+if {[info exists core_outline]} {
+    lassign $core_outline core_rows core_sites
+    puts "Core outline held at $core_rows rows of $core_sites sites"
+}
 set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set core_x0 $core_margin
