@@ -113,6 +113,34 @@ proc channel_box {} {
     list [$core xMin] [$strip yMax] [$core xMax] [$fence yMin]
 }
 
+# Source block: the four source banks and the channel between them. Their
+# pin faces take more of the tracks than the global router counts, so a
+# derivative may give the block less capacity on the layers that carry the
+# banks' pins and escapes.
+proc adjust_source_routing {} {
+    if {$::source_route_adjustment <= 0} return
+    set box {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *u_source.* [$inst getName]]} continue
+        set b [$inst getBBox]
+        if {$box eq {}} {
+            set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] \
+                          [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+        }
+    }
+    if {$box eq {}} { error "no source bank found" }
+    lassign $box x0 y0 x1 y1
+    set halo [dbu $::macro_halo]
+    set region [lmap v [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] { um $v }]
+    foreach layer {M4 M5 M6} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $::source_route_adjustment
+    }
+    puts "Source block [lmap v $region { format %.2f $v }]: M4 to M6 capacity less $::source_route_adjustment"
+}
+
 # No cell may stand in the channel. Taps and fill that a step put there are
 # removed and counted; any other cell stops the step with its name, since
 # removing it would change the design.

@@ -124,6 +124,7 @@ proc legalize_among_fill {} {
 # Repair
 # ----------------------------------------------------------------------------
 # Cells that the repair does not change keep their places.
+adjust_source_routing
 global_route -start_incremental
 
 # A memory's clock buffer copies the nearest leaf of its branch, and a BUFx4

@@ -14,6 +14,7 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # M8 and M9 carry the supply meshes alone, so no signal or clock layer
 # reaches above M7. A route left with overflow stops the stage here.
+adjust_source_routing
 if {[catch {global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100} message]} {
     error "global route left overflow, see $report_dir/congestion.rpt: $message"
 }

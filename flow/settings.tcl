@@ -128,6 +128,10 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_SL}
 set report_paths      20
 set port_buffer       BUFx4_ASAP7_75t_R
 
+# Capacity taken off the source block's M4 to M6 in global routing, 0 for
+# none
+set source_route_adjustment 0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
