@@ -169,8 +169,8 @@ function:
 # Placed design of one level: floorplan rules, proof, early sign-off, bumps
 place-check: place check-floorplan check-floorplan-faults check-channel-clear equiv-place early check-power-sources
 
-# The three levels work in folders of their own, so make -j runs them side
+# The four levels work in folders of their own, so make -j runs them side
 # by side. The derivative's function checks are the longest and come first.
-check: dual-check function split-check place-check \
+check: dual-check function one-check split-check place-check \
        xreset-rtl xreset-synth xreset-faults xclamp-synth xclamp-faults scan-shift scan-shift-faults \
        atpg-known atpg-known-faults patterns-known patterns-known-faults handoff-upf-case

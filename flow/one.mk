@@ -55,10 +55,12 @@ one-%: one-copy
 # ----------------------------------------------------------------------------
 ONE_SIGNOFF := $(SIGNOFF) run signoff/trf_one.toml -D build=$(BUILD)
 
-# Every landing's checks of the one-lane block. Its placed design is made by
-# one-place-check in the block's own make, the only make of build/one in
-# make check.
-one-check: one-function one-place-check one-mend-checks
+# Every landing's checks of the one-lane block: lock, design and bench, the
+# mend cases and the placed design, which one-place-check makes in the
+# block's own make, the only make of build/one in make check. Coverage and
+# mutants run with the whole sign-off and in one-function.
+one-check: one-copy one-mend-checks one-place-check
+	$(ONE_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-one-check
 
 one-function: one-copy
 	$(ONE_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-one-function
