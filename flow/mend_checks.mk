@@ -105,7 +105,7 @@ NEXT_FAIL_reset_let_go        := reg_ack rose while reg_req was 0
 NEXT_FAIL_reset               := $(NEXT_FAIL_reset_next_write)
 
 # Fault run of the test $*: FAILURE_LINE
-define fault_run
+define mend_fault_run
 	rm -f $@
 	mkdir -p $(@D)
 	test -n '$(1)' || { echo "no failure line is given for $*"; exit 1; }
@@ -120,22 +120,22 @@ define fault_run
 endef
 
 $(MEND_CHECKS)/unmended/%.passed: $(UNMENDED_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call fault_run,$(MEND_FAIL_$*))
+	$(call mend_fault_run,$(MEND_FAIL_$*))
 
 $(MEND_CHECKS)/unmended_next/%.passed: $(NEXT_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call fault_run,$(NEXT_FAIL_$*))
+	$(call mend_fault_run,$(NEXT_FAIL_$*))
 
 $(ONE_CHECKS)/unmended/%.passed: $(ONE_UNMENDED_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call fault_run,$(MEND_FAIL_$*))
+	$(call mend_fault_run,$(MEND_FAIL_$*))
 
 $(ONE_CHECKS)/unmended_next/%.passed: $(ONE_NEXT_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call fault_run,$(NEXT_FAIL_$*))
+	$(call mend_fault_run,$(NEXT_FAIL_$*))
 
 # ----------------------------------------------------------------------------
 # Mended copies
 # ----------------------------------------------------------------------------
 # Pass run of the test $*: DEFINES
-define pass_run
+define mend_pass_run
 	rm -f $@
 	mkdir -p $(@D)
 	printf '%s\n' $(call copy_rtl,$<) $(RTL_MODELS) $(CELL_MODELS) $(<D)/tb/trf_tb.sv > $(@D)/$*.f
@@ -147,10 +147,10 @@ define pass_run
 endef
 
 $(MENDED)/%.passed: $(DUAL_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call pass_run,$(call copy_defines,$<))
+	$(call mend_pass_run,$(call copy_defines,$<))
 
 $(ONE_LANE)/%.passed: $(ONE_LANE_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call pass_run,$(filter-out TRF_LANES=%,$(call copy_defines,$<)) TRF_LANES=1)
+	$(call mend_pass_run,$(filter-out TRF_LANES=%,$(call copy_defines,$<)) TRF_LANES=1)
 
 $(ONE_MENDED)/%.passed: $(ONE_COPY)/design.json $(RTL_MODELS) $(CELL_MODELS)
-	$(call pass_run,$(call copy_defines,$<))
+	$(call mend_pass_run,$(call copy_defines,$<))
