@@ -304,18 +304,12 @@ split-signoff: split-equiv split-final-checks split-handoff-check check-split-fr
 clean::
 	rm -rf $(SPLIT)
 
-# make handoff, handoff-check and signoff serve both releases: the ECO's
-# views and sign-off come ahead of the release's. Makes of the ECO's own
-# folder leave these out.
-# Under make -j signoff the ECO's makes, which share its folder, run one
-# after another.
-ifneq ($(filter signoff split-signoff,$(MAKECMDGOALS)),)
+# Release 2.4's one-lane block is laid out anew, so the ECO is left out of
+# make handoff, handoff-check and signoff. Its targets stay, and its copy is
+# the one-lane block's and the derivative's source. Under make -j
+# split-signoff the ECO's makes, which share its folder, run one after
+# another.
+ifneq ($(filter split-signoff,$(MAKECMDGOALS)),)
 split-final-checks: | split-equiv
 split-handoff: | split-final-checks
-endif
-
-ifndef LAYOUT_FROZEN
-handoff: split-handoff
-handoff-check: split-handoff-check
-signoff: split-signoff
 endif
