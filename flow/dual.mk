@@ -14,7 +14,7 @@ DUAL_RTL       = $(shell python3 -c 'import json,sys; print(" ".join(json.load(o
 DUAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(DUAL) DERIVATIVE=dual LANES=2 RTL_FILES="$(DUAL_RTL)" \
                  LAYOUT_SETTINGS=$(DUAL_SETTINGS) SIGNOFF_CONFIG=signoff/trf_dual.toml \
                  LIMITS_FILE=signoff/trf_dual.limits.toml POWER_SOURCES=signoff/trf_dual.power.toml \
-                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.3 HANDOFF_LAYOUT=2.3 PLACEMENT_STAND_IN= \
+                 SIGNOFF_DEFINES="-D build=$(BUILD)" HANDOFF_RELEASE=2.4 HANDOFF_LAYOUT=2.4 PLACEMENT_STAND_IN= \
                  DATASHEET_TABLES=doc/tables/dual DATASHEET_PICTURES=doc/pictures/dual HANDOFF_FLAT_UPF=1
 
 # The pattern rule below makes the other dual- targets. Make searches no
