@@ -282,8 +282,32 @@ it in the release run of 2.1 (run 16, ``make dual-final-checks`` inside
 ``make signoff``), printed the lines of section 7 and ended with ``XCLAMP
 PASS``, and the faulty netlist failed it again.
 
-9 Not covered
-=============
+9 Result on release 2.4's final netlists
+========================================
+
+The simulation ran on the final netlists of both blocks of release 2.4 in
+their release run (run 21, ``make one-final-checks`` and ``make
+dual-final-checks`` inside ``make one-signoff`` and ``make dual-signoff``)
+and ended with ``XCLAMP PASS`` on each. The lines of the one-lane block are
+release 1.0's of section 6 but for the VDD state, which counts 7,738 bits
+against 7,685, with release 1.1's split rate registers and the mends'
+flags:
+
+.. code-block:: text
+
+   XCLAMP 4201 of 4201 domain flops unknown with the domain off from power-up
+   XCLAMP 16 of 16 flop bits behind the clamps held, 7738 of 7738 VDD state bits held
+   XCLAMP ca_ready read at 38433.934 ns, 0 of 4201 domain flops unknown after the domain reset
+   XCLAMP PASS
+
+The derivative's are those of section 7, with 7,745 VDD state bits
+against 7,740, since releases 2.3 and 2.4 add the decided flags and the
+port's flag. The faulty
+netlist made from each block's final netlist failed the run as it must,
+first on the traced enable and then on the leak at the same VDD flop.
+
+10 Not covered
+==============
 
 The simulation has no delays (``-nospecify``), so it shows the logic of the
 clamps and not their timing, which the sign-off timing of the reuse mode

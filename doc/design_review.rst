@@ -22,7 +22,8 @@ come from the review of release 2.2's plan, its test patterns and its power
 and IR drop in every mode (*Squaresail-TRF specification*, section 14.9).
 Rows DR-26 to DR-29 are faults of the released design found at its ports
 and in its hand-off views after release 2.2, mended in release 2.3 (section
-14.10 of that document).
+14.10 of that document). Rows DR-30 and DR-31 are faults found after
+release 2.3, mended in release 2.4 (sections 14.10 and 15).
 Runs are named by their ``+test`` names. The faults are listed in the
 following table.
 
@@ -537,3 +538,28 @@ following table.
      - minor
      - The figure is taken between the closes of CTUs 1 and 7.
      - workload (``FIGURE ctu_cycles``)
+   * - DR-30
+     - An access performed again after ``rst_n`` took the acknowledge of
+       whatever request was raised when it ended. A requester that had let
+       go during the reset and raised its next request got that
+       acknowledge, and the next access was never performed, or its read
+       returned the old access's data. With no next request ``reg_ack``
+       rose while ``reg_req`` was 0.
+     - serious
+     - The port marks an access whose ``reg_req`` it saw at 0 while it
+       waited. Such an access ends without acknowledge, and the port
+       returns to idle and takes the next request with its own fields.
+     - reset_next_write, reset_next_short, reset_next_read and
+       reset_let_go, also at the end of the reset run, and the bench's
+       check of ``reg_ack`` against ``reg_req`` in every run; ``make
+       dual-mend-checks`` and ``make one-mend-checks`` require them to fail
+       without the mend
+   * - DR-31
+     - The one-lane block that sign-off builds and hands off (releases 1.0
+       and 1.1) kept the faults of rows DR-26 to DR-30 and the copied UPF.
+     - serious
+     - The one-lane block of release 2.4 is release 1.1's copy with the
+       mends, laid out anew in release 1.0's outline, and its UPF is written
+       from its final database.
+     - the cases of DR-26, DR-27 and DR-30 on the one-lane bench, ``make
+       one-mend-checks``, ``make one-handoff-check`` with its UPF faults

@@ -574,7 +574,7 @@ the following points alone:
 * The five VDD scan chains hold 1,533, 1,532, 1,532, 1,532 and 1,532 flops,
   seven or eight more each. The domain's chains are unchanged.
 * The timing models and the parasitics are those of the ECO's layout,
-  given with their figures in *Squaresail-TRF releases 1.0 to 2.2*,
+  given with their figures in *Squaresail-TRF releases 1.0 to 2.3*,
   section 2.3, and in run 8.
 
 The clamp, reset, scan, insertion delay, SLVT and placement checks of
@@ -937,6 +937,109 @@ Tester time                 29.3 ms at 10 ns shift           2,930,336 cycles, c
 The pins, chains and insertion delay of release 2.3 are given in the
 following tables, written by ``make dual-datasheet-tables`` from the final
 DEF and reports of run 19.
+
+.. include:: tables/dual_2_3/pins.rst
+
+.. include:: tables/dual_2_3/supply_pins.rst
+
+.. include:: tables/dual_2_3/chains.rst
+
+.. include:: tables/dual_2_3/insertion_delay.rst
+
+18 Release 2.4
+==============
+
+18.1 What changed
+-----------------
+
+Release 2.4 delivers two blocks, the two-lane derivative and a one-lane
+block, both with the faults of slot decision and register port mended
+(*Squaresail-TRF specification*, sections 14.10 and 15). A register access
+that ``rst_n`` catches after its acknowledge is performed again, and it is
+acknowledged only while the request whose fields it took is still raised.
+A requester that lowers ``reg_req`` during the reset can raise its next
+request in the first ``reg_clk`` cycle after ``rst_n`` rises, and that
+request is performed with its own fields (*Squaresail-TRF interface*,
+section 2). Both blocks are laid out and signed off again (run 21), and
+their hand-off manifests name release 2.4.
+
+The one-lane block of release 2.4 supersedes releases 1.0 and 1.1. Its
+function is release 1.1's, and its ports, pins, outline, supplies, bumps,
+modes and constraints are release 1.0's, so a top that was built around
+release 1.0 or 1.1 takes it in place. The pins and supply pins of its final
+DEF, written by ``make one-datasheet-tables``, equal release 1.0's tables
+(sections 3 and 11) row for row. Its netlist, chains, timing models and
+parasitics are new, and its UPF binds to its netlists. The derivative keeps
+release 2.3's ports, pins, outline, bumps, modes and constraints.
+
+18.2 Power intent
+-----------------
+
+Both blocks deliver a ``trf.upf`` written from the final database, as in
+section 17.2. Its members and clamps are given in the following table.
+
+==============================  ============================  ============================
+Item                            One-lane block                Derivative
+==============================  ============================  ============================
+PD_CA members                   21,256 cells, 12 memories,    34,636 cells, 12 memories,
+                                2,368 without ``u_ca.``       3,596 without ``u_ca.``
+``iso_cost``                    16 OR clamps, enable          32 OR clamps, enable
+                                ``net22077``, high            ``net25195``, high
+``iso_scan``                    3 AND clamps, enable          4 AND clamps, enable
+                                ``_07742_``, low              ``_08874_``, low
+==============================  ============================  ============================
+
+The enable nets are named as the layout of run 21 named them. ``make
+one-handoff-check`` and ``make dual-handoff-check`` run the UPF check of
+section 17.2 on each block, with its four faults.
+
+18.3 Figures of the release run
+-------------------------------
+
+The figures of run 21 are given in the following table. Test, power and IR
+drop by mode follow the methods of section 16, on the derivative's layout
+of release 2.4, and *Squaresail-TRF test report* gives its patterns by class
+and unit.
+
+==========================  ===========================  ===============================  ==============================
+Item                        One-lane block               Derivative                       Note
+==========================  ===========================  ===============================  ==============================
+Sign-off                    SIGNOFF PASS, 28 passed      SIGNOFF PASS, 28 passed          ``trf_one.toml``,
+                                                                                          ``trf_dual.toml``
+Setup at SS, hold at FF     +75.2 ps, +9.3 ps            +93.0 ps, +12.7 ps               every mode and corner
+Clock insertion delay       282.8 ps at SS               321.7 ps at SS                   limit 350 ps
+Cycles per CTU              26,641                       13,841                           between closes, full reloads
+Power, refine               105.9 mW at TT               117.9 mW at TT                   *estimate*, full-refine window
+IR drop, refine             VSS 1.55%, VDD_CA 1.11%,     VDD_CA 1.71%, VSS 1.65%,         limit 2.4%
+                            VDD 0.96%                    VDD 1.19%
+Power and drop, reuse       not taken                    57.1 mW, VSS 1.61%, VDD 1.18%    VDD_CA off but counted as on
+Power and drop, shift       not taken                    53.3 mW, VDD_CA 0.67%, VSS       chain test's flush at 10 ns
+flush                                                    0.63%, VDD 0.46%
+Patterns                    none                         1,496                            1,468 ``clk`` and 28
+                                                                                          ``reg_clk``, 423 of them reset
+                                                                                          patterns
+Test coverage               .                            84.67%                           specification's target 95%,
+                                                                                          *not met*
+Fault coverage              .                            78.68%                           of 452,464 collapsed faults
+Longest chain               1,534 flops                  1,919 flops                      .
+Tester time                 .                            28.7 ms at 10 ns shift           2,874,263 cycles, chain test
+                                                                                          not counted
+==========================  ===========================  ===============================  ==============================
+
+The one-lane block's pins, supply pins, chains and insertion delay are
+given in the following tables, written by ``make one-datasheet-tables``
+from the final DEF and reports of run 21.
+
+.. include:: tables/one/pins.rst
+
+.. include:: tables/one/supply_pins.rst
+
+.. include:: tables/one/chains.rst
+
+.. include:: tables/one/insertion_delay.rst
+
+The derivative's, written by ``make dual-datasheet-tables``, are given in
+the following tables.
 
 .. include:: tables/dual/pins.rst
 

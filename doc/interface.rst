@@ -10,10 +10,14 @@ This document specifies everything that is seen at the ports and registers of
 the refiner ``trf``. A testbench written from it and from the reference model
 must be able to predict every decision record and every register read.
 
-It describes release 1.1. Release 1.1 adds a split rate per service, the
-field ``split_bits`` of CONTEXT (sections 4.3, 6.2 and 6.3). In release 1.0
-those bits read 0 and writes to them are ignored, and every decision is that
-of release 1.1 with ``split_bits`` at 0.
+It describes the one-lane block of release 2.4, which has the function of
+release 1.1. Release 1.1 adds a split rate per service, the field
+``split_bits`` of CONTEXT (sections 4.3, 6.2 and 6.3). In release 1.0 those
+bits read 0 and writes to them are ignored, and every decision is that of
+release 1.1 with ``split_bits`` at 0. Releases 1.0 to 2.3 depart from
+sections 2, 6.3 and 8 where a slot's last records wait and where ``rst_n``
+catches a register access (*Squaresail-TRF releases 1.0 to 2.3*, section
+9).
 
 1 Ports
 =======
@@ -95,7 +99,8 @@ reset alone is given in the following table.
        handshake in the ``reg_clk`` domain is not reset, so an access whose
        ``reg_req`` is still high when the reset starts is performed again
        after it and then shows ``reg_ack`` at 1 again, until ``reg_req``
-       falls.
+       falls. If ``reg_req`` falls first, it is performed again without
+       acknowledge, and the next request is served after it.
    * - ``reg_rst_n``
      - Clears only the register port handshake in the ``reg_clk`` domain. The
        register file keeps its contents. ``reg_ack`` falls as soon as

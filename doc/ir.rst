@@ -169,7 +169,7 @@ taken in the derivative's sign-off of its release run (run 19), in the
 workload's full-refine window, and is given in the following table,
 written from that run's output folder by ``make dual-ir-pictures``.
 
-.. include:: tables/dual/ir.rst
+.. include:: tables/dual_2_3/ir.rst
 
 The drops of reuse and shift, from the configurations of section 5 on
 release 2.3's layout, are given in the following table.
@@ -186,19 +186,71 @@ shift flush   0.46%            0.67%                    0.63%                   
 Every rail meets the 2.4% limit in every mode taken. The shift run with
 random fill and the own cross-check of shift were not finished in run 19.
 
-.. figure:: pictures/dual/ir_vdd.png
+.. figure:: pictures/dual_2_3/ir_vdd.png
 
    VDD, release 2.3, run 19.
 
-.. figure:: pictures/dual/ir_vdd_ca.png
+.. figure:: pictures/dual_2_3/ir_vdd_ca.png
 
    VDD_CA, release 2.3, run 19.
 
-.. figure:: pictures/dual/ir_vss.png
+.. figure:: pictures/dual_2_3/ir_vss.png
 
    VSS, release 2.3, run 19.
 
-7 Not covered
+7 Release 2.4
+=============
+
+Both blocks of release 2.4 are laid out again, the derivative on release
+2.1's grid, bumps and floorplan and the one-lane block on release 1.0's
+(*Squaresail-TRF specification*, sections 14.10 and 15). The drops of
+refine were taken in each block's sign-off of its release run (run 21), in
+the workload's full-refine window. The derivative's are given in the
+following table, written from that run's output folder by ``make
+dual-ir-pictures``.
+
+.. include:: tables/dual/ir.rst
+
+The one-lane block's, written by ``make one-ir-pictures``, are given in the
+following table.
+
+.. include:: tables/one/ir.rst
+
+The derivative's drops of reuse and shift, from the configurations of
+section 5 on release 2.4's layout, are given in the following table.
+
+============  ===============  =======================  ========================  ==============================
+Mode          VDD              VDD_CA                   VSS                       Configuration
+============  ===============  =======================  ========================  ==============================
+refine        1.19%            1.71%                    1.65%                     ``trf_dual.toml``
+reuse         1.18%            off (0.60% if it were    1.61%, an upper bound     ``trf_dual_reuse.toml``
+                               on)
+shift flush   0.46%            0.67%                    0.63%                     ``trf_dual_shift.toml``
+shift random  0.46%            0.66%                    0.62%                     ``trf_dual_shift_random.toml``
+============  ===============  =======================  ========================  ==============================
+
+Every rail meets the 2.4% limit in every mode taken. The own cross-check
+of shift read 0.48% on VDD, 1.09% on VDD_CA and 0.96% on VSS, higher than
+sign-off as in section 5. The one-lane block's
+drops in reuse and shift were not taken, as for releases 1.0 and 1.1.
+
+.. figure:: pictures/dual/ir_vdd.png
+
+   VDD, derivative of release 2.4, run 21.
+
+.. figure:: pictures/dual/ir_vdd_ca.png
+
+   VDD_CA, derivative of release 2.4, run 21.
+
+.. figure:: pictures/dual/ir_vss.png
+
+   VSS, derivative of release 2.4, run 21.
+
+.. figure:: pictures/one/ir_vss.png
+
+   VSS, one-lane block of release 2.4, run 21.
+
+8 Not covered
 =============
 
 The check is static. Dynamic drop, the peak current at the capture edge in

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. releases.rst                   Datasheet of releases 1.0 to 2.2
+.. releases.rst                   Datasheet of releases 1.0 to 2.3
 .. ===========================================================================
 
 ==================================
-Squaresail-TRF releases 1.0 to 2.2
+Squaresail-TRF releases 1.0 to 2.3
 ==================================
 
 1 Releases
@@ -23,7 +23,10 @@ rows in ``signoff/pending``). Release 2.1, which gives the derivative's
 channel rows, is described in section 6: its layout is commit ``46c1a57``
 and its release run (run 16) is recorded at commit ``765421c``. Release
 2.2, described in section 7, adds test patterns and power by mode on that
-layout. The faults that these releases carry are given in section 8.
+layout, and release 2.3, described in section 8, mends four faults on a new
+layout. The faults that these releases carry are given in section 9.
+Release 2.4's one-lane block supersedes releases 1.0 and 1.1, which keep
+their faults (README).
 
 =======  ====================================  =================================  ==============================
 Release  Commit                                Change                             Sign-off
@@ -38,6 +41,9 @@ Release  Commit                                Change                           
 2.2      build ``794b398``, record             test patterns, power and IR drop   **SIGNOFF PASS**, release run
          ``4d3d2e6``                           in reuse and shift, on 2.1's       17 (section 7)
                                                layout
+2.3      build ``1d11459``, record             slot decided once, register        **SIGNOFF PASS**, release run
+         ``2e05d0e``                           access after ``rst_n``, UPF of     19 (section 8)
+                                               the flat netlists, new layout
 =======  ====================================  =================================  ==============================
 
 .. image:: pictures/routed_1_1.png
@@ -631,7 +637,7 @@ kept here with nothing dropped. Its known faults are given in section 8.
 
 The figures are those of run 17, built from commit ``794b398``. Every figure
 of release 2.1 stands, since the layout and its sign-off figures are run
-16's (*Squaresail-TRF releases 1.0 to 2.2*, section 6.1). The targets of the
+16's (section 6.1). The targets of the
 specification and of the locked limits (``signoff/trf_dual.limits.toml``)
 are given against the new figures in the following table.
 
@@ -721,23 +727,166 @@ Known weaknesses and estimates:
   cycles of slack on a CTU's time in flight.
 * The weaknesses of releases 1.0 and 1.1, among them their power window
   (row DV-9 of *Squaresail-TRF design review*), mutant survivors 21 and 28,
-  and the survivor of ``make split-mutants`` (*Squaresail-TRF releases 1.0
-  to 2.2*, section 4.2).
+  and the survivor of ``make split-mutants`` (section 4.2).
 * Power, IR drop and timing through the memories are estimates.
 
 Not checked: transition (at-speed) faults, memory BIST, IDDQ, the peak
 current at the capture edge, the DRC deck outside each run's draw of
 windows, and the block in a top's flat timing.
 
-8 Known faults
+8 Release 2.3
+=============
+
+Release 2.3 is the two-lane block with a slot decided once, a register
+access caught by ``rst_n`` performed again after the reset, a UPF of the
+flat netlists and the period as workload figure, on a new layout
+(*Squaresail-TRF specification*, section 14.10). It is build commit
+``1d11459``, and its release run (run 19, ``runs/r19_release_2_3.rst``) is
+recorded at commit ``2e05d0e``. Run 19 was ``make -j4 -k signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``1d11459`` into an
+empty build folder. It built release 1.0,
+release 1.1's ECO and the derivative to GDS, ran their own checks, wrote and
+read back their hand-off views, signed off releases 1.1 and 2.3, made the
+derivative's test patterns and ran every check of them, and took its power
+and IR drop in reuse and shift flush. It was stopped after 3 hours 49
+minutes, before release 1.0's sign-off and the shift run with random fill
+had ended, because the session's time was running out. Releases 1.0 and
+1.1 came out byte for byte as in runs 16 and 17. The commits after
+``1d11459`` change only records and documents. Release 2.3 is built again
+by ``make signoff`` in a checkout of ``1d11459``. This section was the
+README's while release 2.3 led it, and is kept here with nothing dropped.
+Its known fault is given in section 9.
+
+8.1 Targets and results
+-----------------------
+
+The figures are those of run 19, built from commit ``1d11459``. The targets
+of the specification and of the locked limits
+(``signoff/trf_dual.limits.toml``) are given against them in the following
+table.
+
+==========================  ====================  ============================  =============================  ========
+Target                      Limit                 Measured (run 19)             Check                          Status
+==========================  ====================  ============================  =============================  ========
+Sign-off of the block       SIGNOFF PASS          SIGNOFF PASS, 28 passed,      sign-off, ``trf_dual.toml``    met
+                                                  6 N/A
+Slot decided once, access   expected records      5 cases pass, and fail        ``make dual-mend-checks``,     met
+after ``rst_n``             and reads             without the mends             sign-off ``bench``
+Hand-off UPF                binds to the          34,646 cells, all on VDD_CA,  ``make dual-handoff-check``    met
+                            netlists              36 clamp pins
+Cycles per CTU              14,700                13,841 between closes         sign-off ``goals``             met
+Setup at SS, refine         0                     +93.1 ps                      sign-off ``slack``             met
+Hold at FF                  0                     +12.9 ps                      sign-off ``slack``             met
+Clock insertion delay       350 ps                338.1 ps at SS (fall)         ``make dual-final-checks``     met
+Power, refine               .                     118.1 mW at TT (estimate)     sign-off ``power``             .
+Static IR drop, refine      2.4%                  VDD_CA 1.82%, VSS 1.75%,      sign-off ``ir``                met
+                                                  VDD 1.19%
+Static IR drop, reuse       2.4%                  VSS 1.62% (upper bound),      sign-off ``ir``,               met
+                                                  VDD 1.19%, VDD_CA off         ``trf_dual_reuse.toml``
+Static IR drop, shift       2.4%                  VDD_CA 0.67%, VSS 0.63%,      sign-off ``ir``,               met
+(flush)                                           VDD 0.46%                     ``trf_dual_shift.toml``
+Stuck-at test coverage      95%                   84.63% (fault coverage        ``make dual-test``             *not met*
+                                                  78.67%)
+Patterns in gate            every bit matches     1,526 patterns, every         ``make dual-test``             met
+simulation                                        strobed bit matches
+==========================  ====================  ============================  =============================  ========
+
+The datasheet of release 2.3 is *Squaresail-TRF integration datasheet*,
+section 17, with its patterns in *Squaresail-TRF test report* and its drops
+in *Squaresail-TRF static IR drop*, section 6.
+
+8.2 Closed and open
+-------------------
+
+Closed in run 19: release 2.3's sign-off ends **SIGNOFF PASS** on its new
+layout. A slot is decided once and a register access caught by ``rst_n``
+is performed again after the reset, and the bench cases of both fail
+without the mends and pass with them, with two lanes and with one. The
+hand-off UPF names the 34,646 cells that the layout powers from VDD_CA and
+the 36 clamp pins, all found in the delivered netlists, and its check fails
+on each of its four faults. The workload figure is the period, 13,841
+cycles. The 1,526 stuck-at patterns of the new netlist pass in gate
+simulation, and power and IR drop meet the limits in refine, reuse and
+shift flush.
+
+Not met: test coverage is 84.63% against the specification's 95%. The gap
+is the 14 memories, which are black boxes to the patterns
+(*Squaresail-TRF test report*, section 4). A bypass of each memory in test,
+a change of RTL and layout, is for a later release.
+
+Open, with rows in ``signoff/pending``:
+
+* ``trf:placement:legal`` and ``trf-split:placement:legal``: releases 1.0
+  and 1.1 keep the channel without rows, and the check stops on it in run 19
+  as before. ``make final-checks`` and ``make split-final-checks`` run the
+  router's own ``check_placement`` in its stead.
+* ``early/trf-dual:placement:tapped_rows``: the early run's tap rule counts
+  the channel's 15 blocked rows as rows beyond the tap distance, because it
+  reads no placement blockage. The whole run's tap item, which judges
+  cells, passes.
+* ``limit-cells``: 59,761 cells at synthesis, above the requirements'
+  estimate of about 48,000 (*Squaresail-TRF specification*, section 12).
+
+Known faults of earlier releases, open there: releases 1.0 to 2.2 decide a
+slot twice when its last records wait, lose a register access caught by
+``rst_n`` after its acknowledge, deliver a UPF that binds to no cell of
+their netlists and record a workload figure 13 cycles under the period
+(section 9). The one-lane releases 1.0 and 1.1 were not mended then. The
+mends are in the derivative's patches, and their cases pass on its sources
+built with one lane.
+
+Known weaknesses and estimates:
+
+* The UPF's enable nets are named as the layout named them, and change
+  with any new layout. The UPF check judges a clamp's polarity by its
+  cell's name and takes its data on pin ``A``.
+* The ECO's hold repair placed 1,196 hold buffers, against 75 in run
+  18, because the two resized memory clock buffers left its legalization
+  to the detailed placement, which made room among the fill.
+* The mend cases of the bench run at the end of ``backpressure`` and
+  ``reset``, since sign-off takes twelve runs. Without the mends
+  ``backpressure`` stops in its predicted case, before its evaluated case,
+  which ``make dual-mend-checks`` runs alone. The window assertion of the
+  evaluated case is seen only through the bench's failure and exit status.
+* The test patterns: the chain class comes from a model of the shift and
+  the clock faults are classed by structure, no chain test pattern is
+  written, undetectable is proved for one capture, the parallel bench
+  can't see a fault on a flop's SI pin, and the fault injection samples 20
+  detected faults (*Squaresail-TRF test report*, section 6).
+* In reuse, VDD_CA is off but counted as on, so the block's power and the
+  VSS drop are upper bounds, and the design takes a fill beat in fewer
+  cycles than the reuse window offers one.
+* The own power and grid scripts, a cross-check of shift, read higher
+  VDD_CA and VSS drops than sign-off on release 2.2's layout, with the
+  difference at the memory pins (*Squaresail-TRF static IR drop*, section
+  5). They and the shift run with random fill were not run on release
+  2.3's layout.
+* Hold at FF keeps 12.9 ps of slack, and setup at SS 93.1 ps.
+* Lane 1's boundary hold and lane 0's latency are checked only by the RTL
+  monitor of ``make dual-cost-latency``, and lane 1 meets the 15-cycle
+  latency limit with no cycle to spare.
+* Two of the 30 mutants drawn survive the bench, 21 and 27.
+* The stages keep their port-delay unsets, and the clamp runs leave 7
+  cycles of slack on a CTU's time in flight.
+* The weaknesses of releases 1.0 and 1.1, among them their power window
+  (row DV-9 of *Squaresail-TRF design review*), mutant survivors 21 and 28,
+  and the survivor of ``make split-mutants`` (section 4.2).
+* Power, IR drop and timing through the memories are estimates.
+
+Not checked: transition (at-speed) faults, memory BIST, IDDQ, the peak
+current at the capture edge, the DRC deck outside each run's draw of
+windows, and the block in a top's flat timing.
+
+9 Known faults
 ==============
 
 The faults in the following table were found at the ports and in the
-hand-off views after release 2.2. Releases 1.0 to 2.2 carry them, and they
-stay open there, because those releases keep their RTL, layout and
-sign-off. Release 2.3 mends them in the derivative (*Squaresail-TRF
-specification*, section 14.10). The one-lane releases 1.0 and 1.1 are not
-mended.
+hand-off views after releases 2.2 and 2.3. The releases named in the table
+carry them, and they stay open there, because those releases keep their
+RTL, layout and sign-off. Release 2.3 mends the first four in the
+derivative, and release 2.4 mends the fifth in the derivative and all five
+in its one-lane block (*Squaresail-TRF specification*, sections 14.10 and
+15). The one-lane releases 1.0 and 1.1 are superseded and not mended.
 
 .. list-table::
    :header-rows: 1
@@ -779,3 +928,12 @@ mended.
        apart. The tables of this datasheet give the period, with the
        bench's figure in parentheses.
      - 1.0, 1.1, 2.0, 2.1, 2.2
+   * - The acknowledge of an access performed again after ``rst_n`` goes to
+       the next request
+     - An access performed again after the reset takes the acknowledge of
+       whatever request is raised when it ends, because the port does not
+       look at ``reg_req`` while it waits. A requester that let go during
+       the reset and raised its next request gets that acknowledge, and its
+       access is never performed, or its read returns 0. With no next
+       request ``reg_ack`` rises while ``reg_req`` is 0.
+     - 2.3

@@ -1824,41 +1824,45 @@ hide 64,550 faults from the patterns, and *Squaresail-TRF test report*,
 section 4, names the change that would recover them. That change of RTL
 and layout is left to a later release.
 
-14.10 Release 2.3: slot decision, register port after rst_n, hand-off UPF
--------------------------------------------------------------------------
+14.10 Slot decision, register port after rst_n, hand-off UPF
+------------------------------------------------------------
 
-Release 2.3 mends two faults of the design and two of its views, and is
-laid out and signed off again. The faults were found at the ports and in
-the hand-off views of release 2.2 (*Squaresail-TRF releases 1.0 to 2.2*,
-section 8, and rows DR-26 to DR-29 of *Squaresail-TRF design review*).
-Outline, regions, macro places, pins, chains, grid and limits are release
-2.1's. Releases 1.0 and 1.1 keep their RTL and layouts, and carry the
-faults.
-
-The changes are given in the following table.
+A slot is decided once, a register access caught by ``rst_n`` is performed
+again after the reset, and the hand-off UPF binds to the flat netlists.
+Releases 2.3 and 2.4 bring these to the derivative, and release 2.4 brings
+them to the one-lane block (section 15). Outline, regions, macro places,
+pins, chains, grid and limits are release 2.1's. The settings are given in
+the following table.
 
 ========================  ==========================================================
-Item                      Release 2.3
+Item                      Setting
 ========================  ==========================================================
 Slot decision             Each slot has a decided flag, set when its walk ends and
                           cleared when the slot opens. The head starts a slot only
                           when it is occupied, closed and not decided
                           (``dual/slot_decided.patch``).
-Register port             While the core reset is seen in ``reg_clk``, an
-                          acknowledged request that is still raised returns to wait
-                          with its request raised, and the reset clears the done
-                          synchronizer (``dual/reg_reset.patch``).
+Register port after       While the core reset is seen in ``reg_clk``, no
+``rst_n``                 acknowledge is taken, an acknowledged request that is
+                          still raised returns to wait with its request raised, and
+                          the reset clears the done synchronizer
+                          (``dual/reg_reset.patch``).
+Acknowledge               An access whose ``reg_req`` was seen at 0 while it waited
+                          ends without acknowledge, and the port returns to idle
+                          (``dual/reg_reset_next.patch``).
 Hand-off UPF              Written from the final database: PD_CA lists every cell
                           of the fence group by its flat name, taps and fill left
                           out, and each clamp strategy names the clamp gates' data
                           pins and the net at their enable pins.
-Scan chains               four VDD chains of 1,918 flops, with the four decided
-                          flags, and four VDD_CA chains of 1,807
+Scan chains               four VDD chains with the four decided flags and the port
+                          flag, and four VDD_CA chains
 Workload figure           ``ctu_cycles`` is taken between the closes of CTUs 1
                           and 7, so it is the period of section 14.1.
+Source block routing      30% less global route capacity on M4 to M6 over the
+                          source banks and their channel
+                          (``source_route_adjustment``)
 Memory clock buffers      resized to BUFx8 at least by the ECO
                           (``memory_clock_least``)
-ECO                       Two rounds of slew and setup repair on the extracted
+ECO                       two rounds of slew and setup repair on the extracted
                           wires after the detailed route (``eco_route_rounds``)
 ========================  ==========================================================
 
@@ -1867,13 +1871,19 @@ in the four-entry record queue and the output register after its walk has
 ended. The head then moves on, and with ``dec_ready`` slow it comes round
 to the same slot before the slot is released. A CTU that is evaluated
 still holds its slot while it waits, so the REF beats of a later CTU wait
-only for slots that will be evaluated and are not yet issued, as before.
+only for slots that will be evaluated and are not yet issued.
 
 A register access is performed after the reset on the cleared registers
 whether or not its acknowledge was already given, as *Squaresail-TRF
 interface*, sections 2 and 8, require. The request and the address and
 data fields stay in the ``reg_clk`` registers, which the core reset does
-not clear, so the access after the reset is the same access.
+not clear, so the access after the reset is the same access. It is
+acknowledged only while the request whose fields it took is still raised.
+A requester that sees ``reg_ack`` at 0 during the reset may lower
+``reg_req`` and raise its next request at once, so the port marks an
+access whose ``reg_req`` it has seen at 0. That access ends without
+acknowledge, and the port returns to idle, where it takes the next request
+with its own fields once the core has dropped its acknowledge.
 
 The hand-off netlists are flat, so a domain given as the instance ``u_ca``
 binds to no cell of them, and the layout also powers from VDD_CA clock
@@ -1886,21 +1896,94 @@ final DEF connects to VDD_CA in both directions, and requires every net
 that leaves the domain to end at a clamp pin whose gate takes the
 strategy's enable with the stated sense.
 
-The mended netlist's clock tree put a BUFx4 leaf next to a source memory,
-and the memory's buffer, a copy of that leaf, drove the macro pin 351.4 ps
-after the clock pin at SS, over the 350 ps limit of section 10.5. The
-derivative's ECO therefore resizes a memory clock buffer weaker than BUFx8
-to BUFx8 on the routed database. A run that built the tree with that size
-changed the placement after the tree, and its detailed route left 78
-markers, 58 of them shorts on M6. The ECO's
-detailed route detoured a net that the ECO had not touched from 44 to
-138 um, with 611 ps of slew and 22 ps of setup lost at SS, so the ECO
-repairs slew and setup on the extracted wires after the route and routes
-the changed nets again. Both settings are the derivative's alone, and
-release 1.0's flow is unchanged.
+The channel between the source banks carries the pins of all four banks,
+both lanes' read buses and the hold buffers of the banks' inputs, and the
+pin faces take more M5 and M6 tracks than the global router counts. The
+global router therefore gives the banks and their channel 30% less capacity
+on M4 to M6, and routes the excess round them. A memory's clock buffer is a copy of its nearest leaf, and
+a BUFx4 copy beside a source memory can drive the macro pin later than the
+350 ps limit of section 10.5 at SS, so the ECO resizes it on the routed
+database, where it moves no cell. The ECO's detailed route can detour a net
+that the ECO did not touch, so slew and setup are repaired again on the
+extracted wires after it.
 
 The bench runs ``backpressure`` and ``reset`` of the derivative end with
-the cases of the two faults, because sign-off takes twelve runs at most.
+the cases of the three mends, because sign-off takes twelve runs at most.
 ``make dual-mend-checks`` runs the same cases alone. Each must fail with
-its own line on the derivative's copy without the two mends, and pass on
-the mended copy built with one lane.
+its own line on the derivative's copy without its mend, and pass on the
+mended copy, with two lanes and built with one. The bench also requires in
+every run that ``reg_ack`` rises only for a request that is raised.
+
+15 One-lane block of release 2.4
+================================
+
+15.1 Sources
+------------
+
+The one-lane block of release 2.4 has release 1.1's function and mends the
+faults of slot decision and register port that release 2.3 and 2.4 mend in
+the derivative (section 14.10). Its sources are release 1.1's patched copy
+(section 13) with the derivative's three mend patches
+(``dual/reg_reset.patch``, ``dual/reg_reset_next.patch`` and
+``dual/slot_decided.patch``) and its own bench patch (``one/test.patch``)
+on top, built in ``build/one`` by ``flow/one.mk``. It is signed off as level
+``trf-one`` (``signoff/trf_one.toml``) against the locked limits of the
+one-lane block, in the modes ``refine``, ``reuse`` and ``shift``, and it
+supersedes releases 1.0 and 1.1 as the one-lane block.
+
+The bench is release 1.1's, with the cases of the three mends and the
+workload figure taken between the closes of CTUs 1 and 7. Sign-off takes
+twelve runs at most, so the cases run at the end of ``backpressure`` and
+``reset``, and ``make one-mend-checks`` runs each alone. Each must fail with
+its own line on the copy without its mend and pass on the mended copy.
+
+15.2 Layout
+-----------
+
+The block is laid out anew from its own synthesis, with release 1.0's
+stages and settings and the changes given in the following table
+(``flow/settings_one.tcl``).
+
+========================  ==========================================================
+Item                      Setting
+========================  ==========================================================
+Outline                   release 1.0's core of 725 rows of 5,438 sites
+                          (``core_outline``), 293.652 x 195.750 um, and its die of
+                          59,615 um2
+Boundary channel          15 core rows under a hard placement blockage, as in the
+                          derivative (section 14.8)
+ECO                       two rounds of slew and setup repair on the extracted
+                          wires after the detailed route (``eco_route_rounds``)
+Hand-off UPF              written from the final database, as in section 14.10
+========================  ==========================================================
+
+The outline is held, rather than derived from the cell area at 46%
+utilization, so that the footprint, the pin places and the bumps of the
+one-lane block stay those that integration has, and the die stays within
+the locked limits. Pins, macro places, regions, grid, chains and the clock
+tree settings follow from the outline as in release 1.0, and the memory
+clock buffers keep the copy of their nearest leaf (``memory_clock_least``
+BUFx4).
+
+15.3 Figures
+------------
+
+The figures of the one-lane block in its release run (run 21) are given
+against release 1.0's (runs 6 and 7, recorded again in run 17) in the
+following table.
+
+==========================  ==============  ==============
+Figure                      Release 1.0     Release 2.4
+==========================  ==============  ==============
+Cells at synthesis          48,381          47,276
+Cell area (um2)             8,533           8,456
+Setup at SS (ps)            +115.3          +75.2
+Hold at FF (ps)             +11.0           +9.3
+Clock insertion delay (ps)  320.8 at SS     282.8 at SS
+Power at TT (mW)            106.2           105.9
+Cycles per CTU (bench)      26,628          26,641
+==========================  ==============  ==============
+
+Synthesis gives 1,105 cells fewer than release 1.0, as release 1.1's copy
+did (47,249). The setup slack is taken on release 1.1's decision sums
+(section 13.1), which release 1.0 lacks.

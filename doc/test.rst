@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. test.rst                       Stuck-at test patterns of release 2.3
+.. test.rst                       Stuck-at test patterns of release 2.4
 .. ===========================================================================
 
 ==============================
@@ -9,10 +9,10 @@ Squaresail-TRF test report
 1 Design under test
 ===================
 
-The patterns test the two-lane block of release 2.3. They are made on the
-final netlist of its release run (run 19). The block has
-14,900 scan flops in eight chains, four of 1,918 VDD flops and four of 1,807
-VDD_CA flops, with ``clk`` and ``reg_clk`` flops joined in chain 1 by a
+The patterns test the two-lane block of release 2.4. They are made on the
+final netlist of its release run (run 21). The block has 14,901 scan flops
+in eight chains, VDD chains of 1,919 and three times 1,918 flops and four
+of 1,807 VDD_CA flops, with ``clk`` and ``reg_clk`` flops joined in chain 1 by a
 lockup latch. The six flops of the reset synchronizers are outside the
 chains, and the 14 memories are black boxes. The protocol, the pins held in
 shift and capture and the set-up sequence are given in *Squaresail-TRF
@@ -77,9 +77,9 @@ through a multiplexer under ``scan_en`` or a test mode pin, brings nearly
 all of them into reach. Control of the memory outputs alone, from scan
 flops in test, reaches most. Each figure is an upper bound, since it counts
 every such fault as detected. Either change is RTL and layout work for a
-later release, and release 2.3 changes neither. Release 2.2's patterns, on
-release 2.1's netlist, are described in *Squaresail-TRF releases 1.0 to
-2.2*, section 7.
+later release, and release 2.4 changes neither. The patterns of releases
+2.2 and 2.3 are described in *Squaresail-TRF releases 1.0 to 2.3*, sections
+7 and 8.
 
 5 Checks of the patterns
 ========================
@@ -93,7 +93,7 @@ table. Each check is seen to fail on a bad input, in the same run.
    :widths: 30 40 30
 
    * - Check
-     - Result (run 19)
+     - Result (run 21)
      - Fault case that must fail
    * - Cross-check of the responses from the cell models' primitives, in the
        generator's run

@@ -35,6 +35,12 @@ Run  Record                     Source        Stage      WNS (ps)  TNS (ns)  Hol
 18a  r18_layout_2_3.rst         9472c1d       ECO        -22.4     .         +10.0  .     0    . (release 2.3, mends)
 18b  r18_layout_2_3.rst         c98d8f5       ECO        +87.5     0         +10.0  .     0    . (route rounds)
 19   r19_release_2_3.rst        1d11459       sign-off   +93.1     0         +12.9  0     0    10,789 / 62,338 (release 2.3)
+20a  r20_layout_2_4.rst         b6f8e5f       ECO        .         .         .      1     78   . (release 2.4, derivative)
+20b  r20_layout_2_4.rst         working copy  route      +70.9     0         +6.1   .     0    . (wider source channel)
+20c  r20_layout_2_4.rst         106a05a       ECO        +83.2     0         +12.8  .     0    . (source block routing)
+20d  r20_layout_2_4.rst         25c654c       ECO        +71.9     0         +10.0  0     0    . (one-lane block)
+21   r21_release_2_4.rst        ef825af       sign-off   +93.0     0         +12.7  0     0    10,794 / 62,338 (derivative 2.4)
+21   r21_release_2_4.rst        ef825af       sign-off   +75.2     0         +9.3   0     0    8,456 / 57,482 (one-lane 2.4)
 ===  =========================  ============  =========  ========  ========  =====  ====  ===  ======================
 
 Runs 1 and 2 were made on a working copy of the RTL between commits
@@ -54,3 +60,6 @@ with the same figures, since release 2.2 keeps release 2.1's layout.
 Run 19, the release run of 2.3, wrote the ``trf-split`` and ``trf-dual``
 rows, and its ``trf-dual`` rows are release 2.3's figures. It was stopped
 before release 1.0's sign-off, whose rows are run 17's.
+Run 21, the release run of 2.4, wrote the ``trf-one`` rows, the one-lane
+block's figures, and the ``trf-dual`` rows, release 2.4's figures. It did
+not sign off releases 1.0 and 1.1, whose rows are runs 17 and 19's.

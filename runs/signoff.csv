@@ -18,19 +18,35 @@ trf,wire_length_um,709550
 trf-dual,bench_ctu_cycles,13841
 trf-dual,bench_power_from_ns,33363
 trf-dual,bench_power_to_ns,33788
-trf-dual,cell_area_um2,10789.4
+trf-dual,cell_area_um2,10794.4
 trf-dual,core_area_um2,62337.7
 trf-dual,die_area_um2,64558.1
 trf-dual,excepted_endpoints,484
 trf-dual,exceptions,16
-trf-dual,hold_slack_ns,0.012869
+trf-dual,hold_slack_ns,0.012656
 trf-dual,max_delays_ns,14.111
 trf-dual,period_ns,1.111
-trf-dual,power_mw,118.133
-trf-dual,setup_slack_ns,0.093055
-trf-dual,synth_cells,59761
-trf-dual,timed_endpoints,96565
-trf-dual,wire_length_um,818077
+trf-dual,power_mw,117.887
+trf-dual,setup_slack_ns,0.09297
+trf-dual,synth_cells,59907
+trf-dual,timed_endpoints,96571
+trf-dual,wire_length_um,818491
+trf-one,bench_ctu_cycles,26641
+trf-one,bench_power_from_ns,61723
+trf-one,bench_power_to_ns,62230
+trf-one,cell_area_um2,8456.15
+trf-one,core_area_um2,57482.4
+trf-one,die_area_um2,59615.3
+trf-one,excepted_endpoints,486
+trf-one,exceptions,16
+trf-one,hold_slack_ns,0.009256
+trf-one,max_delays_ns,14.111
+trf-one,period_ns,1.111
+trf-one,power_mw,105.906
+trf-one,setup_slack_ns,0.075157
+trf-one,synth_cells,47276
+trf-one,timed_endpoints,78386
+trf-one,wire_length_um,692639
 trf-split,bench_ctu_cycles,26628
 trf-split,bench_power_from_ns,61723
 trf-split,bench_power_to_ns,62230
